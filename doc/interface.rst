@@ -1,0 +1,585 @@
+Gemshorn-SRC interface
+======================
+
+Gemshorn-SRC resamples four carriers, each with two MIMO layers, from the
+converter clock onto each carrier's own timing. This document specifies what
+is seen at the ports and registers of both levels, ``gemshorn_src`` (the top)
+and ``src_carrier`` (the partition, placed four times), exactly enough to
+write a cycle-accurate model of each. The reasons behind the numbers are in
+the plan (doc/plan.rst).
+
+Conventions
+-----------
+
+Every port is sampled at the rising edge of its clock. A value that a
+testbench drives during cycle ``c`` is sampled at the edge that ends cycle
+``c``. "Registered in cycle ``c``" means held by a register during cycle
+``c``, so a port sampled at the end of cycle ``c - 1`` is registered in
+cycle ``c``. A latency of ``N`` cycles from input to output means that an
+input sampled at the end of cycle ``c`` changes the output first seen by the
+testbench at the end of cycle ``c + N``.
+
+Samples are 16-bit two's complement, I in bits 15:0 and Q in bits 31:16 of a
+32-bit complex sample. Layer 0 is bits 31:0 and layer 1 bits 63:32 of a
+64-bit word. Every data output is 0 in a cycle in which its valid is low.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 1474.56 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ddcN_data`` (N = 0 to 3)
+     - in
+     - 64
+     - ``clk``
+     - two samples of carrier N, layer 0 in bits 31:0
+   * - ``ddcN_valid``
+     - in
+     - 1
+     - ``clk``
+     - ``ddcN_data`` holds a sample pair; no back-pressure
+   * - ``pilotN_slope``
+     - in
+     - 24
+     - ``clk``
+     - signed pilot phase-slope measurement of carrier N
+   * - ``pilotN_valid``
+     - in
+     - 1
+     - ``clk``
+     - ``pilotN_slope`` is new
+   * - ``fft_data``
+     - out
+     - 256
+     - ``clk``
+     - carrier c in bits 64c+63:64c, layer 0 in the low half
+   * - ``fft_valid``
+     - out
+     - 4
+     - ``clk``
+     - bit c qualifies carrier c's slice
+   * - ``apb_clk``
+     - in
+     - 1
+     - 
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - read data, valid with ``apb_pready``; 0 otherwise
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - completes the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - error response, valid with ``apb_pready``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - static in func
+     - 1 during scan shift
+   * - ``scan_in``
+     - in
+     - 37
+     - ``clk``, bit 36 ``apb_clk``
+     - chain inputs: 8c+7:8c partition c, 35:32 top core chains, 36 APB chain
+   * - ``scan_out``
+     - out
+     - 37
+     - as ``scan_in``
+     - chain outputs, tied low in RTL and stitched in the layout
+   * - ``mbist_start``
+     - in
+     - 1
+     - async
+     - a rising edge starts memory BIST
+   * - ``mbist_done``
+     - out
+     - 1
+     - ``clk``
+     - BIST of all 16 macros has finished
+   * - ``mbist_fail``
+     - out
+     - 1
+     - ``clk``
+     - a macro failed; valid with ``mbist_done``
+
+Partition ports
+---------------
+
+``src_carrier`` has parameter ``LANES`` (default 2). Every input other than
+``clk``, ``test_mode``, ``scan_en`` and ``scan_in`` is registered on arrival
+(the partition input register), and every output leaves a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset, active low, synchronous
+   * - ``ddc_data``, ``ddc_valid``
+     - in
+     - 64, 1
+     - as ``ddcN_*``
+   * - ``pilot_slope``, ``pilot_valid``
+     - in
+     - 24, 1
+     - as ``pilotN_*``
+   * - ``out_data``, ``out_valid``
+     - out
+     - 64, 1
+     - one resampled sample of each layer, layer 0 in bits 31:0
+   * - ``cfg_enable``
+     - in
+     - 1
+     - carrier enable
+   * - ``cfg_step``
+     - in
+     - 25
+     - nominal step, unsigned, 24 fraction bits (1.0 is ``0x1000000``)
+   * - ``cfg_depth``
+     - in
+     - 9
+     - history depth in samples
+   * - ``cfg_offset``
+     - in
+     - 24
+     - layer 1 phase offset, a fraction of a sample
+   * - ``cfg_kp``, ``cfg_ki``
+     - in
+     - 5, 5
+     - loop gains as right shifts
+   * - ``cfg_jump_valid``, ``cfg_jump``
+     - in
+     - 1, 10
+     - one-cycle window jump command, signed samples
+   * - ``sts_overflow``
+     - out
+     - 1
+     - one-cycle pulse: history overflow
+   * - ``sts_underflow``
+     - out
+     - 1
+     - one-cycle pulse: a jump was refused for too small a lag
+   * - ``sts_jump_dropped``
+     - out
+     - 1
+     - one-cycle pulse: a jump command arrived while another was pending
+   * - ``sts_slip``
+     - out
+     - 1
+     - one-cycle pulse: a layer 0 tick advanced by 0 or 2 samples
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - chains; ``scan_out`` tied low in RTL
+   * - ``mbist_start``
+     - in
+     - 1
+     - one-cycle pulse: start BIST of both history macros
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1, 1
+     - levels; cleared by ``mbist_start``, ``mbist_done`` set at the end
+
+Partition behaviour
+-------------------
+
+The model below is stated on the partition's registered inputs. ``r.x(c)``
+is input ``x`` as registered in cycle ``c``. State changes at the end of a
+cycle.
+
+Enable and start
+~~~~~~~~~~~~~~~~
+
+The carrier is enabled in cycle ``c`` when ``r.cfg_enable(c)`` is 1. A
+*start cycle* is an enabled cycle that follows a disabled one. At the end of
+a start cycle the carrier takes ``cfg_step``, ``cfg_depth`` and
+``cfg_offset`` from ``r(c)`` and sets:
+
+- ``S = 0`` (samples written per layer), ``pos0 = pos1 = 0``,
+  ``frac0 = 0``, ``frac1 = offset``;
+- ``target = depth``, where depth is ``cfg_depth`` clamped to 32 to 448;
+- the loop filter's integral to 0 and the step register to ``cfg_step``;
+- no pending jump or re-centre; the lane pipeline empty.
+
+While disabled, and in the start cycle itself, ``ddc_valid``,
+``pilot_valid`` and ``cfg_jump_valid`` are ignored, no tick is issued and
+``out_valid`` is 0. Ticks already in the lane pipeline when the carrier is
+disabled are dropped. ``cfg_kp`` and ``cfg_ki`` are read live in every
+cycle.
+
+Samples and ticks
+~~~~~~~~~~~~~~~~~
+
+In an enabled cycle ``c`` that is not a start cycle:
+
+1. If ``r.ddc_valid(c)``, the sample pair is appended: ``x0[S]`` is bits
+   31:0, ``x1[S]`` bits 63:32, and ``S`` increments at the end of the cycle.
+2. The lag is ``lag(c) = S(c) - pos0(c)``, using values at the start of the
+   cycle. A tick is issued when ``lag(c) > target(c)``. At most one tick is
+   issued a cycle, and it serves both layers.
+3. At a tick, each layer ``l`` adds the step:
+   ``frac_l + step(c) = adv_l * 2^24 + frac_l'``, with ``adv_l`` in 0 to 2.
+   ``pos_l`` becomes ``pos_l + adv_l`` (plus a jump, below) and ``frac_l``
+   becomes ``frac_l'``. The tick interpolates layer ``l`` at the new
+   ``pos_l`` with ``mu_l = frac_l'[23:8]``.
+4. A tick with ``adv0`` other than 1 is a slip and pulses ``sts_slip``.
+
+Because ``pos1 + frac1 = pos0 + frac0 + offset`` at all times, ``pos1`` is
+``pos0`` or ``pos0 + 1``.
+
+Output timing
+~~~~~~~~~~~~~
+
+A tick issued in cycle ``c`` appears as ``out_valid`` with its two samples
+on ``out_data`` in cycle ``c + 15`` (a registered output, first seen by a
+testbench at the end of that cycle). Ticks leave in the order issued, one a
+cycle at most.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For a layer at position ``p`` with ``mu``, I and Q are computed alike from
+samples ``x[p]`` to ``x[p+5]`` of that component (16-bit signed). With the
+coefficient table ``C[k][n]`` of the plan (section Interpolation arithmetic),
+all arithmetic in unlimited-width two's complement and ``>>>`` an arithmetic
+right shift (floor):
+
+.. code-block:: text
+
+   v[k] = (sum over n = 0..5 of C[k][n] * x[p+n]) >>> 11      k = 0..3
+   h3 = v[3]
+   h2 = v[2] + ((h3 * mu) >>> 16)
+   h1 = v[1] + ((h2 * mu) >>> 16)
+   h0 = v[0] + ((h1 * mu) >>> 16)
+   y  = saturate to -32768..32767 of ((h0 + 4) >>> 3)
+
+``mu`` is unsigned, 0 to 65535. At ``mu = 0`` the output equals ``x[p+2]``.
+
+Loop filter
+~~~~~~~~~~~
+
+A pilot slope registered in an enabled, non-start cycle ``c`` with
+``r.pilot_valid(c) = 1`` updates the loop:
+
+.. code-block:: text
+
+   inc      = slope >>> ki            (ki, kp from r(c))
+   prop     = slope >>> kp
+   integral = saturate to 32-bit signed of (integral + inc)
+   step     = clamp to 0 .. 2^25 - 1 of (nominal + prop + integral)
+
+The new ``step`` is used by ticks in cycles ``c + 4`` and later. The integral
+and the step hold between pilot updates.
+
+Window jumps and re-centring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A jump command registered in enabled cycle ``c`` (``r.cfg_jump_valid(c)``)
+with no jump or re-centre pending becomes pending with ``J = r.cfg_jump(c)``
+(signed). If one is pending already, the command is ignored and
+``sts_jump_dropped`` pulses. A pending jump applies at the first tick issued
+in a cycle ``c + 12`` or later. At that tick, after step 3 above, the new lag
+is ``L = S - (pos0 + J)`` with ``S`` including the sample of that cycle:
+
+- if ``24 <= L <= 480``: ``pos0`` and ``pos1`` both move by ``J`` (the
+  tick's own interpolation uses the moved positions) and ``target``
+  decreases by ``J``, so the tick pattern does not change;
+- otherwise the jump is refused. ``pos`` is not moved. If ``L < 24``,
+  ``sts_underflow`` pulses; if ``L > 480``, ``sts_overflow`` pulses. A
+  re-centre is then armed as below, counted from the cycle after the tick.
+
+History overflow: in an enabled cycle ``c`` with nothing pending and
+``lag(c) > 480``, ``sts_overflow`` pulses and a re-centre becomes pending
+with ``R = lag(c) - depth``. A re-centre applies at the first tick in a
+cycle ``c + 12`` or later: after step 3 both positions move by ``R`` and
+``target`` returns to ``depth``. A re-centre is never refused.
+
+Status pulses
+~~~~~~~~~~~~~
+
+``sts_*`` pulse in the cycle after the event's cycle (registered outputs).
+
+BIST
+~~~~
+
+A registered ``mbist_start`` pulse clears ``mbist_done`` and
+``mbist_fail`` and runs a March C- test on each history macro (both in
+parallel). The functional path to the macros is blocked for the whole run.
+At the end ``mbist_done`` rises, with ``mbist_fail`` set if any read
+differed. The top disables the carrier for the whole run, so no traffic
+reaches the macros meanwhile. The test overwrites the history, so ticks
+before the next start cycle are not defined.
+
+Top-level behaviour
+-------------------
+
+Data path
+~~~~~~~~~
+
+``ddcN_*`` pass a top input register to partition N's input register.
+``pilotN_*`` pass the top's input register and two link stages. Partition
+outputs pass two link stages to the alignment buffer. The settings of
+carrier N reach ``cfg_*`` of partition N through two link stages from the
+register file, and ``sts_*`` return through two link stages.
+
+Each carrier's alignment buffer delays the carrier's output stream by
+exactly ``D`` cycles plus a fixed pipeline. A tick that leaves partition N
+as ``out_valid`` in cycle ``t`` appears on ``fft_valid[N]`` and
+``fft_data[64N+63:64N]`` in cycle ``t + 6 + D``. So a pilot slope sampled
+at the top port at the end of cycle ``c`` is registered in the partition in
+cycle ``c + 4``, is used by ticks from cycle ``c + 8``, and such a tick
+reaches ``fft_valid`` in cycle ``c + 29 + D``: the loop latency is 29 cycles
+plus ``D`` when a tick is due at once.
+
+Alignment capacity
+~~~~~~~~~~~~~~~~~~
+
+The buffer holds the samples of the last ``D`` cycles. The held count is
+the number of samples that entered the buffer and have not left it. If an
+entering sample would make that count exceed 512, the sample is dropped, the
+carrier's alignment state is cleared (every held and replayed sample is
+discarded), and the alignment-overflow flag is set. Samples that arrive
+later are delayed normally. So ``fft_valid[N]`` is never high for a sample
+that was not delayed by exactly ``D`` cycles. At one tick a cycle, ``D`` up
+to 504 holds; at 983.04 Msps (two valid cycles in three) any ``D`` up to 767
+holds.
+
+Enable at the top
+~~~~~~~~~~~~~~~~~
+
+While carrier N's enable bit is 0 in the register file, its alignment state
+is held clear and ``fft_valid[N]`` is 0. The alignment delay ``D`` is taken
+when the bit rises. The enable reaches the partition three cycles after the
+register file (two link stages and the partition input register).
+
+Register map
+------------
+
+Addresses are byte offsets. Reads of unmapped addresses return 0 with no
+error; writes there are ignored. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - 31:0
+     - RO
+     - 0x47530002
+     - identification; bits 3:0 give ``LANES``
+   * - 0x004
+     - ``CONTROL``
+     - 3:0
+     - RW
+     - 0
+     - ``enable[N]``: carrier N enabled
+   * - 
+     - 
+     - 8
+     - W1
+     - 0
+     - ``bist_start``: writing 1 starts memory BIST; reads 0
+   * - 0x008
+     - ``BIST``
+     - 0
+     - RO
+     - 0
+     - ``busy``: BIST running
+   * - 
+     - 
+     - 1
+     - RO
+     - 0
+     - ``done``: the last BIST run has finished
+   * - 
+     - 
+     - 2
+     - RO
+     - 0
+     - ``fail``: the last BIST run found a fault
+   * - 0x100 + 0x20 N
+     - ``STEP``
+     - 24:0
+     - RW
+     - 0x1000000
+     - nominal step (1.24 unsigned)
+   * - 0x104 + 0x20 N
+     - ``DEPTH``
+     - 8:0
+     - RW
+     - 64
+     - history depth, used clamped to 32 to 448
+   * - 0x108 + 0x20 N
+     - ``OFFSET``
+     - 23:0
+     - RW
+     - 0
+     - layer 1 phase offset
+   * - 0x10C + 0x20 N
+     - ``ALIGN``
+     - 9:0
+     - RW
+     - 0
+     - alignment delay ``D`` in cycles, used clamped to 767
+   * - 0x110 + 0x20 N
+     - ``GAIN``
+     - 4:0, 12:8
+     - RW
+     - 8, 16
+     - ``kp``, ``ki`` (right shifts)
+   * - 0x114 + 0x20 N
+     - ``JUMP``
+     - 9:0
+     - W, RO
+     - 0
+     - a write issues a jump of the signed value; reads the last value written
+   * - 0x118 + 0x20 N
+     - ``FLAGS``
+     - 4:0
+     - W1C
+     - 0
+     - sticky: 0 history overflow, 1 underflow, 2 jump dropped, 3 alignment
+       overflow, 4 slip seen
+   * - 0x11C + 0x20 N
+     - ``SLIPS``
+     - 15:0
+     - RO
+     - 0
+     - slips since the last start, wrapping
+
+Settings are taken by the partition at the enable's rising edge (``STEP``,
+``DEPTH``, ``OFFSET``, ``ALIGN``), or live (``GAIN``, ``JUMP``). Writing a
+start-time setting while the carrier runs has no effect until the carrier is
+next enabled.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- A ``FLAGS`` write of 1 and a flag event in the same cycle: the flag is set
+  afterwards (the event wins).
+- ``SLIPS`` read and a slip in the same cycle: the read returns the count
+  before that slip. A start clears the count; a slip in the start cycle
+  cannot happen.
+- ``CONTROL`` write and a BIST start: writing ``bist_start`` clears every
+  ``enable`` bit in the same write, whatever the written enable bits are.
+  While ``busy``, writes to ``enable`` are ignored. After BIST the carriers
+  stay disabled.
+- A jump command while a jump or re-centre is pending is ignored and sets
+  flag 2. An overflow found while a jump is pending waits until the jump
+  has applied or been refused.
+- In the alignment buffer, a sample entering and a sample leaving in one
+  cycle are both counted in that cycle's held count only after the one
+  leaving has gone, so a full buffer with one leaving accepts one entering.
+
+Resets
+------
+
+Both resets are synchronized in their own domain with both edges passing a
+two-flop synchronizer, so neither clears a register in the middle of a
+cycle. In ``test_mode`` the synchronizers are bypassed and the port drives
+the reset directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - ports while asserted
+     - minimum length
+   * - ``rst_n``
+     - every control and status register of the core domain, the register
+       file, the partitions, the alignment and valid-delay state, and the
+       BIST controllers; not the SRAM contents nor the bridge's held read data
+     - ``fft_valid`` 0, ``fft_data`` 0; DDC and pilot inputs ignored; APB
+       accesses end with ``apb_pslverr`` after one wait state once the bridge
+       has seen the reset
+     - 4 ``apb_clk`` periods (40 ns)
+   * - ``apb_rst_n``
+     - the APB bridge only
+     - ``apb_pready`` 0
+     - 4 ``apb_clk`` periods (40 ns)
+
+The core reset takes effect at the partition registers 5 cycles after the
+port falls (two synchronizer stages, a top stage, and the partition's input
+and local stages), and ends as many cycles after it rises. The bridge learns
+of the core reset through a two-flop synchronizer in the ``apb_clk`` domain.
+An access in flight when either reset asserts is ended, never left hanging:
+a core reset ends it with ``apb_pslverr`` unless the core has already
+acknowledged it, in which case it completes normally with its data. After
+``apb_rst_n`` the bridge waits for the core's acknowledge of any earlier
+request to fall before it accepts the next access. A write in flight when
+``apb_rst_n`` asserts may or may not land in the register file.
+
+APB timing
+----------
+
+The bridge inserts wait states while the access crosses to the core and
+back: a read or write completes in about 4 ``apb_clk`` cycles. ``apb_pready``
+is low in the setup phase and high for exactly one cycle per access.
