@@ -8,9 +8,96 @@ The top (``gemshorn_src``) holds the slot-alignment buffer, the output merge,
 the register file, the APB bridge and the test control. The kit is ASAP7 and
 the core clock is 1474.56 MHz (678.168 ps) at every level.
 
-The ports, registers and cycle behaviour are specified in the interface
-document (doc/interface.rst). This document gives the arithmetic, the
-pipeline, the memories and the physical plan.
+The ports, registers and cycle behaviour are specified in the Gemshorn-SRC
+interface document. This plan gives the sizes, the arithmetic, the pipeline,
+the memories, the clocking and the physical plan, with the figures they rest
+on.
+
+Levels and size
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros
+   * - ``src_carrier``
+     - ``src_carrier``
+     - ``u_carrier0`` to ``u_carrier3``, copies 2 and 3 mirrored about the y axis
+     - 2 x ``fakeram7_64x256`` (history, one per layer)
+   * - ``gemshorn_src``
+     - ``gemshorn_src``
+     - top
+     - 8 x ``fakeram_256x64`` (alignment, one per stream), 4 x ``src_carrier``
+
+A lane computes one output sample of one layer per cycle, and a tick is one
+output sample of both layers. ``LANES`` is a parameter of ``src_carrier``
+with the default 2 and no override at the top. Two lanes give one tick a
+cycle, 2949.12 Msps over both layers, against the 1966.08 Msps that two
+layers at 983.04 Msps need. A third lane adds no throughput, because the
+output slot carries one tick a cycle. We keep ``LANES`` at 2 and correct the
+planned cell count from the first synthesis instead. Only a partition over
+the sign-off capacity of about 110,000 synthesized cells would take it to 1.
+The RTL implements ``LANES`` = 2.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``clk``
+     - 678.168 ps (func, capture), 10 ns (shift)
+     - partitions and most of the top
+   * - APB
+     - ``apb_clk``
+     - 10 ns in every mode, asynchronous to ``clk``
+     - the APB bridge
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - func
+     - 0
+     - 0
+     - mission operation
+   * - shift
+     - 1
+     - 1
+     - scan load and unload at 100 MHz on both clocks
+   * - capture
+     - 1
+     - 0
+     - at-speed capture on ``clk``
+
+Each reset passes a two-flop synchronizer in its own domain on both edges,
+so no register is cleared in the middle of a cycle. This matters because
+every flop is a scan flop with a synchronous reset (the ASAP7 scan flops
+have no reset pin), and an asynchronous assertion would reach their D inputs
+at an arbitrary point of the cycle. The synchronized core reset is
+registered once more at the top side of each partition boundary, once at the
+partition input and once in each unit's local reset register. It therefore
+reaches partition registers 5 cycles after the port, with the same count in
+all four partitions.
+
+The minimum length of ``rst_n`` is set by the slowest thing it must clear.
+The core registers need 5 cycles (3.4 ns). The APB bridge must see the core
+reset through its own two-flop synchronizer before it can end a pending
+access with an error, which takes up to three ``apb_clk`` edges. We round
+this up to four APB periods, 40 ns, for both resets. ``apb_rst_n`` needs two
+edges to pass its synchronizer and one more for the bridge to drop its
+request.
 
 Interpolation arithmetic
 ------------------------
@@ -125,3 +212,192 @@ the loop-latency budget:
    * - total
      - 29
      - 
+
+The loop latency is 29 cycles from ``pilotN_valid`` at the port to
+``fft_valid[N]``, plus the programmed alignment delay. A timing fix may move
+a register on this path but never add one, because the loop's stability
+margin was set with this latency. The first tick that uses a new step may
+also wait for the input pattern. At 983.04 Msps that wait is at most 2
+cycles (one, or two at a slip), so the latency is at most 31 cycles against
+the limit of 32. At full rate a tick is due in every cycle and the wait is 0.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - words x bits
+     - use
+     - access at full rate
+   * - ``fakeram7_64x256``
+     - 8 (2 per partition)
+     - 64 x 256
+     - history, 8 samples a word, 512 samples a layer
+     - one write per 8 cycles, about one read per 8 cycles
+   * - ``fakeram_256x64``
+     - 8 (top)
+     - 256 x 64
+     - alignment, 2 samples a word, 512 samples a stream
+     - one write and one read per 2 cycles
+
+Each macro sits behind a wrapper (``sram_64x256``, ``sram_256x64``) that
+holds the BIST multiplexer and the read-data register beside the macro. A
+read issued at an edge returns data two edges later. The Liberty views of
+both macros carry the same placeholder power, 1.345 pJ per clock edge and
+129 uW of leakage, which is about 4.1 mW at 1474.56 MHz. The specification
+estimates 9 mW per 64x256 and 5 mW per 256x64 at full access, so sign-off
+adds 4.9 mW and 0.9 mW per instance. All power and IR figures that include
+the macros are estimates for that reason. The macros have one typical timing
+view (218 ps clock to output, 50 ps setup and hold), which sign-off derates
+by 10%.
+
+Alignment capacity
+~~~~~~~~~~~~~~~~~~
+
+A stream's macro holds 512 samples. Samples stay in the buffer for exactly
+``D`` cycles, so at one tick a cycle the buffer holds ``D`` samples, and at
+983.04 Msps (two ticks in three cycles) it holds at most
+``ceil(2 (D + 1) / 3)``. The delay line has 768 entries, so ``D`` runs from 0
+to 767, which at 983.04 Msps needs at most 512 places. At full rate we
+promise ``D`` up to 504, which leaves 8 samples for the write skid and read
+prefetch. A carrier that exceeds the capacity sets its alignment-overflow
+flag and restarts its alignment state instead of sending stale samples.
+
+Floorplan
+---------
+
+The first sizes use 0.12 um2 per synthesized cell and are recomputed from
+each synthesis in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - figure
+   * - partition core
+     - (70,000 x 0.12 um2 + 2 x 1,556 um2 of macros) / 0.64
+     - about 18,000 um2, 182 x 99 um
+   * - centre region
+     - 8 macros of 702 um2 and most of the top's 25,000 cells
+     - about 131 x 99 um
+   * - channels
+     - north and south 10 um, 5 um between blocks
+     - never over 10 um
+   * - die
+     - 4 x 182 + 131 + 4 x 5 + margins wide, 99 + 2 x 10 high
+     - about 892 x 119 um (7.5 : 1)
+
+From west to east the row is P0, P1, centre, P2, P3. Data flows from each
+partition's outer edge to its inner edge, which faces the centre. In a
+partition the two history macros stand stacked against the outer edge with
+their pin edges facing inward. Ingress and window registers sit beside the
+macro pins, the lanes fill the middle, and the egress, pilot and settings
+registers line the inner edge. Copies 2 and 3 are mirrored about the y axis,
+so their inner edge is their local east edge too. In the centre the west
+bank (carriers 0 and 1) and the east bank (carriers 2 and 3) each hold four
+alignment macros in two columns whose pin edges face a shared logic
+channel. The merge, register file, APB bridge and BIST control sit between
+the banks, and the output registers along the south edge.
+
+DDC inputs enter on the north edge above their partition. The FFT bus and
+the pilots use the middle third of the south edge, and APB and test pins the
+west edge. P0 and P3 outputs, pilots and status run to the centre along the
+south channel, and their settings along the north channel, in two register
+stages so that no wire is longer than 250 um. A partition routes on M1 to M6
+and the top on M1 to M7. Over a partition only M7 is free to the top, so
+horizontal top wiring stays in the channels.
+
+Power grid and IR drop
+----------------------
+
+The specification allows 3% of the supply per rail at 1.2 times the power
+under the virus workload, which is 2.5% at virus power. The drops of the two
+levels add, so the limit is shared as 1.9% for the top (bumps to partition
+pins, and the top's own cells) and 0.6% inside a partition (its pins to its
+cells).
+
+Bumps are 16 um pads on a 50 um lattice over the whole die, placed to fit
+the most whole pads and centred. On an 892 x 119 um die, 18 columns fit
+(17 x 50 + 16 = 866 um) with 13 um margins, at x = 21 + 50 i um, and 3 rows
+fit (116 um) at y = 9.5, 59.5 and 109.5 um. That gives 54 bumps, 27 per
+rail. The bump in column i and row j is VDD when i + j is even and VSS
+otherwise. Feed points are the M9 straps inside each pad.
+
+M8 (horizontal) and M9 (vertical) carry power only, as dense meshes. M7
+straps reach down to the partitions' M6 power pins over their whole area.
+Each partition has M1 and M2 rails, M5 vertical and M6 horizontal straps.
+The grid is sized uniformly from the bumps first. The drop peaks over the
+lane multipliers, the centre macro banks and the end columns of the die,
+where each rail has fewer bumps and the history macros of P0 and P3 sit, so
+M8 and M9 are reinforced over the end columns from the start. Hot spots that
+the virus shows are then cleared locally with added straps and vias and by
+spreading clock buffers, and the worst drop per rail and its location are
+recorded before and after each fix.
+
+Clock trees
+-----------
+
+Each partition's ``clk`` pin sits at the middle of its north edge. Its tree
+is bounded to 60 ps of skew, and the SRAM clock pins hang on the register
+tree rather than on a separate macro tree. The top's ``clk`` pin is at the
+middle of the die's north edge. A trunk in the north channel reaches the
+four partition pins with matched delay and taps the centre tree, whose
+insertion delay is matched to a partition's pin arrival plus its internal
+insertion, so skew through the hierarchy stays within 120 ps.
+
+Port budgets count from the mean clock arrival at the port registers, and
+sign-off holds those registers to about 30 ps of their mean. A partition
+tree that meets its 60 ps bound could still put the ingress registers at the
+outer edge 60 ps away from the egress and pilot registers at the inner edge.
+The port registers of each level are therefore balanced as one group, within
+25 ps of their mean arrival at every corner. ``apb_clk`` enters on the west
+edge and feeds only the bridge.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - reference
+   * - DDC inputs
+     - 240 ps input delay
+     - mean clock arrival at the port registers
+   * - pilot slopes
+     - 300 ps input delay
+     - mean clock arrival
+   * - FFT output
+     - 270 ps output delay
+     - mean clock arrival
+   * - APB
+     - 5 ns in and out
+     - ``apb_clk``
+   * - APB to core crossing
+     - one core period from launch to the first synchronizer stage
+     - 
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV and 20 ps of
+uncertainty, hold at SS and FF with 8 ps. Every partition port other than the
+clock and the test controls is registered on both sides of the boundary, so
+a boundary path is one register to one register over a short wire.
+
+Test
+----
+
+Every flop is a scan flop. Chains stay in one clock domain, so no lock-up
+latches are needed: each partition has 8 chains, and the top has 4 core
+chains and 1 APB chain, 37 chains at the top ports. Clock gates are kit ICG
+cells behind a wrapper, with their test enable on ``scan_en``. Synchronizers
+are two flops behind a wrapper and never end a chain. Memory BIST runs a
+March C- test on each macro at the core clock. The top's controller starts
+its own eight macros and the four partitions' controllers in parallel, from
+a register bit or from ``mbist_start``, and reports on ``mbist_done``,
+``mbist_fail`` and in the register file. A BIST run clears every carrier
+enable, so traffic during BIST is dropped and nothing stale is marked valid
+afterwards.
