@@ -163,12 +163,28 @@ module gs_apb_bridge (
     .q           (read_hold)
   );
 
+  // Read data into the APB domain
+  // We sample the held read data in every cycle of the wait. In the cycle
+  // that ack_sync first shows the acknowledge, read_hold has been stable for
+  // at least one APB period, so the sample taken at that edge is clean and no
+  // extra cycle is spent.
+  logic [31:0] read_data;
+
+  gs_gated_reg #(.WIDTH(32)) u_read_data (
+    .clk         (apb_clk),
+    .rst_n       (1'b1),
+    .test_enable (scan_en),
+    .load        (state == WAIT),
+    .d           (read_hold),
+    .q           (read_data)
+  );
+
   // Response
   // The raw reset port also gates the response, because the synchronized
   // reset reaches the state register two cycles late.
   assign apb_pready  = (answered || refused) && apb_rst_n;
   assign apb_pslverr = refused && apb_rst_n;
-  assign apb_prdata  = (answered && !hold_write && apb_rst_n) ? read_hold : '0;
+  assign apb_prdata  = (answered && !hold_write && apb_rst_n) ? read_data : '0;
 
   // Handshake checks
   a_req_waits_for_ack_low: assert property (
