@@ -1,9 +1,9 @@
 // One Farrow branch: six fixed taps on one component, three stages.
 // Each constant multiply is written as its canonical signed digits, one
-// shifted copy of the sample per nonzero digit, so the products are short
-// adder trees and never general multipliers. Stage 1 forms the six
-// products, stage 2 adds them in two groups of three and stage 3 adds the
-// groups and drops the 11 fraction bits that the branch does not keep.
+// shifted copy of the sample per nonzero digit, so synthesis sees short
+// adder trees and never a general multiplier. Stage 1 adds the digit terms
+// of each pair of taps, and stage 2 adds the three pair sums and drops the
+// 11 fraction bits that the branch does not keep.
 module src_farrow_branch
   import src_farrow_pkg::*;
 #(
@@ -27,55 +27,66 @@ module src_farrow_branch
     );
   end
 
-  // Constant multiplies
-  logic signed [PRODUCT_W-1:0] product_next [TAPS];
-  logic signed [PRODUCT_W-1:0] product [TAPS];
+  // Constant multiplies and group sums
+  localparam int GROUPS = 3;
+  localparam int GROUP_TAPS = TAPS / GROUPS;
+
+  logic signed [SUM_W-1:0] term [TAPS][DIGITS];
+  logic signed [SUM_W-1:0] group_sum [GROUPS];
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-    logic signed [PRODUCT_W-1:0] sample;
-    logic signed [PRODUCT_W-1:0] term [DIGITS];
+    logic signed [SUM_W-1:0] sample;
 
-    assign sample = PRODUCT_W'($signed(taps[tap*SAMPLE_W +: SAMPLE_W]));
+    assign sample = SUM_W'($signed(taps[tap*SAMPLE_W +: SAMPLE_W]));
 
     for (genvar position = 0; position < DIGITS; position++) begin : g_digit
       localparam int DIGIT = csd_digit(coefficient(BRANCH, tap), position);
       if (DIGIT > 0) begin : g_plus
-        assign term[position] = sample <<< position;
+        assign term[tap][position] = sample <<< position;
       end else if (DIGIT < 0) begin : g_minus
-        assign term[position] = -(sample <<< position);
+        assign term[tap][position] = -(sample <<< position);
       end else begin : g_zero
-        assign term[position] = '0;
+        assign term[tap][position] = '0;
       end
     end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic signed [SUM_W-1:0] group_next;
 
     always_comb begin
-      product_next[tap] = '0;
-      for (int position = 0; position < DIGITS; position++) begin
-        product_next[tap] = product_next[tap] + term[position];
+      group_next = '0;
+      for (int tap = group * GROUP_TAPS; tap < (group + 1) * GROUP_TAPS; tap++) begin
+        for (int position = 0; position < DIGITS; position++) begin
+          group_next = group_next + term[tap][position];
+        end
       end
     end
 
     always_ff @(posedge stage_clk[0]) begin
-      product[tap] <= product_next[tap];
+      group_sum[group] <= group_next;
     end
-  end
-
-  // Adder tree
-  logic signed [SUM_W-1:0] lower_sum;
-  logic signed [SUM_W-1:0] upper_sum;
-
-  always_ff @(posedge stage_clk[1]) begin
-    lower_sum <= SUM_W'(product[0]) + SUM_W'(product[1]) + SUM_W'(product[2]);
-    upper_sum <= SUM_W'(product[3]) + SUM_W'(product[4]) + SUM_W'(product[5]);
   end
 
   // Final sum and scaling
   logic signed [SUM_W-1:0] total;
+  logic signed [V_W-1:0]   v_early;
 
-  assign total = lower_sum + upper_sum;
+  always_comb begin
+    total = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      total = total + group_sum[group];
+    end
+  end
 
+  always_ff @(posedge stage_clk[1]) begin
+    v_early <= V_W'(total >>> BRANCH_SHIFT);
+  end
+
+  // Stage 3 only holds v. Two stages are enough for the adds, and the third
+  // keeps the branch at the three cycles that the lane latency counts on.
   always_ff @(posedge stage_clk[2]) begin
-    v <= V_W'(total >>> BRANCH_SHIFT);
+    v <= v_early;
   end
 
 endmodule

@@ -7,7 +7,6 @@ package src_farrow_pkg;
 
   // Branch filters
   localparam int DIGITS = 17;
-  localparam int PRODUCT_W = 32;
   localparam int SUM_W = 33;
   localparam int BRANCH_SHIFT = 11;
   localparam int V_W = 22;
@@ -16,9 +15,10 @@ package src_farrow_pkg;
   // Every Horner value stays below 1,672,291 in magnitude (the worst case of
   // v[2] + mu * v[3] is at mu = 0), so H_W equals V_W and no step can overflow.
   localparam int MU_W = 16;
-  localparam int MU_HALF_W = MU_W / 2;
+  localparam int MU_PARTS = 2;
+  localparam int MU_PART_W = MU_W / MU_PARTS;
   localparam int H_W = 22;
-  localparam int PARTIAL_W = H_W + MU_HALF_W;
+  localparam int PARTIAL_W = H_W + MU_PART_W;
   localparam int HORNER_PRODUCT_W = H_W + MU_W;
 
   // Output rounding

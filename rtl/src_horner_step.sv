@@ -1,5 +1,5 @@
 // One Horner step, h_out = v + ((h_in * mu) >>> 16), over three stages.
-// Stage 1 multiplies h_in by the two bytes of mu, stage 2 adds the two
+// Stage 1 multiplies h_in by each part of mu, stage 2 adds the shifted
 // partial products and keeps the integer part, and stage 3 adds v, which
 // rides along through the first two stages.
 module src_horner_step
@@ -26,18 +26,20 @@ module src_horner_step
   end
 
   // Partial products
-  logic signed [MU_HALF_W:0]    mu_low;
-  logic signed [MU_HALF_W:0]    mu_high;
-  logic signed [PARTIAL_W-1:0]  partial_low;
-  logic signed [PARTIAL_W-1:0]  partial_high;
-  logic signed [V_W-1:0]        v_product;
+  logic signed [PARTIAL_W-1:0] partial [MU_PARTS];
+  logic signed [V_W-1:0]       v_product;
 
-  assign mu_low = $signed({1'b0, mu[MU_HALF_W-1:0]});
-  assign mu_high = $signed({1'b0, mu[MU_W-1:MU_HALF_W]});
+  for (genvar part = 0; part < MU_PARTS; part++) begin : g_part
+    logic signed [MU_PART_W:0] mu_part;
+
+    assign mu_part = $signed({1'b0, mu[part*MU_PART_W +: MU_PART_W]});
+
+    always_ff @(posedge stage_clk[0]) begin
+      partial[part] <= h_in * mu_part;
+    end
+  end
 
   always_ff @(posedge stage_clk[0]) begin
-    partial_low <= h_in * mu_low;
-    partial_high <= h_in * mu_high;
     v_product <= v_in;
   end
 
@@ -46,7 +48,12 @@ module src_horner_step
   logic signed [H_W-1:0]              scaled;
   logic signed [V_W-1:0]              v_scaled;
 
-  assign product = (HORNER_PRODUCT_W'(partial_high) <<< MU_HALF_W) + HORNER_PRODUCT_W'(partial_low);
+  always_comb begin
+    product = '0;
+    for (int part = 0; part < MU_PARTS; part++) begin
+      product = product + (HORNER_PRODUCT_W'(partial[part]) <<< (part * MU_PART_W));
+    end
+  end
 
   always_ff @(posedge stage_clk[1]) begin
     scaled <= product[HORNER_PRODUCT_W-1:MU_W];
