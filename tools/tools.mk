@@ -1,0 +1,26 @@
+# Tool commands and their options, for the Makefile and flow/flow.mk
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH         = gatesyn
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_SUMMARY = tools/synth_summary.py
+SYNTH_EFFORT ?= medium
+SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route
+# The flow runs the stock ORFS makefile with this in place of openroad.
+PNR_EXE = /usr/local/bin/laypnr
+
+# Simulator
+# Four-state runs, one thread each, so that the two benches can run side
+# by side.
+SIM       = poppy sim
+SIM_SEED ?= 1
+SIM_OPTS  = --threads 1 --seed $(SIM_SEED)
+
+# Equivalence checking
+EQUIV          = eqcheck
+EQUIV_TEMPLATE = tools/equiv.yaml.in
+EQUIV_WALL_S  ?= 3000
