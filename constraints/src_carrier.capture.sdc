@@ -1,0 +1,4 @@
+# src_carrier, capture mode
+
+set sdc_mode capture
+source [file join [file dirname [info script]] src_carrier.sdc]
