@@ -53,7 +53,9 @@ module gemshorn_src (
   // synchronizer.
   logic       core_rst_n_sync;
   logic [3:0] carrier_rst_n;
-  logic       top_rst_n;
+  logic       bridge_rst_n;
+  logic       regfile_rst_n;
+  logic       bist_rst_n;
   logic [3:0] lane_rst_n;
 
   reset_sync u_core_reset_sync (
@@ -65,7 +67,9 @@ module gemshorn_src (
 
   always_ff @(posedge clk) begin
     carrier_rst_n <= {4{core_rst_n_sync}};
-    top_rst_n     <= core_rst_n_sync;
+    bridge_rst_n  <= core_rst_n_sync;
+    regfile_rst_n <= core_rst_n_sync;
+    bist_rst_n    <= core_rst_n_sync;
     lane_rst_n    <= {4{core_rst_n_sync}};
   end
 
@@ -101,7 +105,7 @@ module gemshorn_src (
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .clk         (clk),
-    .rst_n       (top_rst_n),
+    .rst_n       (bridge_rst_n),
     .reg_valid   (reg_valid),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -132,7 +136,7 @@ module gemshorn_src (
 
   gs_regfile u_regfile (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (regfile_rst_n),
     .scan_en          (scan_en),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
@@ -176,7 +180,7 @@ module gemshorn_src (
 
   gs_bist_ctrl #(.UNITS(8)) u_bist_ctrl (
     .clk        (clk),
-    .rst_n      (top_rst_n),
+    .rst_n      (bist_rst_n),
     .request    (bist_request),
     .port_start (mbist_start_sync),
     .run_begin  (bist_begin),

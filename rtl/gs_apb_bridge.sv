@@ -124,18 +124,23 @@ module gs_apb_bridge (
   end
 
   // Core side
-  logic        take;
+  // The request is captured, then held for one cycle before reg_valid, so
+  // that the register file can decode the address from registers.
   logic        capture;
+  logic        settle;
+  logic        take;
   logic [31:0] read_hold;
 
-  assign capture = req_sync && !ack && !take;
+  assign capture = req_sync && !ack && !settle && !take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take <= 1'b0;
-      ack  <= 1'b0;
+      settle <= 1'b0;
+      take   <= 1'b0;
+      ack    <= 1'b0;
     end else begin
-      take <= capture;
+      settle <= capture;
+      take   <= settle;
       if (take)           ack <= 1'b1;
       else if (!req_sync) ack <= 1'b0;
     end
@@ -200,6 +205,9 @@ module gs_apb_bridge (
     @(posedge apb_clk) disable iff (!apb_reset_n) apb_pready |=> !apb_pready);
   a_ack_follows_take: assert property (
     @(posedge clk) disable iff (!rst_n) (!ack && !take) |=> !ack);
+  a_request_stable_at_take: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    settle |=> $stable(reg_addr) && $stable(reg_wdata) && $stable(reg_write));
   a_ack_held_with_req: assert property (
     @(posedge clk) disable iff (!rst_n) (ack && req_sync) |=> ack);
   a_read_hold_stable: assert property (

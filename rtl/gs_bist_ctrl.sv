@@ -22,14 +22,17 @@ module gs_bist_ctrl #(
 );
 
   // Port edge
+  // A port held high through reset is not taken as a start.
   logic port_before;
+  logic port_rise;
 
   always_ff @(posedge clk) begin
     port_before <= port_start;
+    if (!rst_n) port_rise <= 1'b0;
+    else        port_rise <= port_start && !port_before;
   end
 
-  // A port held high through reset is not taken as a start
-  assign run_begin = rst_n && (request || (port_start && !port_before));
+  assign run_begin = request || port_rise;
 
   // Unit tracking
   logic [UNITS-1:0] done_before;

@@ -1,8 +1,11 @@
 // Register file in the core clock domain
 //
-// One access arrives per reg_valid pulse from the APB bridge. Writes land at
-// the end of that cycle and reads return the registers as they were during
-// it. Per-carrier settings sit on gated clocks that open only for their own
+// One access arrives per reg_valid pulse from the APB bridge, whose address
+// and data are held from the cycle before the pulse until the next access.
+// The address is decoded into registers in that earlier cycle. Reads return
+// the registers as they were in the pulse cycle, and writes land at the end
+// of the cycle after it, which keeps the decode off the clock gate enables.
+// Per-carrier settings sit on gated clocks that open only for their own
 // write, and settings_update marks the cycle after any such write so that the
 // link stages downstream can be gated the same way.
 module gs_regfile (
@@ -57,32 +60,53 @@ module gs_regfile (
 
   // Address decode
   // Carrier N occupies words 0x40 + 8N to 0x47 + 8N (bytes 0x100 + 0x20 N).
-  logic       write;
-  logic       carrier_space;
-  logic [1:0] carrier;
-  logic [2:0] index;
+  logic       select_id;
+  logic       select_control;
+  logic       select_bist;
+  logic [3:0] select_carrier;
+  logic [7:0] select_index;
+
+  always_ff @(posedge clk) begin
+    select_id      <= (reg_addr == ADDR_ID);
+    select_control <= (reg_addr == ADDR_CONTROL);
+    select_bist    <= (reg_addr == ADDR_BIST);
+    for (int c = 0; c < 4; c++) begin
+      select_carrier[c] <= (reg_addr[9:5] == 5'b00010) && (reg_addr[4:3] == 2'(c));
+    end
+    for (int k = 0; k < 8; k++) begin
+      select_index[k] <= (reg_addr[2:0] == 3'(k));
+    end
+  end
+
+  // Write strobes
+  logic            write;
   logic [3:0][7:0] carrier_write;
+  logic            control_write;
+  logic            bist_write;
 
-  assign write         = reg_valid && reg_write;
-  assign carrier_space = (reg_addr[9:5] == 5'b00010);
-  assign carrier       = reg_addr[4:3];
-  assign index         = reg_addr[2:0];
+  assign write = reg_valid && reg_write;
 
-  always_comb begin
-    carrier_write = '0;
-    if (write && carrier_space) carrier_write[carrier][index] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carrier_write <= '0;
+      control_write <= 1'b0;
+      bist_write    <= 1'b0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        carrier_write[c] <= (write && select_carrier[c]) ? select_index : 8'd0;
+      end
+      control_write <= write && select_control;
+      bist_write    <= write && select_control && reg_wdata[8];
+    end
   end
 
   // Control
-  logic control_write;
-
-  assign control_write = write && (reg_addr == ADDR_CONTROL);
-  assign bist_request  = control_write && reg_wdata[8];
+  assign bist_request = bist_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= '0;
-    end else if (bist_request || bist_begin) begin
+    end else if (bist_write || bist_begin) begin
       enable <= '0;
     end else if (control_write && !bist_busy) begin
       enable <= reg_wdata[3:0];
@@ -100,42 +124,48 @@ module gs_regfile (
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     logic start;
+    logic carrier_rst_n;
 
     assign start = enable[c] && !enable_before[c];
 
+    // Local reset copy, to split the reset fanout
+    always_ff @(posedge clk) begin
+      carrier_rst_n <= rst_n;
+    end
+
     gs_gated_reg #(.WIDTH(25), .RESET_VALUE(25'h100_0000)) u_step (
-      .clk (clk), .rst_n (rst_n), .test_enable (scan_en),
+      .clk (clk), .rst_n (carrier_rst_n), .test_enable (scan_en),
       .load (carrier_write[c][REG_STEP]), .d (reg_wdata[24:0]), .q (step[c])
     );
 
     gs_gated_reg #(.WIDTH(9), .RESET_VALUE(9'd64)) u_depth (
-      .clk (clk), .rst_n (rst_n), .test_enable (scan_en),
+      .clk (clk), .rst_n (carrier_rst_n), .test_enable (scan_en),
       .load (carrier_write[c][REG_DEPTH]), .d (reg_wdata[8:0]), .q (depth[c])
     );
 
     gs_gated_reg #(.WIDTH(24)) u_offset (
-      .clk (clk), .rst_n (rst_n), .test_enable (scan_en),
+      .clk (clk), .rst_n (carrier_rst_n), .test_enable (scan_en),
       .load (carrier_write[c][REG_OFFSET]), .d (reg_wdata[23:0]), .q (offset[c])
     );
 
     gs_gated_reg #(.WIDTH(10)) u_align (
-      .clk (clk), .rst_n (rst_n), .test_enable (scan_en),
+      .clk (clk), .rst_n (carrier_rst_n), .test_enable (scan_en),
       .load (carrier_write[c][REG_ALIGN]), .d (reg_wdata[9:0]), .q (align[c])
     );
 
     gs_gated_reg #(.WIDTH(10), .RESET_VALUE({5'd16, 5'd8})) u_gain (
-      .clk (clk), .rst_n (rst_n), .test_enable (scan_en),
+      .clk (clk), .rst_n (carrier_rst_n), .test_enable (scan_en),
       .load (carrier_write[c][REG_GAIN]), .d ({reg_wdata[12:8], reg_wdata[4:0]}),
       .q ({ki[c], kp[c]})
     );
 
     gs_gated_reg #(.WIDTH(10)) u_jump (
-      .clk (clk), .rst_n (rst_n), .test_enable (scan_en),
+      .clk (clk), .rst_n (carrier_rst_n), .test_enable (scan_en),
       .load (carrier_write[c][REG_JUMP]), .d (reg_wdata[9:0]), .q (jump[c])
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!carrier_rst_n) begin
         jump_valid[c]      <= 1'b0;
         settings_update[c] <= 1'b0;
       end else begin
@@ -155,39 +185,42 @@ module gs_regfile (
     assign clear  = carrier_write[c][REG_FLAGS] ? reg_wdata[4:0] : 5'd0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) flags[c] <= '0;
+      if (!carrier_rst_n) flags[c] <= '0;
       else        flags[c] <= (flags[c] & ~clear) | events;
     end
 
     // Slip counter, cleared at the enable's rising edge
     gs_gated_reg #(.WIDTH(16)) u_slips (
-      .clk (clk), .rst_n (rst_n), .test_enable (scan_en),
+      .clk (clk), .rst_n (carrier_rst_n), .test_enable (scan_en),
       .load (start || slip[c]), .d (start ? 16'd0 : slips[c] + 16'd1), .q (slips[c])
     );
   end
 
   // Read mux
+  // An AND-OR over the registered selects.
+  logic [3:0][7:0][31:0] carrier_words;
+
   always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      carrier_words[c]              = '0;
+      carrier_words[c][REG_STEP]    = 32'(step[c]);
+      carrier_words[c][REG_DEPTH]   = 32'(depth[c]);
+      carrier_words[c][REG_OFFSET]  = 32'(offset[c]);
+      carrier_words[c][REG_ALIGN]   = 32'(align[c]);
+      carrier_words[c][REG_GAIN]    = 32'({ki[c], 3'b000, kp[c]});
+      carrier_words[c][REG_JUMP]    = 32'(jump[c]);
+      carrier_words[c][REG_FLAGS]   = 32'(flags[c]);
+      carrier_words[c][REG_SLIPS]   = 32'(slips[c]);
+    end
+
     reg_rdata = '0;
-    if (carrier_space) begin
-      case (index)
-        3'(REG_STEP):   reg_rdata[24:0] = step[carrier];
-        3'(REG_DEPTH):  reg_rdata[8:0]  = depth[carrier];
-        3'(REG_OFFSET): reg_rdata[23:0] = offset[carrier];
-        3'(REG_ALIGN):  reg_rdata[9:0]  = align[carrier];
-        3'(REG_GAIN):   {reg_rdata[12:8], reg_rdata[4:0]} = {ki[carrier], kp[carrier]};
-        3'(REG_JUMP):   reg_rdata[9:0]  = jump[carrier];
-        3'(REG_FLAGS):  reg_rdata[4:0]  = flags[carrier];
-        3'(REG_SLIPS):  reg_rdata[15:0] = slips[carrier];
-        default:        reg_rdata = '0;
-      endcase
-    end else begin
-      case (reg_addr)
-        ADDR_ID:      reg_rdata = ID_VALUE;
-        ADDR_CONTROL: reg_rdata[3:0] = enable;
-        ADDR_BIST:    reg_rdata[2:0] = {bist_fail, bist_done, bist_busy};
-        default:      reg_rdata = '0;
-      endcase
+    if (select_id)      reg_rdata |= ID_VALUE;
+    if (select_control) reg_rdata |= 32'(enable);
+    if (select_bist)    reg_rdata |= 32'({bist_fail, bist_done, bist_busy});
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (select_carrier[c] && select_index[k]) reg_rdata |= carrier_words[c][k];
+      end
     end
   end
 
