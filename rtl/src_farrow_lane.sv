@@ -1,5 +1,5 @@
 // One interpolator lane: the cubic Farrow structure on I and Q of one layer.
-// Four branches per component give v[0] to v[3] after three stages, and
+// The branches of each component give v[0] to v[3] after three stages, and
 // three Horner steps of three stages each fold them in mu, so a sample
 // leaves exactly 12 cycles after it enters. Only the valid chain has a reset.
 // Every wide stage register loads on a clock gated by the valid of the data
@@ -52,8 +52,8 @@ module src_farrow_lane
   end
 
   // mu delay, shared by I and Q
-  // Each stage register sits in its own block because each stage has its own
-  // gated clock, and simulators reject one array written under several clocks.
+  // Each delay register sits in a block of its own because each stage has its
+  // own gated clock, and simulators reject one array written under several clocks.
   logic [MU_W-1:0] mu_delay [LATENCY-STEP_STAGES:0];
 
   assign mu_delay[0] = in_mu;
@@ -78,9 +78,9 @@ module src_farrow_lane
   assign out_q = component_out[1];
 
   for (genvar component = 0; component < 2; component++) begin : g_component
-    logic signed [V_W-1:0] v [BRANCHES];
+    logic signed [V_W-1:0] v [1:BRANCHES-1];
 
-    for (genvar branch = 0; branch < BRANCHES; branch++) begin : g_branch
+    for (genvar branch = 1; branch < BRANCHES; branch++) begin : g_branch
       src_farrow_branch #(
         .BRANCH (branch)
       ) u_branch (
@@ -92,12 +92,26 @@ module src_farrow_lane
       );
     end
 
-    // v[1] waits for one Horner step and v[0] for two
+    // Branch 0 has the single tap 2^14 on x[p+2], so v[0] is that sample
+    // times 8, and a delay of the 16-bit sample takes the place of its filter.
+    logic signed [SAMPLE_W-1:0] centre_delay [BRANCH_STAGES+2*STEP_STAGES:0];
+
+    assign centre_delay[0] = component_taps[component][CENTRE*SAMPLE_W +: SAMPLE_W];
+
+    for (genvar stage = 1; stage <= BRANCH_STAGES + 2 * STEP_STAGES; stage++) begin : g_centre
+      logic signed [SAMPLE_W-1:0] sample;
+
+      always_ff @(posedge delay_clk[stage]) begin
+        sample <= centre_delay[stage-1];
+      end
+
+      assign centre_delay[stage] = sample;
+    end
+
+    // v[1] waits for one Horner step
     logic signed [V_W-1:0] v1_delay [BRANCH_STAGES+STEP_STAGES:BRANCH_STAGES];
-    logic signed [V_W-1:0] v0_delay [BRANCH_STAGES+2*STEP_STAGES:BRANCH_STAGES];
 
     assign v1_delay[BRANCH_STAGES] = v[1];
-    assign v0_delay[BRANCH_STAGES] = v[0];
 
     for (genvar stage = BRANCH_STAGES + 1; stage <= BRANCH_STAGES + STEP_STAGES; stage++) begin : g_v1
       logic signed [V_W-1:0] v1;
@@ -107,16 +121,6 @@ module src_farrow_lane
       end
 
       assign v1_delay[stage] = v1;
-    end
-
-    for (genvar stage = BRANCH_STAGES + 1; stage <= BRANCH_STAGES + 2 * STEP_STAGES; stage++) begin : g_v0
-      logic signed [V_W-1:0] v0;
-
-      always_ff @(posedge delay_clk[stage]) begin
-        v0 <= v0_delay[stage-1];
-      end
-
-      assign v0_delay[stage] = v0;
     end
 
     // Horner steps
@@ -148,7 +152,7 @@ module src_farrow_lane
       .scan_en (scan_en),
       .load    (valid[LATENCY-1:LATENCY-STEP_STAGES]),
       .h_in    (h1),
-      .v_in    (v0_delay[BRANCH_STAGES+2*STEP_STAGES]),
+      .v_in    (V_W'(centre_delay[BRANCH_STAGES+2*STEP_STAGES]) <<< CENTRE_SHIFT),
       .mu      (mu_delay[BRANCH_STAGES+2*STEP_STAGES]),
       .h_out   (component_out[component])
     );

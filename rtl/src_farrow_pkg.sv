@@ -4,11 +4,14 @@ package src_farrow_pkg;
   localparam int TAPS = 6;
   localparam int BRANCHES = 4;
   localparam int SAMPLE_W = 16;
+  localparam int CENTRE = 2;
 
   // Branch filters
   localparam int DIGITS = 17;
   localparam int SUM_W = 33;
+  localparam int COEFF_FRAC = 14;
   localparam int BRANCH_SHIFT = 11;
+  localparam int CENTRE_SHIFT = COEFF_FRAC - BRANCH_SHIFT;
   localparam int V_W = 22;
 
   // Horner steps
