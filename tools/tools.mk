@@ -13,6 +13,10 @@ SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
 # The flow runs the stock ORFS makefile with this in place of openroad.
 PNR_EXE = /usr/local/bin/laypnr
 
+# The router's tree builder spends skew on timing unless -max_skew bounds
+# it. The bound itself is a setting of each level's flow configuration.
+PNR_CTS_ARGS = -max_skew $(CTS_SKEW_LIMIT)
+
 # Simulator
 # Four-state runs, one thread each, so that the two benches can run side
 # by side.
