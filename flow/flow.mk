@@ -1,0 +1,123 @@
+# Physical design of the partition and the top on OpenROAD-flow-scripts
+
+FLOW_LEVELS  := src_carrier gemshorn_src
+FLOW_THREADS := 6
+FLOW_CORNERS := slow fast
+FLOW_STAGES  := floorplan place cts grt route final
+
+PROJECT_DIR := $(CURDIR)
+BUILD_DIR   := $(CURDIR)/build
+
+# The partition view that the top reads. An early top placement can take
+# the views of a placed partition (CARRIER_VIEW_STAGE=3_place).
+CARRIER_VIEW_STAGE ?= 6_final
+
+flow_out = $(BUILD_DIR)/$(1)/flow
+flow_results = $(BUILD_DIR)/$(1)/flow/results
+flow_config = $(PROJECT_DIR)/flow/$(1)/config.mk
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(call flow_config,$(1)) \
+	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+	CARRIER_VIEW_STAGE=$(CARRIER_VIEW_STAGE) \
+	PNR_CTS_ARGS='$(value PNR_CTS_ARGS)' \
+	RESULTS_DIR=$(call flow_results,$(1)) \
+	LOG_DIR=$(call flow_out,$(1))/logs \
+	REPORTS_DIR=$(call flow_out,$(1))/reports \
+	OBJECTS_DIR=$(call flow_out,$(1))/objects \
+	NUM_CORES=$(FLOW_THREADS)
+
+# A script of our own, run in the flow's environment
+#   $(1) level, $(2) script, $(3) log name, $(4) further settings
+orfs_run = $(call orfs,$(1)) OPENROAD_EXE=$(PNR_EXE) $(4) run \
+	RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3)
+
+stage_inputs = $(PROJECT_DIR)/flow/scripts/stage_inputs.sh
+
+.PHONY: flow-tools-check
+flow-tools-check:
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+
+# Stages
+# Each stage reruns only when the content of its inputs changes: the
+# previous database, the stage's part of config.mk and every project file
+# that part names. A stage writes its database and a DEF of it.
+#   $(1) level, $(2) stage, $(3) database stem, $(4) previous database,
+#   $(5) config.mk label that ends the stage's part, $(6) flow targets
+define flow_stage
+$(call flow_out,$(1))/$(2).inputs: $(4) FORCE | flow-tools-check
+	@mkdir -p $$(dir $$@)
+	@$(stage_inputs) $(call flow_config,$(1)) '$(5)' $$@ \
+		$(PROJECT_DIR) $(BUILD_DIR) $(4)
+
+$(call flow_results,$(1))/$(3).odb: $(call flow_out,$(1))/$(2).inputs
+	$(call orfs,$(1)) OPENROAD_EXE=$(PNR_EXE) $(6)
+	$(call orfs_run,$(1),write_def.tcl,$(3)_def,STAGE_STEM=$(3))
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call flow_results,$(1))/$(3).odb
+endef
+
+define flow_level
+$(eval $(call flow_stage,$(1),synth,1_synth,\
+	,# Floorplan,do-yosys do-1_synth))
+$(eval $(call flow_stage,$(1),floorplan,2_floorplan,\
+	$(call flow_results,$(1))/1_synth.odb,# Placement,do-floorplan))
+$(eval $(call flow_stage,$(1),place,3_place,\
+	$(call flow_results,$(1))/2_floorplan.odb,# Clock tree,do-place))
+$(eval $(call flow_stage,$(1),cts,4_cts,\
+	$(call flow_results,$(1))/3_place.odb,# Routing,do-cts))
+$(eval $(call flow_stage,$(1),grt,5_1_grt,\
+	$(call flow_results,$(1))/4_cts.odb,# Detailed routing,do-5_1_grt))
+$(eval $(call flow_stage,$(1),route,5_route,\
+	$(call flow_results,$(1))/5_1_grt.odb,# Finishing,\
+	do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,$(1),final,6_final,\
+	$(call flow_results,$(1))/5_route.odb,# Views,\
+	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+
+.PHONY: image-$(1)
+image-$(1): $(call flow_results,$(1))/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) OPENROAD_EXE=$$$$(command -v openroad) \
+		STAGE_STEM=3_place IMAGE_FILE=$(call flow_out,$(1))/$(1)_placed.png run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=3_place_image
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# The flow starts from the synthesized netlist, under the name that the
+# synthesis rules give it.
+$(foreach level,$(FLOW_LEVELS),$(eval \
+	$(call flow_out,$(level))/synth.inputs: build/$(level)/synth/$(level).v))
+
+# Partition views
+# Liberty is written one corner a session, because with both corners
+# loaded the fast view takes the slow clock-to-output and hides hold at
+# the top.
+CARRIER_FINAL := $(BUILD_DIR)/src_carrier/views
+
+$(BUILD_DIR)/src_carrier/flow/views.inputs: FORCE | flow-tools-check
+	@mkdir -p $(dir $@)
+	@$(stage_inputs) $(call flow_config,src_carrier) '' $@ \
+		$(PROJECT_DIR) $(BUILD_DIR) \
+		$(call flow_results,src_carrier)/$(CARRIER_VIEW_STAGE).odb \
+		$(PROJECT_DIR)/flow/scripts/write_views.tcl
+
+$(CARRIER_FINAL)/src_carrier.lef: $(BUILD_DIR)/src_carrier/flow/views.inputs
+	@mkdir -p $(CARRIER_FINAL)
+	$(foreach corner,$(FLOW_CORNERS),\
+		$(call orfs_run,src_carrier,write_views.tcl,views_$(corner),\
+		CORNERS=$(corner) STAGE_STEM=$(CARRIER_VIEW_STAGE) VIEW_DIR=$(CARRIER_FINAL)) &&) true
+	cp $(call flow_results,src_carrier)/$(CARRIER_VIEW_STAGE).v $(CARRIER_FINAL)/src_carrier.v
+	if [ -f $(call flow_results,src_carrier)/6_final.gds ]; then \
+		cp $(call flow_results,src_carrier)/6_final.gds $(CARRIER_FINAL)/src_carrier.gds; fi
+
+.PHONY: views-src_carrier
+views-src_carrier: $(CARRIER_FINAL)/src_carrier.lef
+
+# The top's synthesis stage reads the partition views.
+$(BUILD_DIR)/gemshorn_src/flow/synth.inputs: $(CARRIER_FINAL)/src_carrier.lef
+
+.PHONY: FORCE
+FORCE:

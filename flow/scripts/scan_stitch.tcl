@@ -1,0 +1,134 @@
+# Scan chains, stitched by location after the first global placement
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        utl::error FLW 920 "no port $name"
+    }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    set pin [$inst findITerm QN]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_qn"]
+        $pin connect $net
+    }
+    return $net
+}
+
+# Removes a net that drives nothing, with its driver if that is a tie cell
+# or a buffer, and so on up the buffer's input.
+proc remove_dangling {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} return
+        set driver [$pin getInst]
+    }
+    set upstream ""
+    if {$driver ne ""} {
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(TIE|BUF|HB)} $master]} return
+        set input [$driver findITerm A]
+        if {$input ne "NULL"} {
+            set upstream [$input getNet]
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    if {$upstream ne "" && $upstream ne "NULL"} {
+        remove_dangling $upstream
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each chain runs north through the west half of its stripe and back south
+# through the east half, so both of its ends lie near the south edge, where
+# the test pins are.
+proc order_stripe {flops} {
+    set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre $inst] }]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    lmap entry [concat $west $east] { lindex $entry 0 }
+}
+
+set chained {}
+foreach {clock first count} $::env(SCAN_CHAINS) {
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    if {[llength $flops] < $count} {
+        utl::error FLW 921 "clock $clock has [llength $flops] scan flops for $count chains"
+    }
+
+    # Stripes of equal flop count from west to east, one a chain
+    set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre $inst] }]]
+    set total [llength $by_x]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set from [expr {$chain * $total / $count}]
+        set to [expr {($chain + 1) * $total / $count - 1}]
+        set order [order_stripe [lmap entry [lrange $by_x $from $to] { lindex $entry 0 }]]
+
+        # A chain must not end on a synchronizer's first stage, whose output
+        # would then reach a port unsynchronized.
+        set last [expr {[llength $order] - 1}]
+        for {set swap $last} {$swap >= 0} {incr swap -1} {
+            if {![string match $::env(SCAN_SYNC_FIRST) [[lindex $order $swap] getName]]} break
+        }
+        if {$swap < 0} {
+            utl::error FLW 922 "chain $chain holds only synchronizer first stages"
+        }
+        if {$swap != $last} {
+            set order [lreplace $order $swap $swap [lindex $order $last]]
+            set order [lreplace $order $last $last [lindex $order $swap]]
+        }
+
+        set index [expr {$first + $chain}]
+        set previous [port_net "scan_in\[$index\]"]
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst]
+            dict set chained [$inst getName] 1
+        }
+
+        # The RTL ties scan_out low: the tie and its buffers go.
+        set port [$block findBTerm "scan_out\[$index\]"]
+        if {$port eq "NULL"} {
+            utl::error FLW 923 "no port scan_out\[$index\]"
+        }
+        set tied [$port getNet]
+        if {$tied ne "NULL"} {
+            $port disconnect
+            remove_dangling $tied
+        }
+        $port connect $previous
+        utl::info FLW 924 "chain $index on $clock: [llength $order] flops"
+    }
+}
+
+# Every scan flop is on a chain.
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+        utl::error FLW 925 "[$inst getName] is on no chain"
+    }
+}

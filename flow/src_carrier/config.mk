@@ -1,0 +1,75 @@
+# src_carrier, hardened once and placed four times by the top
+
+export DESIGN_NAME     = src_carrier
+export DESIGN_NICKNAME = src_carrier
+export PLATFORM        = asap7
+
+# Libraries and corners
+# LVT first, as in synthesis: it gives the flops, the taps and the clock
+# cells.
+export ASAP7_USE_VT    = LVT SLVT
+export HISTORY_RAM     = fakeram7_64x256
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(HISTORY_RAM).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(HISTORY_RAM).lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# The platform sets this list after reading us, so it is overridden. DFFHQx4
+# and DFFLQx4 have no scan twin, and every flop becomes a scan flop. RVT
+# buffers are read only as the ports' driver in the constraints.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
+                                 *_ASAP7_75t_R
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/src_carrier/synth/src_carrier.v
+export SDC_FILE            = $(PROJECT_DIR)/flow/src_carrier/flow.sdc
+export FLOW_SDC_FILE       = $(SDC_FILE)
+
+# Floorplan
+# The core is 64% full of synthesized cells and macros. Its aspect ratio
+# comes from the top's outline (doc/plan.rst, Floorplan).
+export CORE_UTILIZATION  = 64
+export CORE_ASPECT_RATIO = 0.55
+export CORE_MARGIN       = 1.08
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M5
+
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export SCAN_SYNC_FIRST     = *.meta*
+export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/carrier_pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/carrier_macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/carrier_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS   = clk 0 8
+
+# Clock tree
+export CTS_SKEW_LIMIT         = 60
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS)
+export PORT_SKEW_LIMIT        = 25
+export PORT_SKEW_SKIP         = clk scan_* test_mode
+export PORT_SKEW_DELAY_CELL   = BUFx2_ASAP7_75t_L
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_finish.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing
+
+# Detailed routing
+
+# Finishing
+
+# Views
