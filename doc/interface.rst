@@ -433,7 +433,7 @@ error; writes there are ignored. Fields not listed read 0.
      - 31:0
      - RO
      - 0x47530002
-     - identification; bits 3:0 give ``LANES``
+     - identification
    * - 0x004
      - ``CONTROL``
      - 3:0
@@ -563,7 +563,8 @@ the reset directly.
      - 4 ``apb_clk`` periods (40 ns)
    * - ``apb_rst_n``
      - the APB bridge only
-     - ``apb_pready`` 0
+     - ``apb_pready`` 0 from the second ``apb_clk`` edge after the port
+       falls until the port rises
      - 4 ``apb_clk`` periods (40 ns)
 
 The core reset takes effect at the partition registers 5 cycles after the

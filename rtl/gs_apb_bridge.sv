@@ -185,11 +185,12 @@ module gs_apb_bridge (
   );
 
   // Response
-  // The raw reset port also gates the response, because the synchronized
-  // reset reaches the state register two cycles late.
-  assign apb_pready  = (answered || refused) && apb_rst_n;
-  assign apb_pslverr = refused && apb_rst_n;
-  assign apb_prdata  = (answered && !hold_write && apb_rst_n) ? read_data : '0;
+  // The response follows the synchronized reset only. Gating it with the raw
+  // port would put an asynchronous input on a combinational path to the APB
+  // outputs, which no synchronizer guards.
+  assign apb_pready  = answered || refused;
+  assign apb_pslverr = refused;
+  assign apb_prdata  = (answered && !hold_write) ? read_data : '0;
 
   // Handshake checks
   a_req_waits_for_ack_low: assert property (
