@@ -14,8 +14,8 @@ SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_EXE = /usr/local/bin/laypnr
 
 # The router's tree builder spends skew on timing unless -max_skew bounds
-# it. The bound itself is a setting of each level's flow configuration.
-PNR_CTS_ARGS = -max_skew $(CTS_SKEW_LIMIT)
+# it. The flow configuration of each level gives the bound after it.
+PNR_CTS_SKEW = -max_skew
 
 # Simulator
 # Four-state runs, one thread each, so that the two benches can run side
