@@ -26,6 +26,18 @@ foreach lib $env(SYNTH_BLOCK_LIBS) {
     read_liberty $lib
 }
 
+# Wires from the technology and cell LEF
+set lef_dir $env(FLOW_HOME)/platforms/asap7/lef
+read_lef [list \
+    $lef_dir/asap7_tech_1x_201209.lef \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $lef_dir/fakeram7_64x256.lef \
+    $lef_dir/fakeram_256x64.lef]
+foreach lef $env(SYNTH_BLOCK_LEFS) {
+    read_lef $lef
+}
+
 # Barred cells
 # DFFHQx4, DFFLQx4 and the set-reset flop have no scan twin, and the layout
 # swaps every flop for its scan flop. Scan flops and gates of their own are
@@ -51,6 +63,11 @@ foreach box $env(SYNTH_BLACKBOXES) {
     lappend rtl_options -blackbox $box
 }
 read_rtl {*}$rtl_options {*}$env(SYNTH_FILES)
+
+# SLVT may be at most a quarter of the cells. At the default price of
+# leakage the partition came out 38% SLVT; at 0.3 it is 16%, which leaves
+# room for the layout's repairs.
+set_layout_estimate -figures {leak_price 0.3}
 
 # Constraints
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)

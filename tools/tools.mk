@@ -18,11 +18,10 @@ PNR_EXE = /usr/local/bin/laypnr
 PNR_CTS_SKEW = -max_skew
 
 # Simulator
-# Four-state runs, one thread each, so that the two benches can run side
-# by side.
+# Four-state runs, one at a time, on at most four threads
 SIM       = poppy sim
 SIM_SEED ?= 1
-SIM_OPTS  = --threads 1 --seed $(SIM_SEED)
+SIM_OPTS  = --threads 1 --build-threads 4 --seed $(SIM_SEED)
 
 # Equivalence checking
 EQUIV          = eqcheck
