@@ -1,0 +1,207 @@
+# Gemshorn-SRC build
+#
+# Stage outputs go to build/LEVEL/. A stage is redone when the content of
+# its inputs or settings changes: each stage depends on a stamp file that
+# holds a hash of them and is rewritten only when that hash moves.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+# The layout's rules; FLOW_MK= leaves them out
+FLOW_MK ?= flow/flow.mk
+ifneq ($(FLOW_MK),)
+-include $(FLOW_MK)
+endif
+
+LEVELS = src_carrier gemshorn_src
+BUILD = build
+
+design_json_src_carrier = designs/src_carrier.json
+design_json_gemshorn_src = design.json
+
+# Sources of a level, from its design JSON
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL_src_carrier ?= $(call json_files,$(design_json_src_carrier))
+RTL_gemshorn_src ?= $(call json_files,$(design_json_gemshorn_src))
+
+SDC_src_carrier = constraints/src_carrier.func.sdc constraints/src_carrier.sdc
+SDC_gemshorn_src = constraints/gemshorn_src.func.sdc constraints/gemshorn_src.sdc
+
+# The top takes the partition's slow timing view once the flow has written
+# it, and a black box with the RTL's ports until then.
+CARRIER_VIEWS ?= $(BUILD)/src_carrier/final
+CARRIER_VIEW_SLOW ?= $(CARRIER_VIEWS)/src_carrier_slow.lib
+CARRIER_VIEW_LEF ?= $(CARRIER_VIEWS)/src_carrier.lef
+BLOCK_LIBS_src_carrier =
+BLOCK_LIBS_gemshorn_src = $(wildcard $(CARRIER_VIEW_SLOW))
+BLOCK_LEFS_src_carrier =
+BLOCK_LEFS_gemshorn_src = $(if $(BLOCK_LIBS_gemshorn_src),$(wildcard $(CARRIER_VIEW_LEF)))
+BLACKBOXES_src_carrier =
+BLACKBOXES_gemshorn_src = src_carrier
+
+# Content stamp: $(call stamp,FILE,INPUT FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo "make synth-src_carrier | synth-gemshorn_src | bench | equiv-LEVEL | early-LEVEL | ci | signoff"
+
+# Synthesis
+define synth_rules
+SYNTH_DIR_$(1) = $(BUILD)/$(1)/synth
+SYNTH_INPUTS_$(1) = $$(RTL_$(1)) $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) $$(BLOCK_LEFS_$(1)) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_SETTINGS_$(1) = $$(SYNTH_EFFORT) $$(BLACKBOXES_$(1)) $$(BLOCK_LIBS_$(1)) $$(BLOCK_LEFS_$(1)) $$(RTL_$(1))
+
+$$(SYNTH_DIR_$(1))/inputs.sha256: FORCE
+	$$(call stamp,$$@,$$(SYNTH_INPUTS_$(1)),$$(SYNTH_SETTINGS_$(1)))
+
+$$(SYNTH_DIR_$(1))/$(1).v: $$(SYNTH_DIR_$(1))/inputs.sha256
+	rm -rf $$@ $$(SYNTH_DIR_$(1))/stages
+	SYNTH_LEVEL=$(1) SYNTH_OUT=$$(SYNTH_DIR_$(1)) SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$$(SYNTH_EFFORT) SYNTH_SDC=$$(firstword $$(SDC_$(1))) \
+	SYNTH_FILES="$$(RTL_$(1))" SYNTH_BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
+	SYNTH_BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
+	SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	$$(SYNTH_CMD) > $$(SYNTH_DIR_$(1))/synth.log 2>&1 || { tail -20 $$(SYNTH_DIR_$(1))/synth.log; exit 1; }
+	@python3 $(SYNTH_SUMMARY) $$(SYNTH_DIR_$(1)) | tee $$(SYNTH_DIR_$(1))/summary.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $$(SYNTH_DIR_$(1))/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# The flow's first stage takes the synthesized netlist.
+$(foreach level,$(LEVELS),$(eval $(CURDIR)/$(BUILD)/$(level)/flow/synth.inputs: $(SYNTH_DIR_$(level))/$(level).v))
+
+# Libraries of the slow corner, for equivalence checking
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,LVT SLVT,\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+CLOCKS_src_carrier = clk
+CLOCKS_gemshorn_src = clk apb_clk
+
+# Equivalence checking
+# The last netlist of the flow is proved against the RTL, or the
+# synthesized one until the flow has written a netlist. The check runs in
+# the real folder behind the build link, with its inputs one folder below.
+comma = ,
+quoted_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
+
+define equiv_rules
+FLOW_NETLIST_$(1) = $(BUILD)/$(1)/flow/results/6_final.v
+EQUIV_NETLIST_$(1) ?= $$(firstword $$(wildcard $$(FLOW_NETLIST_$(1))) $$(SYNTH_DIR_$(1))/$(1).v)
+EQUIV_DIR_$(1) = $(BUILD)/$(1)/equiv
+
+$$(EQUIV_DIR_$(1))/inputs.sha256: FORCE
+	$$(call stamp,$$@,$$(EQUIV_NETLIST_$(1)) $$(SYNTH_DIR_$(1))/reference.v $(EQUIV_TEMPLATE) tools/tools.mk,$$(EQUIV_NETLIST_$(1)))
+
+$$(EQUIV_DIR_$(1))/equiv.json: $$(EQUIV_DIR_$(1))/inputs.sha256 $$(SYNTH_DIR_$(1))/$(1).v
+	rm -f $$@
+	mkdir -p $$(EQUIV_DIR_$(1))/in
+	cp $$(EQUIV_NETLIST_$(1)) $$(EQUIV_DIR_$(1))/in/netlist.v
+	cp $$(SYNTH_DIR_$(1))/reference.v $$(SYNTH_DIR_$(1))/reference.v.boxes $$(EQUIV_DIR_$(1))/in/
+	rm -rf $$(EQUIV_DIR_$(1))/in/stages
+	cp -r $$(SYNTH_DIR_$(1))/stages $$(EQUIV_DIR_$(1))/in/stages
+	sed -e "s|@REFERENCE@|in/reference.v|g; s|@NETLIST@|in/netlist.v|; s|@TOP@|$(1)|g" \
+	    -e "s|@LIBS@|$$(call quoted_list,$$(SLOW_LIBS))|; s|@CLOCKS@|$$(call quoted_list,$$(CLOCKS_$(1)))|" \
+	    -e "s|@CONTROL_RULE@|$$(if $$(word 2,$$(CLOCKS_$(1))),off,on)|; s|@HINTS@|'in/stages'|" \
+	    -e "s|@THREADS@|$(THREADS)|; s|@WALL@|$(EQUIV_WALL_S)|" $(EQUIV_TEMPLATE) > $$(EQUIV_DIR_$(1))/job.yaml
+	cd $$$$(realpath $$(EQUIV_DIR_$(1))) && $(EQUIV) --config job.yaml > equiv.out 2>&1 \
+	    || { tail -5 equiv.out; exit 1; }
+	tail -1 $$(EQUIV_DIR_$(1))/equiv.out
+
+.PHONY: equiv-$(1)
+equiv-$(1): $$(EQUIV_DIR_$(1))/equiv.json
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# Benches
+# The team's own runs of both benches in the simulator, from the file lists
+# that the bench engineers keep. Each run passes when its last line is
+# BENCH PASS.
+BENCH_LIST_src_carrier = tb/src_carrier_tb.f
+BENCH_LIST_gemshorn_src = tb/gemshorn_src_tb.f
+BENCH_TOP_src_carrier = src_carrier_tb
+BENCH_TOP_gemshorn_src = gemshorn_src_tb
+json_runs = $(shell python3 -c 'import json, sys; print(" ".join(run.split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) 2>/dev/null)
+list_files = $(shell grep -v '^\s*\(#\|$$\)' $(1) 2>/dev/null)
+
+define bench_rules
+BENCH_DIR_$(1) = $(BUILD)/$(1)/bench
+BENCH_RUNS_$(1) = $$(call json_runs,$$(design_json_$(1)))
+BENCH_INPUTS_$(1) = $$(BENCH_LIST_$(1)) $$(call list_files,$$(BENCH_LIST_$(1))) $$(wildcard tests/cases/*) tools/tools.mk
+
+$$(BENCH_DIR_$(1))/inputs.sha256: FORCE
+	@test -f $$(BENCH_LIST_$(1)) || { echo "$$(BENCH_LIST_$(1)) is missing"; exit 1; }
+	$$(call stamp,$$@,$$(BENCH_INPUTS_$(1)),$$(SIM_OPTS))
+
+$$(BENCH_DIR_$(1))/%.log: $$(BENCH_DIR_$(1))/inputs.sha256
+	$(SIM) -f $$(BENCH_LIST_$(1)) --top $$(BENCH_TOP_$(1)) $(SIM_OPTS) +test=$$* > $$@.part 2>&1; \
+	    status=$$$$?; mv $$@.part $$@.done; \
+	    if [ $$$$status -eq 0 ] && [ "$$$$(tail -n 1 $$@.done)" = "BENCH PASS" ]; then mv $$@.done $$@; \
+	    else echo "$(1) +test=$$*: failed, see $$@.done"; tail -3 $$@.done; exit 1; fi
+
+.PHONY: bench-$(1)
+bench-$(1): $$(foreach run,$$(BENCH_RUNS_$(1)),$$(BENCH_DIR_$(1))/$$(run).log)
+	@test -n "$$(BENCH_RUNS_$(1))" || { echo "$(1): the design JSON lists no bench runs"; exit 1; }
+	@echo "$(1): $$(words $$(BENCH_RUNS_$(1))) bench runs passed"
+endef
+$(foreach level,$(LEVELS),$(eval $(call bench_rules,$(level))))
+
+.PHONY: bench
+bench: $(foreach level,$(LEVELS),bench-$(level))
+
+# Early sign-off
+# Constraints and taps on the placed DEF, or on the synthesized netlist
+# until the level places.
+define early_rules
+PLACED_DEF_$(1) = $(BUILD)/$(1)/flow/results/3_place.def
+EARLY_INPUT_$(1) = $$(firstword $$(wildcard $$(PLACED_DEF_$(1))) $$(SYNTH_DIR_$(1))/$(1).v)
+
+.PHONY: early-$(1)
+early-$(1):
+	@test -f $$(EARLY_INPUT_$(1)) || { echo "$(1): nothing to judge yet (no placed DEF, no netlist)"; exit 1; }
+	signoff run signoff/$(1).toml --early $$(EARLY_INPUT_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+# Floorplan and scan targets on the placed level
+.PHONY: check-floorplan-src_carrier check-floorplan-gemshorn_src
+check-floorplan-src_carrier:
+	python3 scripts/check_floorplan.py src_carrier --config flow/src_carrier/config.mk \
+	    --def $(PLACED_DEF_src_carrier) --floorplan-def $(BUILD)/src_carrier/flow/results/2_floorplan.def
+
+check-floorplan-gemshorn_src:
+	python3 scripts/check_floorplan.py gemshorn_src --config flow/gemshorn_src/config.mk \
+	    --def $(PLACED_DEF_gemshorn_src) --lef $(CARRIER_VIEW_LEF)
+
+# Continuous integration
+# Each step runs to its end; scripts/ci.sh prints a line for each and the
+# count of passed and failed steps. CI runs the flow of each level as far
+# as that level reaches today, and holds each placed level to the
+# floorplan and scan targets.
+CI_FLOW_src_carrier = route-src_carrier views-src_carrier
+CI_FLOW_gemshorn_src =
+CI_PLACED_LEVELS = src_carrier
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+print-%:
+	@echo $($*)
