@@ -1,0 +1,82 @@
+include = ["signoff/gemshorn_src.limits.toml", "signoff/gemshorn_src.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/gemshorn_src/synth/gemshorn_src.v"
+def = "build/gemshorn_src/flow/results/6_final.def"
+gds = "build/gemshorn_src/flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemshorn_src.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemshorn_src.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/gemshorn_src.capture.sdc"]
+
+# Port budgets that the specification leaves open
+# Scan ports outside shift reach only unselected scan inputs. BIST status
+# takes the FFT bus's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.27]
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "src_carrier"
+lef = "build/src_carrier/final/src_carrier.lef"
+gds = "build/src_carrier/final/src_carrier.gds"
+lib = { slow = "build/src_carrier/final/src_carrier_slow.lib", fast = "build/src_carrier/final/src_carrier_fast.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses both reset synchronizers, so that the tester drives the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset passes a two-flop synchronizer in its own domain, both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "an outside pin whose rising edge starts BIST; synchronized at the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_apb_bridge.ack", "bridge_rst_n"]
+reason = "the bridge's request and acknowledge, and the core reset as seen by the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata", "u_apb_bridge.hold_write", "u_apb_bridge.read_hold"]
+reason = "held while the request or acknowledge is high, and loaded only behind the synchronized handshake"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan flop and stitches the chains"
