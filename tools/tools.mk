@@ -22,6 +22,15 @@ PNR_CTS_SKEW = -max_skew
 SIM       = poppy sim
 SIM_SEED ?= 1
 SIM_OPTS  = --threads 1 --build-threads 4 --seed $(SIM_SEED)
+# Lines of the simulator's own that follow the bench's last line
+SIM_NOTE_PREFIX = poppy:
+
+# The project's own checks run netlists from X without timing. The reset
+# check drops the RTL's assertions, which fire in the first cycles from X
+# while the reset is still on its way through the synchronizers; the
+# benches run them. Both build on three threads, the checks' share.
+SIM_NETLIST_OPTS = -nospecify --build-threads 3
+SIM_XPROP_OPTS   = --no-assert --build-threads 3
 
 # Equivalence checking
 EQUIV          = eqcheck
