@@ -15,6 +15,7 @@ FLOW_MK ?= flow/flow.mk
 ifneq ($(FLOW_MK),)
 -include $(FLOW_MK)
 endif
+-include scripts/checks.mk
 
 LEVELS = src_carrier gemshorn_src
 BUILD = build
@@ -151,10 +152,13 @@ $$(BENCH_DIR_$(1))/inputs.sha256: FORCE
 	$$(call stamp,$$@,$$(BENCH_INPUTS_$(1)),$$(SIM_OPTS))
 
 $$(BENCH_DIR_$(1))/%.log: $$(BENCH_DIR_$(1))/inputs.sha256
-	$(SIM) -f $$(BENCH_LIST_$(1)) --top $$(BENCH_TOP_$(1)) $(SIM_OPTS) +test=$$* > $$@.part 2>&1; \
-	    status=$$$$?; mv $$@.part $$@.done; \
-	    if [ $$$$status -eq 0 ] && [ "$$$$(tail -n 1 $$@.done)" = "BENCH PASS" ]; then mv $$@.done $$@; \
-	    else echo "$(1) +test=$$*: failed, see $$@.done"; tail -3 $$@.done; exit 1; fi
+	@echo "$(1) +test=$$*"
+	@$(SIM) -f $$(BENCH_LIST_$(1)) --top $$(BENCH_TOP_$(1)) $(SIM_OPTS) +test=$$* > $$@.run 2>&1; \
+	    status=$$$$?; \
+	    last=$$$$(grep -v '^$(SIM_NOTE_PREFIX)' $$@.run | tail -n 1); \
+	    if [ $$$$status -eq 0 ] && [ "$$$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$@.run; then \
+	        mv $$@.run $$@; \
+	    else echo "$(1) +test=$$*: failed, see $$@.run"; grep -m 3 'BENCH FAIL' $$@.run; exit 1; fi
 
 .PHONY: bench-$(1)
 bench-$(1): $$(foreach run,$$(BENCH_RUNS_$(1)),$$(BENCH_DIR_$(1))/$$(run).log)
