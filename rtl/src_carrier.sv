@@ -133,6 +133,7 @@ module src_carrier
 
   // Ingress
   logic         write_valid;
+  logic         write_next;
   logic [5:0]   write_address;
   logic [255:0] write_word [2];
   logic [8:0]   written_words;
@@ -145,6 +146,7 @@ module src_carrier
     .sample_valid  (ddc_valid_r),
     .sample        (ddc_data_r),
     .write_valid   (write_valid),
+    .write_next    (write_next),
     .write_address (write_address),
     .write_word0   (write_word[0]),
     .write_word1   (write_word[1]),
@@ -172,6 +174,7 @@ module src_carrier
   logic [1:0]         advance;
   logic [15:0]        mu [2];
   logic               layer1_ahead;
+  logic               layer1_ahead_next;
   logic signed [11:0] lag;
   logic               shadow_arm;
   logic signed [11:0] shadow_delta;
@@ -187,6 +190,7 @@ module src_carrier
     .rst_n          (rst_n_phase),
     .running        (running),
     .sample_valid   (ddc_valid_r),
+    .write_next     (write_next),
     .step           (step),
     .offset         (cfg_offset_r),
     .depth_setting  (cfg_depth_r),
@@ -197,6 +201,7 @@ module src_carrier
     .mu0            (mu[0]),
     .mu1            (mu[1]),
     .layer1_ahead   (layer1_ahead),
+    .layer1_ahead_next (layer1_ahead_next),
     .lag            (lag),
     .shadow_arm     (shadow_arm),
     .shadow_delta   (shadow_delta),
@@ -209,11 +214,13 @@ module src_carrier
   );
 
   // Window refill
-  logic       read_valid;
-  logic [5:0] read_address;
+  logic       read_request;
+  logic [5:0] read_base;
+  logic [1:0] read_step;
   logic [7:0] slot_load;
-  logic       active_bank;
-  logic [1:0] window_head;
+  logic       next_bank;
+  logic [1:0] next_head;
+  logic [2:0] next_offset;
   logic [2:0] window_offset;
   logic [1:0] window_valid;
 
@@ -228,12 +235,15 @@ module src_carrier
     .shadow_release (shadow_release),
     .switch_window  (switch_window),
     .write_valid    (write_valid),
+    .write_next     (write_next),
     .written_words  (written_words),
-    .read_valid     (read_valid),
-    .read_address   (read_address),
+    .read_request   (read_request),
+    .read_base      (read_base),
+    .read_step      (read_step),
     .slot_load      (slot_load),
-    .active_bank    (active_bank),
-    .window_head    (window_head),
+    .next_bank      (next_bank),
+    .next_head      (next_head),
+    .next_offset    (next_offset),
     .window_offset  (window_offset),
     .window_valid   (window_valid)
   );
@@ -241,13 +251,12 @@ module src_carrier
   // History and window of each layer
   logic [255:0] read_data [2];
   logic [191:0] taps [2];
-  logic [3:0]   tap_offset [2];
+  logic [1:0]   layer_ahead_next;
   logic [1:0]   bist_busy;
   logic [1:0]   bist_done;
   logic [1:0]   bist_fail;
 
-  assign tap_offset[0] = 4'(window_offset);
-  assign tap_offset[1] = 4'(window_offset) + 4'(layer1_ahead);
+  assign layer_ahead_next = {layer1_ahead_next, 1'b0};
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_layer
     src_history u_history (
@@ -256,8 +265,9 @@ module src_carrier
       .write_valid   (write_valid),
       .write_address (write_address),
       .write_word    (write_word[layer]),
-      .read_valid    (read_valid),
-      .read_address  (read_address),
+      .read_request  (read_request),
+      .read_base     (read_base),
+      .read_step     (read_step),
       .read_data     (read_data[layer]),
       .bist_start    (mbist_start_r),
       .bist_busy     (bist_busy[layer]),
@@ -270,9 +280,10 @@ module src_carrier
       .scan_en     (scan_en),
       .read_data   (read_data[layer]),
       .slot_load   (slot_load),
-      .active_bank (active_bank),
-      .head        (window_head),
-      .offset      (tap_offset[layer]),
+      .next_bank   (next_bank),
+      .next_head   (next_head),
+      .next_offset (next_offset),
+      .next_ahead  (layer_ahead_next[layer]),
       .taps        (taps[layer])
     );
   end
@@ -369,8 +380,8 @@ module src_carrier
   logic       issue_pending;
   logic [3:0] last_tap [2];
 
-  assign last_tap[0] = tap_offset[0] + 4'd5;
-  assign last_tap[1] = tap_offset[1] + 4'd5;
+  assign last_tap[0] = 4'(window_offset) + 4'd5;
+  assign last_tap[1] = 4'(window_offset) + 4'(layer1_ahead) + 4'd5;
 
   always_ff @(posedge clk) begin
     if (!rst_n_issue) begin

@@ -6,8 +6,9 @@ module src_history (
   input  logic         write_valid,
   input  logic [5:0]   write_address,
   input  logic [255:0] write_word,
-  input  logic         read_valid,
-  input  logic [5:0]   read_address,
+  input  logic         read_request,
+  input  logic [5:0]   read_base,
+  input  logic [1:0]   read_step,
   output logic [255:0] read_data,
   input  logic         bist_start,
   output logic         bist_busy,
@@ -15,7 +16,27 @@ module src_history (
   output logic         bist_fail
 );
 
-  // Port access, writes first
+  // Read request register
+  // The read decision is made a cycle ahead, so the macro pins see only
+  // registers and the port mux.
+  logic       read_valid;
+  logic [5:0] read_base_q;
+  logic [1:0] read_step_q;
+  logic [5:0] read_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_request;
+    end
+    read_base_q <= read_base;
+    read_step_q <= read_step;
+  end
+
+  assign read_address = read_base_q + 6'(read_step_q);
+
+  // Port access
   logic       ce;
   logic [5:0] address;
 

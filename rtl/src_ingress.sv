@@ -8,6 +8,7 @@ module src_ingress (
   input  logic         sample_valid,
   input  logic [63:0]  sample,
   output logic         write_valid,
+  output logic         write_next,
   output logic [5:0]   write_address,
   output logic [255:0] write_word0,
   output logic [255:0] write_word1,
@@ -18,6 +19,7 @@ module src_ingress (
   logic [2:0] fill;
 
   assign append = running && sample_valid;
+  assign write_next = append && (fill == 3'd7);
 
   // Packing slots, one pair of layer samples each
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
@@ -50,7 +52,7 @@ module src_ingress (
       if (append) begin
         fill <= fill + 3'd1;
       end
-      write_valid <= append && (fill == 3'd7);
+      write_valid <= write_next;
       if (write_valid) begin
         written_words <= written_words + 9'd1;
       end

@@ -11,6 +11,7 @@ module src_phase (
   input  logic               rst_n,
   input  logic               running,
   input  logic               sample_valid,
+  input  logic               write_next,
   input  logic [24:0]        step,
   input  logic [23:0]        offset,
   input  logic [8:0]         depth_setting,
@@ -21,6 +22,7 @@ module src_phase (
   output logic [15:0]        mu0,
   output logic [15:0]        mu1,
   output logic               layer1_ahead,
+  output logic               layer1_ahead_next,
   output logic signed [11:0] lag,
   output logic               shadow_arm,
   output logic signed [11:0] shadow_delta,
@@ -66,7 +68,6 @@ module src_phase (
 
   // Depth
   logic [8:0]  depth_clamped;
-  logic [8:0]  depth;
 
   always_comb begin
     if (depth_setting < DEPTH_MIN) begin
@@ -81,81 +82,142 @@ module src_phase (
   // Pending slot
   pending_kind_t            pending;
   logic [3:0]               age;
+  logic                     eligible;
   logic                     armed;
   logic                     capture;
   logic signed [POS_W-1:0]  delta;
 
   assign shadow_delta = delta;
 
-  // Candidates for each advance
-  // Index a is the value after a tick that advances layer 0 by a samples.
+  // Lag and target difference
+  // Both are kept one cycle behind: a base register plus the advance and
+  // move of the last cycle, summed from registers in the next one. The jump
+  // range and the re-centre target are tracked the same way as margins from
+  // the lag. The carry then only selects one-bit flags, which are compares
+  // of those sums with small constants, and never waits for an adder.
+  logic signed [POS_W-1:0] lag_base;
+  logic signed [POS_W-1:0] diff_base;
+  logic signed [POS_W-1:0] low_base;
+  logic signed [POS_W-1:0] high_base;
+  logic signed [POS_W-1:0] centre_base;
+  logic signed [POS_W-1:0] over_base;
+  logic signed [POS_W-1:0] over_moved_base;
+  logic signed [POS_W-1:0] recentre_base;
+  logic signed [2:0]       back;
+  logic                    moved;
   logic signed [POS_W-1:0] diff;
-  logic signed [POS_W-1:0] lag_in;
-  logic signed [POS_W-1:0] diff_in;
-  logic signed [POS_W-1:0] lag_plain [3];
-  logic signed [POS_W-1:0] lag_moved [3];
-  logic signed [POS_W-1:0] diff_plain [3];
-  logic signed [POS_W-1:0] diff_centred [3];
-  logic                    due_plain [3];
-  logic                    due_centred [3];
-  logic                    below [3];
-  logic                    above [3];
-  logic                    due_in;
+  logic signed [POS_W-1:0] low;
+  logic signed [POS_W-1:0] high;
+  logic signed [POS_W-1:0] centre;
+  logic signed [POS_W-1:0] over;
+  logic signed [POS_W-1:0] recentre_distance;
+  logic signed [POS_W-1:0] back_wide;
+  logic signed [2:0]       back_valid;
 
-  assign lag_in = lag + POS_W'(sample_valid);
-  assign diff_in = diff + POS_W'(sample_valid);
-  assign due_in = diff_in > 0;
+  assign back_wide = POS_W'(back);
+  assign back_valid = back + $signed({2'b00, sample_valid});
+  assign lag = lag_base + back_wide - (moved ? delta : '0);
+  assign over = over_base + back_wide - (moved ? delta : '0);
+  assign recentre_distance = recentre_base + back_wide - (moved ? delta : '0);
+  assign diff = diff_base + back_wide;
+  assign low = low_base + back_wide;
+  assign high = high_base + back_wide;
+  assign centre = centre_base + back_wide;
+
+  // Compares of the bases with small constants
+  // Entry j holds base > j - 2 (or base < j - 2). A flag of the sum
+  // base + back + sample_valid against a is entry a - back - sample_valid.
+  logic [6:0] diff_above;
+  logic [6:0] low_below;
+  logic [6:0] high_above;
+  logic [6:0] centre_above;
+  logic [3:0] over_clear;
+  logic [3:0] over_moved_clear;
 
   always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      lag_plain[a] = lag_in - POS_W'(a);
-      lag_moved[a] = lag_plain[a] - delta;
-      diff_plain[a] = diff_in - POS_W'(a);
-      diff_centred[a] = lag_moved[a] - $signed(POS_W'(depth));
-      due_plain[a] = diff_plain[a] > 0;
-      due_centred[a] = diff_centred[a] > 0;
-      below[a] = lag_moved[a] < LAG_MIN;
-      above[a] = lag_moved[a] > LAG_MAX;
+    for (int j = 0; j < 7; j++) begin
+      diff_above[j] = diff_base > $signed(POS_W'(j - 2));
+      low_below[j] = low_base < $signed(POS_W'(j - 2));
+      high_above[j] = high_base > $signed(POS_W'(j - 2));
+      centre_above[j] = centre_base > $signed(POS_W'(j - 2));
+    end
+    for (int j = 0; j < 4; j++) begin
+      over_clear[j] = over_base >= $signed(POS_W'(j - 1));
+      over_moved_clear[j] = over_moved_base >= $signed(POS_W'(j - 1));
     end
   end
 
+  // Flags for each advance a
+  logic [2:0] due_plain;
+  logic [2:0] due_centred;
+  logic [2:0] below;
+  logic [2:0] above;
+  logic       over_found;
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      case (back_valid)
+        -3'sd2: begin
+          due_plain[a] = diff_above[a + 4];
+          due_centred[a] = centre_above[a + 4];
+          below[a] = low_below[a + 4];
+          above[a] = high_above[a + 4];
+        end
+        -3'sd1: begin
+          due_plain[a] = diff_above[a + 3];
+          due_centred[a] = centre_above[a + 3];
+          below[a] = low_below[a + 3];
+          above[a] = high_above[a + 3];
+        end
+        3'sd0: begin
+          due_plain[a] = diff_above[a + 2];
+          due_centred[a] = centre_above[a + 2];
+          below[a] = low_below[a + 2];
+          above[a] = high_above[a + 2];
+        end
+        3'sd1: begin
+          due_plain[a] = diff_above[a + 1];
+          due_centred[a] = centre_above[a + 1];
+          below[a] = low_below[a + 1];
+          above[a] = high_above[a + 1];
+        end
+        default: begin
+          due_plain[a] = diff_above[a];
+          due_centred[a] = centre_above[a];
+          below[a] = low_below[a];
+          above[a] = high_above[a];
+        end
+      endcase
+    end
+    case (back)
+      -3'sd2: over_found = moved ? over_moved_clear[3] : over_clear[3];
+      -3'sd1: over_found = moved ? over_moved_clear[2] : over_clear[2];
+      3'sd0: over_found = moved ? over_moved_clear[1] : over_clear[1];
+      default: over_found = moved ? over_moved_clear[0] : over_clear[0];
+    endcase
+  end
+
   // Selection by the carry
-  logic signed [POS_W-1:0] lag_plain_sel;
-  logic signed [POS_W-1:0] lag_moved_sel;
-  logic signed [POS_W-1:0] diff_plain_sel;
-  logic signed [POS_W-1:0] diff_centred_sel;
-  logic                    due_plain_sel;
-  logic                    due_centred_sel;
-  logic                    below_sel;
-  logic                    above_sel;
+  logic due_plain_sel;
+  logic due_centred_sel;
+  logic below_sel;
+  logic above_sel;
 
   always_comb begin
     case (advance)
       2'd0: begin
-        lag_plain_sel = lag_plain[0];
-        lag_moved_sel = lag_moved[0];
-        diff_plain_sel = diff_plain[0];
-        diff_centred_sel = diff_centred[0];
         due_plain_sel = due_plain[0];
         due_centred_sel = due_centred[0];
         below_sel = below[0];
         above_sel = above[0];
       end
       2'd1: begin
-        lag_plain_sel = lag_plain[1];
-        lag_moved_sel = lag_moved[1];
-        diff_plain_sel = diff_plain[1];
-        diff_centred_sel = diff_centred[1];
         due_plain_sel = due_plain[1];
         due_centred_sel = due_centred[1];
         below_sel = below[1];
         above_sel = above[1];
       end
       default: begin
-        lag_plain_sel = lag_plain[2];
-        lag_moved_sel = lag_moved[2];
-        diff_plain_sel = diff_plain[2];
-        diff_centred_sel = diff_centred[2];
         due_plain_sel = due_plain[2];
         due_centred_sel = due_centred[2];
         below_sel = below[2];
@@ -165,14 +227,12 @@ module src_phase (
   end
 
   // Apply, accept or refuse
-  logic eligible;
   logic apply;
   logic apply_jump;
   logic apply_recentre;
   logic refuse;
   logic move;
 
-  assign eligible = (pending != PENDING_NONE) && (age == APPLY_WAIT);
   assign apply = tick && eligible;
   assign apply_jump = apply && (pending == PENDING_JUMP);
   assign apply_recentre = apply && (pending == PENDING_RECENTRE);
@@ -181,14 +241,16 @@ module src_phase (
 
   assign switch_window = move;
   assign shadow_release = refuse;
-  assign shadow_arm = running && (pending != PENDING_NONE) && !armed && !capture;
+  // The arm waits while a history write is due in the next cycle, so that
+  // the shadow's count of written words is rebuilt in a cycle without one.
+  assign shadow_arm = running && (pending != PENDING_NONE) && !armed && !capture && !write_next;
 
   // Commands and events
   logic take_jump;
   logic found_overflow;
 
   assign take_jump = running && jump_valid && (pending == PENDING_NONE);
-  assign found_overflow = running && !jump_valid && (pending == PENDING_NONE) && (lag > LAG_MAX);
+  assign found_overflow = running && !jump_valid && (pending == PENDING_NONE) && over_found;
 
   assign jump_dropped = running && jump_valid && (pending != PENDING_NONE);
   assign overflow = found_overflow || (refuse && above_sel);
@@ -199,64 +261,71 @@ module src_phase (
   logic [1:0] ahead_next;
 
   assign ahead_next = 2'(layer1_ahead) + advance1 - advance;
+  assign layer1_ahead_next = running && (tick ? ahead_next[0] : layer1_ahead);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       frac0 <= '0;
       frac1 <= offset;
       layer1_ahead <= 1'b0;
-      lag <= '0;
-      diff <= -$signed(POS_W'(depth_clamped));
+      lag_base <= '0;
+      over_base <= -(LAG_MAX + 12'sd1);
+      over_moved_base <= '0;
+      recentre_base <= -$signed(POS_W'(depth_clamped));
+      diff_base <= -$signed(POS_W'(depth_clamped));
+      back <= '0;
+      moved <= 1'b0;
       due <= 1'b0;
-      depth <= depth_clamped;
-    end else if (tick) begin
-      frac0 <= sum0[23:0];
-      frac1 <= sum1[23:0];
-      layer1_ahead <= ahead_next[0];
-      if (move) begin
-        lag <= lag_moved_sel;
-      end else begin
-        lag <= lag_plain_sel;
-      end
-      if (apply_recentre) begin
-        diff <= diff_centred_sel;
-        due <= due_centred_sel;
-      end else begin
-        diff <= diff_plain_sel;
-        due <= due_plain_sel;
-      end
     end else begin
-      lag <= lag_in;
-      diff <= diff_in;
-      due <= due_in;
+      lag_base <= lag;
+      over_base <= over;
+      over_moved_base <= over_base + back_wide - delta;
+      recentre_base <= recentre_distance;
+      diff_base <= apply_recentre ? centre : diff;
+      moved <= move;
+      if (tick) begin
+        frac0 <= sum0[23:0];
+        frac1 <= sum1[23:0];
+        layer1_ahead <= ahead_next[0];
+        back <= 3'(sample_valid) - $signed({1'b0, advance});
+        due <= apply_recentre ? due_centred_sel : due_plain_sel;
+      end else begin
+        back <= 3'(sample_valid);
+        due <= due_plain[0];
+      end
     end
   end
 
   // Pending jump or re-centre
   // A refused jump arms its re-centre one cycle later, because the
   // re-centre distance is taken from the lag after the refusing tick.
+  logic signed [POS_W-1:0] jump_wide;
+
+  assign jump_wide = POS_W'($signed(jump));
+
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       pending <= PENDING_NONE;
       age <= '0;
+      eligible <= 1'b0;
       armed <= 1'b0;
       capture <= 1'b0;
-      delta <= '0;
     end else if (take_jump) begin
       pending <= PENDING_JUMP;
-      delta <= POS_W'($signed(jump));
       age <= 4'd1;
+      eligible <= 1'b0;
       armed <= 1'b0;
     end else if (found_overflow) begin
       pending <= PENDING_RECENTRE;
-      delta <= lag - $signed(POS_W'(depth));
       age <= 4'd1;
+      eligible <= 1'b0;
       armed <= 1'b0;
     end else if (capture) begin
-      delta <= lag - $signed(POS_W'(depth));
       age <= 4'd1;
+      eligible <= 1'b0;
       capture <= 1'b0;
     end else if (apply) begin
+      eligible <= 1'b0;
       armed <= 1'b0;
       if (refuse) begin
         pending <= PENDING_RECENTRE;
@@ -269,12 +338,43 @@ module src_phase (
       if (age != APPLY_WAIT) begin
         age <= age + 4'd1;
       end
-      armed <= 1'b1;
+      eligible <= (age >= APPLY_WAIT - 4'd1);
+      if (!write_next) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  // Distance and margins of the pending slot
+  always_ff @(posedge clk) begin
+    if (take_jump) begin
+      delta <= jump_wide;
+    end else if (found_overflow || capture) begin
+      delta <= recentre_distance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_jump) begin
+      low_base <= lag - jump_wide - LAG_MIN;
+      high_base <= lag - jump_wide - LAG_MAX;
+    end else begin
+      low_base <= low;
+      high_base <= high;
+    end
+    if (found_overflow || capture) begin
+      centre_base <= '0;
+    end else begin
+      centre_base <= centre;
     end
   end
 
   // Invariants
   always_ff @(posedge clk) begin
+    if (rst_n && move) begin
+      assert (!moved)
+        else $error("two moves in a row");
+    end
     if (rst_n && tick) begin
       assert (ahead_next <= 2'd1)
         else $error("layer 1 position left pos0 .. pos0 + 1");
@@ -284,6 +384,14 @@ module src_phase (
     if (rst_n && apply) begin
       assert (armed)
         else $error("jump or re-centre applied without a shadow window");
+    end
+    if (rst_n && running) begin
+      assert (eligible == ((pending != PENDING_NONE) && (age == APPLY_WAIT)))
+        else $error("apply flag out of step with the pending age");
+      assert (over_found == !over[POS_W-1])
+        else $error("overflow flag out of step with the lag");
+      assert (back_valid <= 3'sd2 && back_valid >= -3'sd2)
+        else $error("lag step out of range");
     end
   end
 

@@ -16,62 +16,95 @@ module src_refill (
   input  logic               shadow_release,
   input  logic               switch_window,
   input  logic               write_valid,
+  input  logic               write_next,
   input  logic [8:0]         written_words,
-  output logic               read_valid,
-  output logic [5:0]         read_address,
+  output logic               read_request,
+  output logic [5:0]         read_base,
+  output logic [1:0]         read_step,
   output logic [7:0]         slot_load,
-  output logic               active_bank,
-  output logic [1:0]         window_head,
+  output logic               next_bank,
+  output logic [1:0]         next_head,
+  output logic [2:0]         next_offset,
   output logic [2:0]         window_offset,
   output logic [1:0]         window_valid
 );
 
   localparam int POS_W = 12;
   localparam int WORD_W = POS_W - 3;
+  localparam int READ_STAGES = 3;
 
   // Bank state
-  logic [POS_W-1:0] base [2];
-  logic [3:0]       valid [2];
-  logic [3:0]       requested [2];
-  logic [1:0]       tracking;
+  // ahead counts the words written from the bank's first word on; it is
+  // rebuilt in the cycle after an arm, when no request is made and no word
+  // is written.
+  logic [POS_W-1:0]  base [2];
+  logic [3:0]        valid [2];
+  logic [3:0]        requested [2];
+  logic [WORD_W-1:0] ahead [2];
+  logic [1:0]        shifted;
+  logic [1:0]        settling;
+  logic [1:0]        tracking;
+  logic              active_bank;
 
-  // In-flight reads, one stage per cycle of read latency
-  logic [1:0]        flight_valid;
-  logic [1:0]        flight_bank;
-  logic [WORD_W-1:0] flight_word [2];
+  // In-flight reads: request register, macro and read-data register
+  logic [READ_STAGES-1:0] flight_valid;
+  logic [READ_STAGES-1:0] flight_bank;
+  logic [WORD_W-1:0]      flight_base [READ_STAGES];
+  logic [1:0]             flight_step [READ_STAGES];
 
   // Word requests and advance
   logic [WORD_W-1:0] word_base [2];
+  logic [WORD_W-1:0] ahead_now [2];
   logic [1:0]        shift;
   logic [1:0]        request;
-  logic [WORD_W-1:0] request_word [2];
+  logic [1:0]        request_step [2];
   logic [POS_W-1:0]  base_next [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic [2:0] offset;
-    logic [3:0] need;
+    logic [2:0]        offset;
+    logic [1:0]        head;
+    logic [3:0]        need;
 
     assign word_base[bank] = base[bank][POS_W-1:3];
     assign offset = base[bank][2:0];
+    assign head = base[bank][4:3];
     assign shift[bank] = tick && tracking[bank] &&
                          (((offset == 3'd7) && (advance != 2'd0)) || ((offset == 3'd6) && (advance == 2'd2)));
     assign base_next[bank] = tick ? base[bank] + POS_W'(advance) : base[bank];
 
-    // Lowest word first, once the ingress has written it
-    logic [WORD_W-1:0] candidate [4];
-    logic [WORD_W-1:0] written_ahead [4];
+    // A word written in this cycle can be read at the next edge. The shift
+    // of the last cycle is taken off here, a cycle late, to keep the carry
+    // away from this sum. The test of each step is a compare of the
+    // register with a constant, picked by the write and the shift.
+    logic [5:0] ahead_above;
+    logic [3:0] readable;
+
+    assign ahead_now[bank] = ahead[bank] + WORD_W'(write_valid) - WORD_W'(shifted[bank]);
 
     always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        candidate[k] = word_base[bank] + WORD_W'(k);
-        written_ahead[k] = written_words - candidate[k] - WORD_W'(1);
-        need[k] = tracking[bank] && !valid[bank][candidate[k][1:0]] && !requested[bank][candidate[k][1:0]] &&
-                  !written_ahead[k][WORD_W-1];
+      for (int j = 0; j < 6; j++) begin
+        ahead_above[j] = $signed(ahead[bank]) > $signed(WORD_W'(j - 1));
       end
-      request_word[bank] = candidate[0];
+      for (int k = 0; k < 4; k++) begin
+        case ({write_valid, shifted[bank]})
+          2'b10: readable[k] = ahead_above[k];
+          2'b01: readable[k] = ahead_above[k + 2];
+          default: readable[k] = ahead_above[k + 1];
+        endcase
+      end
+    end
+
+    // Lowest word first, once the ingress has written it
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] slot;
+        slot = head + 2'(k);
+        need[k] = tracking[bank] && !settling[bank] && !valid[bank][slot] && !requested[bank][slot] && readable[k];
+      end
+      request_step[bank] = 2'd0;
       for (int k = 3; k >= 0; k--) begin
         if (need[k]) begin
-          request_word[bank] = candidate[k];
+          request_step[bank] = 2'(k);
         end
       end
     end
@@ -80,29 +113,38 @@ module src_refill (
   end
 
   // Port arbitration
-  // Writes go first, then the active bank, whose ticks cannot wait.
-  logic              read_bank;
-  logic [WORD_W-1:0] read_word;
+  // Writes go first, then the active bank, whose ticks cannot wait. The
+  // request is registered next to the macro, so it is made in the cycle
+  // before the access. The word is sent as the bank's first word and a
+  // step, added up behind the registers.
+  logic       read_bank;
+  logic [1:0] read_slot;
 
-  assign read_valid = running && !write_valid && (request[0] || request[1]);
+  assign read_request = running && !write_next && (request[0] || request[1]);
   assign read_bank = request[active_bank] ? active_bank : !active_bank;
-  assign read_word = request_word[read_bank];
-  assign read_address = read_word[5:0];
+  assign read_step = request_step[read_bank];
+  assign read_base = word_base[read_bank][5:0];
+  assign read_slot = word_base[read_bank][1:0] + read_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       flight_valid <= '0;
     end else begin
-      flight_valid <= {flight_valid[0], read_valid};
+      flight_valid <= {flight_valid[READ_STAGES-2:0], read_request};
     end
-    flight_bank <= {flight_bank[0], read_bank};
-    flight_word[0] <= read_word;
-    flight_word[1] <= flight_word[0];
+    flight_bank <= {flight_bank[READ_STAGES-2:0], read_bank};
+    flight_base[0] <= word_base[read_bank];
+    flight_step[0] <= read_step;
+    for (int stage = 1; stage < READ_STAGES; stage++) begin
+      flight_base[stage] <= flight_base[stage-1];
+      flight_step[stage] <= flight_step[stage-1];
+    end
   end
 
   // Arrival
-  // The read data is visible in the cycle after the last flight stage. A
+  // The read data is visible while the last flight stage holds the word. A
   // word that the bank has moved past meanwhile is dropped.
+  logic              arrival_valid;
   logic              arrival_bank;
   logic [WORD_W-1:0] arrival_word;
   logic [1:0]        arrival_slot;
@@ -110,11 +152,12 @@ module src_refill (
   logic              arrival_load;
   logic              arrival_settle;
 
-  assign arrival_bank = flight_bank[1];
-  assign arrival_word = flight_word[1];
+  assign arrival_valid = flight_valid[READ_STAGES-1];
+  assign arrival_bank = flight_bank[READ_STAGES-1];
+  assign arrival_word = flight_base[READ_STAGES-1] + WORD_W'(flight_step[READ_STAGES-1]);
   assign arrival_slot = arrival_word[1:0];
   assign arrival_distance = arrival_word - word_base[arrival_bank];
-  assign arrival_load = flight_valid[1] && tracking[arrival_bank] && (arrival_distance < WORD_W'(4)) &&
+  assign arrival_load = arrival_valid && tracking[arrival_bank] && (arrival_distance < WORD_W'(4)) &&
                         !valid[arrival_bank][arrival_slot];
   assign arrival_settle = arrival_load && !(shift[arrival_bank] && (arrival_distance == '0));
 
@@ -132,17 +175,19 @@ module src_refill (
 
   // Bank update
   for (genvar bank = 0; bank < 2; bank++) begin : g_update
-    logic       armed_here;
-    logic [3:0] valid_next;
-    logic [3:0] requested_next;
+    logic              armed_here;
+    logic [3:0]        valid_next;
+    logic [3:0]        requested_next;
+    logic [WORD_W-1:0] ahead_rebuilt;
 
     assign armed_here = shadow_arm && (active_bank != 1'(bank));
+    assign ahead_rebuilt = written_words - word_base[bank];
 
     always_comb begin
       valid_next = valid[bank];
       requested_next = requested[bank];
-      if (read_valid && (read_bank == 1'(bank))) begin
-        requested_next[read_word[1:0]] = 1'b1;
+      if (read_request && (read_bank == 1'(bank))) begin
+        requested_next[read_slot] = 1'b1;
       end
       if (arrival_settle && (arrival_bank == 1'(bank))) begin
         valid_next[arrival_slot] = 1'b1;
@@ -158,16 +203,28 @@ module src_refill (
         base[bank] <= '0;
         valid[bank] <= '0;
         requested[bank] <= '0;
+        ahead[bank] <= '0;
+        shifted[bank] <= 1'b0;
+        settling[bank] <= 1'b0;
         tracking[bank] <= (bank == 0);
       end else if (armed_here) begin
         base[bank] <= arm_base;
         valid[bank] <= '0;
         requested[bank] <= '0;
+        shifted[bank] <= 1'b0;
+        settling[bank] <= 1'b1;
         tracking[bank] <= 1'b1;
       end else begin
         base[bank] <= base_next[bank];
         valid[bank] <= valid_next;
         requested[bank] <= requested_next;
+        settling[bank] <= 1'b0;
+        shifted[bank] <= shift[bank];
+        if (settling[bank]) begin
+          ahead[bank] <= ahead_rebuilt;
+        end else begin
+          ahead[bank] <= ahead_now[bank];
+        end
         if ((switch_window && (active_bank == 1'(bank))) || (shadow_release && (active_bank != 1'(bank)))) begin
           tracking[bank] <= 1'b0;
         end
@@ -183,13 +240,23 @@ module src_refill (
     end
   end
 
-  // Active window
-  logic [1:0] head_next;
+  // Window select for the next cycle
+  // The windows keep their own decoded copy of the active bank's position.
+  logic [4:0] window_base_next;
 
-  assign window_head = word_base[active_bank][1:0];
+  assign next_bank = running && (active_bank ^ switch_window);
+  assign window_base_next = running ? base_next[next_bank][4:0] : '0;
+  assign next_head = window_base_next[4:3];
+  assign next_offset = window_base_next[2:0];
+
+  // Active window words
+  logic [1:0] head_low;
+  logic [1:0] head_high;
+
+  assign head_low = word_base[active_bank][1:0];
+  assign head_high = head_low + 2'd1;
+  assign window_valid = {valid[active_bank][head_high], valid[active_bank][head_low]};
   assign window_offset = base[active_bank][2:0];
-  assign head_next = window_head + 2'd1;
-  assign window_valid = {valid[active_bank][head_next], valid[active_bank][window_head]};
 
   // Invariants
   always_ff @(posedge clk) begin
@@ -199,9 +266,11 @@ module src_refill (
       assert (tracking[active_bank])
         else $error("active bank does not follow the read position");
       if (switch_window) begin
-        assert (tracking[!active_bank])
+        assert (tracking[!active_bank] && !settling[!active_bank])
           else $error("switch to a bank that was never loaded");
       end
+      assert (!(shadow_arm && write_next))
+        else $error("shadow armed before a write cycle");
     end
   end
 
