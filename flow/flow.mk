@@ -20,7 +20,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(call flow_config,$(1)) \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	CARRIER_VIEW_STAGE=$(CARRIER_VIEW_STAGE) \
-	PNR_CTS_ARGS='$(value PNR_CTS_ARGS)' \
+	PNR_CTS_SKEW='$(PNR_CTS_SKEW)' \
 	RESULTS_DIR=$(call flow_results,$(1)) \
 	LOG_DIR=$(call flow_out,$(1))/logs \
 	REPORTS_DIR=$(call flow_out,$(1))/reports \
@@ -77,6 +77,13 @@ $(eval $(call flow_stage,$(1),final,6_final,\
 	$(call flow_results,$(1))/5_route.odb,# Views,\
 	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
+# Timing and area of one stage: make report-LEVEL STAGE=3_place
+.PHONY: report-$(1)
+report-$(1):
+	$(call orfs_run,$(1),report_stage.tcl,$$(STAGE)_report,STAGE_STEM=$$(STAGE)) \
+		> $(call flow_out,$(1))/$$(STAGE).report
+	@grep -A2 "^== setup\|^== hold\|^Design area" $(call flow_out,$(1))/$$(STAGE).report
+
 .PHONY: image-$(1)
 image-$(1): $(call flow_results,$(1))/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) OPENROAD_EXE=$$$$(command -v openroad) \
@@ -97,7 +104,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval \
 # the top.
 CARRIER_FINAL := $(BUILD_DIR)/src_carrier/views
 
-$(BUILD_DIR)/src_carrier/flow/views.inputs: FORCE | flow-tools-check
+$(BUILD_DIR)/src_carrier/flow/views.inputs: \
+		$(call flow_results,src_carrier)/$(CARRIER_VIEW_STAGE).odb FORCE | flow-tools-check
 	@mkdir -p $(dir $@)
 	@$(stage_inputs) $(call flow_config,src_carrier) '' $@ \
 		$(PROJECT_DIR) $(BUILD_DIR) \
@@ -108,10 +116,10 @@ $(CARRIER_FINAL)/src_carrier.lef: $(BUILD_DIR)/src_carrier/flow/views.inputs
 	@mkdir -p $(CARRIER_FINAL)
 	$(foreach corner,$(FLOW_CORNERS),\
 		$(call orfs_run,src_carrier,write_views.tcl,views_$(corner),\
-		CORNERS=$(corner) STAGE_STEM=$(CARRIER_VIEW_STAGE) VIEW_DIR=$(CARRIER_FINAL)) &&) true
-	cp $(call flow_results,src_carrier)/$(CARRIER_VIEW_STAGE).v $(CARRIER_FINAL)/src_carrier.v
-	if [ -f $(call flow_results,src_carrier)/6_final.gds ]; then \
-		cp $(call flow_results,src_carrier)/6_final.gds $(CARRIER_FINAL)/src_carrier.gds; fi
+		CORNERS=$(corner) VIEW_CORNERS="$(FLOW_CORNERS)" STAGE_STEM=$(CARRIER_VIEW_STAGE) \
+		VIEW_DIR=$(CARRIER_FINAL)) &&) true
+	$(if $(filter 6_final,$(CARRIER_VIEW_STAGE)),\
+		cp $(call flow_results,src_carrier)/6_final.gds $(CARRIER_FINAL)/src_carrier.gds)
 
 .PHONY: views-src_carrier
 views-src_carrier: $(CARRIER_FINAL)/src_carrier.lef

@@ -16,7 +16,8 @@ if {[llength $macros] != 2} {
 # Both stand against the outer (west) edge of the core, one flush with its
 # south edge and one with its north edge, so that no short row is left
 # beside them without a tap. Mirrored about y, their pin edge faces the
-# logic.
+# logic. The placer moves each by less than a track so that its pins lie
+# on the tracks of M4.
 lassign $macros south north
 set macro_height [[$north getMaster] getHeight]
 if {2 * $macro_height > [$core dy]} {
@@ -27,7 +28,7 @@ set north_y [expr {[$core yMax] - $macro_height}]
 set north_y [expr {[$core yMin] + ($north_y - [$core yMin]) / $row_height * $row_height}]
 
 foreach {inst y} [list $south [$core yMin] $north $north_y] {
-    place_macro -macro_name [$inst getName] -orientation MY -exact \
+    place_macro -macro_name [$inst getName] -orientation MY \
         -location [list [expr {[$core xMin] / double($dbu)}] [expr {$y / double($dbu)}]]
     $inst setPlacementStatus FIRM
 }

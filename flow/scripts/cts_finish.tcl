@@ -114,13 +114,11 @@ proc balance_port_registers {registers} {
     set delay_cell [lindex $::env(PORT_SKEW_DELAY_CELL) 0]
     for {set round 1} {$round <= 4} {incr round} {
         set arrivals [clock_arrivals $registers]
-        if {[port_skew_report $registers $arrivals] <= $aim} break
+        set register_means [register_means]
+        if {[port_skew_report $registers $arrivals $register_means] <= $aim} break
 
         set corners [dict keys $arrivals]
-        set means [lmap corner $corners {
-            set times [dict values [dict get $arrivals $corner]]
-            expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-        }]
+        set means [lmap corner $corners { dict get $register_means $corner }]
         set delayed 0
         set raised 0
         foreach inst $registers {
@@ -179,23 +177,48 @@ proc clock_arrivals {registers} {
     return $arrivals
 }
 
-proc port_skew_report {registers arrivals} {
+# Mean arrival at every register of the tree at each corner, as the port
+# budgets count it: macros and clock gates are no sinks.
+proc register_means {} {
+    set sinks [lmap pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "BLOCK"} continue
+        if {[get_property [get_property [sta::db_to_sta_inst $inst] liberty_cell] is_clock_gate]} continue
+        set iterm
+    }]
+    set means {}
+    foreach scene [sta::scenes] {
+        set times [lmap iterm $sinks {
+            set time [pin_arrival [$scene name] $iterm]
+            if {$time eq ""} continue
+            set time
+        }]
+        dict set means [$scene name] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+proc port_skew_report {registers arrivals means} {
     set worst 0.0
     dict for {corner times} $arrivals {
         set values [dict values $times]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set mean [dict get $means $corner]
         set low [expr {[tcl::mathfunc::min {*}$values] - $mean}]
         set high [expr {[tcl::mathfunc::max {*}$values] - $mean}]
         set worst [expr {max($worst, -$low, $high)}]
-        utl::info FLW 943 [format "%s: %d port registers, mean arrival %.1f, from %.1f to +%.1f" \
-            $corner [llength $registers] $mean $low $high]
+        utl::info FLW 943 [format "%s: %d port registers from %+.1f to %+.1f ps of the mean arrival %.1f ps" \
+            $corner [llength $registers] $low $high $mean]
     }
     return $worst
 }
 
 # Macros on the register tree
-# Each macro clock pin joins the leaf net of the nearest register that is
-# clocked from the pin's old net without a gate in between.
+# Each macro clock pin takes the place of a register in the tree: it gets a
+# buffer of its own, of the same cell and fed from the same net as the leaf
+# buffer of the nearest register that hangs on the pin's old net without a
+# gate in between. On that leaf itself, the macro pin and its wire would
+# make the leaf's registers late.
 set register_clocks [lmap pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} continue
@@ -209,16 +232,21 @@ foreach entry $::macro_clock_pins {
     set leaf ""
     foreach candidate $ranked {
         set net [[lindex $candidate 1] getNet]
-        if {[below_root $net $root]} {
-            set leaf $net
+        set driver [net_driver $net]
+        if {$driver ne "" && [liberty_kind [$driver getInst]] eq "is_buffer"
+            && [below_root $net $root]} {
+            set leaf [$driver getInst]
             break
         }
     }
     if {$leaf eq ""} {
         utl::error FLW 941 "no register tree below [$root getName] for [$macro getName]"
     }
-    $iterm connect $leaf
-    utl::info FLW 942 "[$macro getName]/[[$iterm getMTerm] getName] hangs on [$leaf getName]"
+    set feed [[cell_input $leaf] getNet]
+    $iterm connect $feed
+    insert_buffer -buffer_cell [lindex [get_lib_cells */[[$leaf getMaster] getName]] 0] \
+        -load_pins [sta::db_to_sta_pin $iterm] -buffer_name macro_clock -net_name macro_clock
+    utl::info FLW 942 "[$macro getName]/[[$iterm getMTerm] getName] is fed from [$feed getName] beside [$leaf getName]"
 }
 
 # Constraints against the built tree
@@ -229,17 +257,24 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Timing repair on the built tree
-repair_timing_helper
-
 # Port registers
 # The registers beside the data ports (ingress at the outer and north
 # edges, egress and pilot at the inner edge) must arrive within
-# PORT_SKEW_LIMIT of their mean at every corner. An early register gets a
+# PORT_SKEW_LIMIT of the mean arrival at all registers, at every corner,
+# because the port budgets count from that mean. An early register gets a
 # buffer on its clock pin, and a late one moves up to the input of its leaf
-# buffer where that does not overshoot. Repair may skew registers on
-# purpose, so this comes after it, and hold is repaired again.
+# buffer where that does not overshoot. The constraints are read again
+# against the balanced tree.
 set registers [port_registers]
+balance_port_registers $registers
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing repair on the built tree. Repair may skew registers on purpose, so
+# the port registers are checked again, and hold is repaired for whatever
+# moved.
+repair_timing_helper
 balance_port_registers $registers
 repair_timing_helper -hold
 
@@ -247,4 +282,4 @@ repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-port_skew_report $registers [clock_arrivals $registers]
+port_skew_report $registers [clock_arrivals $registers] [register_means]

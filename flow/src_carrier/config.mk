@@ -29,8 +29,11 @@ export SDC_FILE            = $(PROJECT_DIR)/flow/src_carrier/flow.sdc
 export FLOW_SDC_FILE       = $(SDC_FILE)
 
 # Floorplan
-# The core is 64% full of synthesized cells and macros. Its aspect ratio
-# comes from the top's outline (doc/plan.rst, Floorplan).
+# The core is 64% full of cells and macros. Every flop becomes its scan flop
+# before the core is sized, so the 64% holds for the netlist that is
+# placed. The aspect ratio comes from the top's outline (doc/plan.rst,
+# Floorplan).
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export CORE_UTILIZATION  = 64
 export CORE_ASPECT_RATIO = 0.55
 export CORE_MARGIN       = 1.08
@@ -38,7 +41,6 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M5
 
-export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export SCAN_SYNC_FIRST     = *.meta*
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/carrier_pins.tcl
 export IO_PLACER_H         = M4
@@ -47,6 +49,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/carrier_macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/carrier_pdn.tcl
 
 # Placement
@@ -55,15 +58,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.t
 export SCAN_CHAINS   = clk 0 8
 
 # Clock tree
-export CTS_SKEW_LIMIT         = 60
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_SKEW) 60
 export PORT_SKEW_LIMIT        = 25
 export PORT_SKEW_SKIP         = clk scan_* test_mode
 export PORT_SKEW_DELAY_CELL   = BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_finish.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing
