@@ -181,9 +181,11 @@ module gs_align (
   end
 
   // Checks
+  // Every check here and below waits for a known reset, because the
+  // synchronized reset of the top is X for its first edges.
   a_held_bound: assert property (
-    @(posedge clk) disable iff (!rst_n) held <= 10'd512);
+    @(posedge clk) disable iff (rst_n !== 1'b1) held <= 10'd512);
   a_output_zero_when_idle: assert property (
-    @(posedge clk) disable iff (!rst_n) !out_valid |-> out_data == 64'd0);
+    @(posedge clk) disable iff (rst_n !== 1'b1) !out_valid |-> out_data == 64'd0);
 
 endmodule

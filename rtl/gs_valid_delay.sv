@@ -116,9 +116,9 @@ module gs_valid_delay (
   // The state needs no reset of its own, because enabled is reset and every
   // register here is loaded while it is low. rst_n only quiets the checks.
   a_line_copy: assert property (
-    @(posedge clk) disable iff (!rst_n) enabled |-> line_valid == valid);
+    @(posedge clk) disable iff (rst_n !== 1'b1) enabled |-> line_valid == valid);
   a_read_behind_write: assert property (
-    @(posedge clk) disable iff (!rst_n) enabled && !delay_zero |->
+    @(posedge clk) disable iff (rst_n !== 1'b1) enabled && !delay_zero |->
       int'(read_index) == (int'(write_index) + ENTRIES + 1 - int'(delay_cycles)) % ENTRIES);
 
 endmodule
