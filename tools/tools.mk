@@ -25,12 +25,10 @@ SIM_OPTS  = --threads 1 --build-threads 4 --seed $(SIM_SEED)
 # Lines of the simulator's own that follow the bench's last line
 SIM_NOTE_PREFIX = poppy:
 
-# The project's own checks run netlists from X without timing checks. The
-# reset check drops the RTL's assertions, which fire in the first cycles
-# from X while the reset is still on its way through the synchronizers.
-# The benches run them. Both checks build on three threads.
+# The project's own checks run netlists from X without timing checks, and
+# build on three threads.
 SIM_NETLIST_OPTS = -nospecify --build-threads 3
-SIM_XPROP_OPTS   = --no-assert --build-threads 3
+SIM_XPROP_OPTS   = --build-threads 3
 
 # Equivalence checking
 EQUIV          = eqcheck
