@@ -26,13 +26,7 @@ fi
 script=$(dirname "$(realpath "$0")")/clock_skew.tcl
 constraints=$(dirname "$(realpath "$0")")/../constraints
 mkdir -p "$outdir"
-rm -f "$outdir"/*.txt "$outdir"/*.log "$outdir"/*.latency
-
-# A routed database is extracted, an earlier one estimated.
-case $(basename "$database") in
-    5_*|6_*) routed=1 ;;
-    *) routed=0 ;;
-esac
+rm -f "$outdir"/*.txt "$outdir"/*.log "$outdir"/*.latency "$outdir"/extracted.spef
 
 failed=0
 for mode in ${MODES:-func shift capture}; do
@@ -40,8 +34,8 @@ for mode in ${MODES:-func shift capture}; do
         libs=CHECK_LIBS_${corner^^}
         run=$outdir/${mode}_${corner}
         CHECK_LEVEL=$level CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_DB=$database \
-        CHECK_LIBS="${!libs}" CHECK_SDC=$constraints/$level.$mode.sdc CHECK_ROUTED=$routed \
-        CHECK_REPORT=$run.txt CHECK_LATENCY_OUT=$run.latency \
+        CHECK_LIBS="${!libs}" CHECK_SDC=$constraints/$level.$mode.sdc \
+        CHECK_REPORT=$run.txt CHECK_LATENCY_OUT=$run.latency CHECK_SPEF=$outdir/extracted.spef \
             $CHECK_TIMER -exit "$script" > "$run.log" 2>&1
         status=$?
         if ! grep -q "^CLOCK SKEW" "$run.txt" 2>/dev/null; then

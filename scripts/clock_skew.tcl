@@ -40,11 +40,24 @@ read_sdc [need_file [setting CHECK_SDC]]
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# A routed database is extracted. Before routing the wires are estimated,
-# with the clock on M5 as the tree was built.
+# A routed database is extracted once for all modes and corners, since the
+# kit has one set of rules. Before routing the wires are estimated, with the
+# clock on M5 as the tree was built.
 source [need_file [setting CHECK_RC_TCL]]
-if {[setting CHECK_ROUTED 0]} {
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set spef [setting CHECK_SPEF]
+if {$routed && ![file exists $spef]} {
     extract_parasitics -ext_model_file [need_file [setting CHECK_RCX_RULES]]
+    write_spef $spef
+}
+if {$routed} {
+    read_spef $spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
@@ -194,7 +207,7 @@ proc say {text} {
     puts $::out $text
 }
 
-say "$level $mode $corner: [file tail $database]"
+say "$level $mode $corner: [file tail $database], [expr {$routed ? "extracted" : "estimated"}]"
 dict for {clock pins} $sinks {
     set times [dict values $pins]
     set earliest [tcl::mathfunc::min {*}$times]
