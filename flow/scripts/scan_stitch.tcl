@@ -52,6 +52,20 @@ proc remove_dangling {net} {
     }
 }
 
+# Hands an output port, tied low in the RTL, to the net that ends a chain
+proc drive_port {name net} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL"} {
+        utl::error FLW 923 "no port $name"
+    }
+    set tied [$port getNet]
+    if {$tied ne "NULL"} {
+        $port disconnect
+        remove_dangling $tied
+    }
+    $port connect $net
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -111,18 +125,35 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
             dict set chained [$inst getName] 1
         }
 
-        # The RTL ties scan_out low: the tie and its buffers go.
-        set port [$block findBTerm "scan_out\[$index\]"]
-        if {$port eq "NULL"} {
-            utl::error FLW 923 "no port scan_out\[$index\]"
-        }
-        set tied [$port getNet]
-        if {$tied ne "NULL"} {
-            $port disconnect
-            remove_dangling $tied
-        }
-        $port connect $previous
+        drive_port "scan_out\[$index\]" $previous
         utl::info FLW 924 "chain $index on $clock: [llength $order] flops"
+    }
+}
+
+# Partition chains
+# A hardened block's chain j runs on from the top's scan_in bit that feeds
+# its scan_in[j] to the top's scan_out bit of the same index.
+set blocks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set inst
+}]
+foreach inst $blocks {
+    foreach pin [$inst getITerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} continue
+        set index ""
+        if {[$pin getNet] ne "NULL"} {
+            foreach port [[$pin getNet] getBTerms] {
+                regexp {^scan_in\[(\d+)\]$} [$port getName] -> index
+            }
+        }
+        if {$index eq ""} {
+            utl::error FLW 926 "[$inst getName]/scan_in\[$bit\] comes from no scan_in port"
+        }
+        set out [$inst findITerm "scan_out\[$bit\]"]
+        if {[$out getNet] eq "NULL"} {
+            $out connect [odb::dbNet_create $block "[$inst getName]_scan_out_$bit"]
+        }
+        drive_port "scan_out\[$index\]" [$out getNet]
     }
 }
 

@@ -1,0 +1,75 @@
+# gemshorn_src, the top, with the four carrier partitions as blocks
+
+export DESIGN_NAME     = gemshorn_src
+export DESIGN_NICKNAME = gemshorn_src
+export PLATFORM        = asap7
+
+# Libraries and corners
+# The partition comes as its abstract, one timing view a corner and its GDS.
+export ASAP7_USE_VT    = LVT SLVT
+export CARRIER         = src_carrier
+export ALIGN_RAM       = fakeram_256x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(ALIGN_RAM).lef $(BUILD_DIR)/src_carrier/views/src_carrier.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(ALIGN_RAM).lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(BUILD_DIR)/src_carrier/views/src_carrier_slow.lib \
+                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(BUILD_DIR)/src_carrier/views/src_carrier_fast.lib \
+                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# As in the partition: no flop without a scan twin, and RVT only as the
+# ports' driver in the constraints
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
+                                 *_ASAP7_75t_R
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/gemshorn_src/synth/gemshorn_src.v
+export SDC_FILE            = $(PROJECT_DIR)/flow/gemshorn_src/flow.sdc
+export FLOW_SDC_FILE       = $(SDC_FILE)
+
+# Floorplan
+# The outline follows from the partitions' size: the die is a partition
+# high plus a 10 um channel north and south, and about 7.5 times as wide.
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/top_outline.tcl
+export SCAN_SWAP_TCL       = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export SCAN_SYNC_FIRST     = *.meta*
+export OUTLINE_ASPECT      = 7.5
+export CHANNEL_NORTH_SOUTH = 10
+export CHANNEL_BETWEEN     = 5
+export CENTRE_UTILIZATION  = 64
+export CORE_MARGIN         = 1.08
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
+export ALIGN_BANK_CHANNEL  = 20
+export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/scripts/top_bumps.tcl
+export BUMP_PITCH          = 50
+export BUMP_SIZE           = 16
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS   = clk 32 4 apb_clk 36 1
+
+# Clock tree
+
+# Routing
+
+# Detailed routing
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
+
+# Views
