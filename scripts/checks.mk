@@ -135,19 +135,23 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call power_rules,$(level))))
 
 # Flat timing
-# Both levels as sign-off extracted them, each partition copy with its own
-# parasitics, one session a mode and corner.
+# Both levels as sign-off extracted them, or as the flow did until sign-off
+# has run on that level. Each partition copy takes its own parasitics, and
+# each mode and corner gets a session of its own.
 FLAT_DIR = $(CHECKS_DIR)/flat_timing
 SIGNOFF_CORNER_slow = SS
 SIGNOFF_CORNER_fast = FF
+signed_off = $(wildcard $(CHECK_BUILD)/signoff/$(1)/layout/final.v)
+flat_netlist = $(if $(signed_off),$(signed_off),$(CHECK_BUILD)/$(1)/flow/results/6_final.v)
+flat_spef = $(if $(signed_off),$(CHECK_BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(CHECK_BUILD)/$(1)/flow/results/6_final.spef)
 
 define flat_run
 	FLAT_TOP=gemshorn_src FLAT_BLOCK=src_carrier FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_LIBS="$(CHECK_LIBS_$(2))" FLAT_SDC=constraints/gemshorn_src.$(1).sdc \
-	FLAT_TOP_NETLIST=$(CHECK_BUILD)/signoff/gemshorn_src/layout/final.v \
-	FLAT_TOP_SPEF=$(CHECK_BUILD)/signoff/gemshorn_src/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
-	FLAT_BLOCK_NETLIST=$(CHECK_BUILD)/signoff/src_carrier/layout/final.v \
-	FLAT_BLOCK_SPEF=$(CHECK_BUILD)/signoff/src_carrier/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
+	FLAT_TOP_NETLIST=$(call flat_netlist,gemshorn_src) \
+	FLAT_TOP_SPEF=$(call flat_spef,gemshorn_src,$(2)) \
+	FLAT_BLOCK_NETLIST=$(call flat_netlist,src_carrier) \
+	FLAT_BLOCK_SPEF=$(call flat_spef,src_carrier,$(2)) \
 	    $(CHECK_TIMER) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
 	grep -E "^(FAIL|FLAT)" $(FLAT_DIR)/$(1)_$(2).log || echo "FAIL $(1) $(2): no verdict, see $(FLAT_DIR)/$(1)_$(2).log"; \
 	grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/$(1)_$(2).log || failed=1;
