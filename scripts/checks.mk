@@ -92,7 +92,10 @@ vt-share: netlist-src_carrier netlist-gemshorn_src
 
 # Clock skew
 # The partition's own tree is held to 60 ps. The top counts each copy's
-# registers by the partition's latency record, so it runs second.
+# registers by the partition's latency record, so it runs second. Port
+# registers stay within 25 ps of their mean at both levels. The top's
+# resets and mbist_start are asynchronous and have no port budget, so
+# their synchronizers are no port registers.
 SKEW_LIMIT_src_carrier = 60
 SKEW_LIMIT_gemshorn_src = 120
 PORT_SKIP_src_carrier = clk scan_* test_mode
