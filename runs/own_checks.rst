@@ -7,11 +7,11 @@ own-checks``, which fails if any of them fails or cannot run. This record
 gives their first runs on the databases that existed then, and the bad
 inputs on which each was seen to fail.
 
-At the time only the partition had been routed (``6_final.odb``, with
-``4_cts.odb`` and ``3_place.odb`` before it). The top had been synthesized
-and was being floorplanned, and no sign-off run had yet written a power
-table or parasitics. Every check that needs the top or a sign-off run
-therefore failed as "cannot run", as it must.
+At the time the partition had been routed (``6_final.odb``, with
+``4_cts.odb`` and ``3_place.odb`` before it) and the top had been placed
+(``3_place.odb``). No sign-off run had yet written a power table or
+parasitics. Every check that needs a routed or clocked top or a sign-off
+run therefore failed as "cannot run", as it must.
 
 Results
 -------
@@ -43,13 +43,23 @@ Results
      - ``src_carrier``
      - netlist of ``6_final.odb``
      - fail, 31.0% SLVT (22,168 of 71,562 cells)
+   * - scan shift
+     - ``gemshorn_src``
+     - netlist of the top's ``3_place.odb``, partition netlist of
+       ``6_final.odb``
+     - pass, 37 chains: 32 of 1,371 through the copies, 4 core chains of
+       2,201 and 2,202, APB chain of 77
+   * - Vt share
+     - ``gemshorn_src``
+     - netlist of the top's ``3_place.odb``
+     - pass, 5.7% (1,774 of 30,872 cells)
    * - Vt share
      - design
-     - partition 4 times, top's synthesized netlist
-     - fail, 28.6% (estimate, the top not placed)
-   * - scan shift, clock skew, Vt share
+     - top once, partition four times
+     - fail, 28.5% (90,446 of 317,120 cells)
+   * - clock skew
      - ``gemshorn_src``
-     - no placed or clocked database
+     - no clocked database
      - cannot run
    * - SRAM power
      - both
@@ -212,11 +222,8 @@ top part and its partition part together, in either order of reading.
 Not yet run
 -----------
 
-- Scan shift, clock skew and Vt share of the top, and the design's overall
-  Vt share from a placed top. The chain plan at the top expects each
-  partition's 8 chains to reach ``scan_out`` directly. The RTL ties the
-  top's ``scan_out`` low and leaves the partitions' ``scan_out`` open, so
-  the top's layout must join them, or this check will fail there.
+- The top's scan shift and Vt share on its routed database. Both ran on
+  the placed top only.
 - The top's clock skew through the hierarchy, which adds the partition's
   latency record to the arrival at each copy's clock pin. It has run on no
   real top.
