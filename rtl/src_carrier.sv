@@ -339,13 +339,10 @@ module src_carrier
   end
 
   // Output register
-  // The output register also looks at the enable port itself, because a
-  // carrier disabled in cycle c must show no output in cycle c, and the
-  // input register only holds that enable from cycle c on.
   src_egress u_egress (
     .clk       (clk),
     .rst_n     (rst_n_egress),
-    .flush     (!(cfg_enable_r && cfg_enable)),
+    .flush     (!cfg_enable_r),
     .in_valid  (lane_valid[0]),
     .layer0_i  (lane_i[0]),
     .layer0_q  (lane_q[0]),
@@ -369,8 +366,13 @@ module src_carrier
       sts_underflow <= underflow;
       sts_jump_dropped <= jump_dropped;
       sts_slip <= slip;
-      mbist_done <= &bist_done;
-      mbist_fail <= (&bist_done) && (|bist_fail);
+      if (mbist_start_r) begin
+        mbist_done <= 1'b0;
+        mbist_fail <= 1'b0;
+      end else begin
+        mbist_done <= &bist_done;
+        mbist_fail <= (&bist_done) && (|bist_fail);
+      end
     end
   end
 
