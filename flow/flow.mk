@@ -42,9 +42,12 @@ flow-tools-check:
 # Stages
 # Each stage reruns only when the content of its inputs changes: the
 # previous database, the stage's part of config.mk and every project file
-# that part names. A stage writes its database and a DEF of it.
+# that part names. A stage writes its database and a DEF of it. Placement
+# ends with the flow's optional setup repair, whose database the clock tree
+# then starts from.
 #   $(1) level, $(2) stage, $(3) database stem, $(4) previous database,
-#   $(5) config.mk label that ends the stage's part, $(6) flow targets
+#   $(5) config.mk label that ends the stage's part, $(6) flow targets,
+#   $(7) a command that runs after them
 define flow_stage
 $(call flow_out,$(1))/$(2).inputs: $(4) FORCE | flow-tools-check
 	@mkdir -p $$(dir $$@)
@@ -53,6 +56,7 @@ $(call flow_out,$(1))/$(2).inputs: $(4) FORCE | flow-tools-check
 
 $(call flow_results,$(1))/$(3).odb: $(call flow_out,$(1))/$(2).inputs
 	$(call orfs,$(1)) OPENROAD_EXE=$(PNR_EXE) $(6)
+	$(7)
 	$(call orfs_run,$(1),write_def.tcl,$(3)_def,STAGE_STEM=$(3))
 
 .PHONY: $(2)-$(1)
@@ -65,7 +69,9 @@ $(eval $(call flow_stage,$(1),synth,1_synth,\
 $(eval $(call flow_stage,$(1),floorplan,2_floorplan,\
 	$(call flow_results,$(1))/1_synth.odb,# Placement,do-floorplan))
 $(eval $(call flow_stage,$(1),place,3_place,\
-	$(call flow_results,$(1))/2_floorplan.odb,# Clock tree,do-place))
+	$(call flow_results,$(1))/2_floorplan.odb,# Clock tree,\
+	do-place do-3_6_place_repair_timing,\
+	cp $(call flow_results,$(1))/3_6_place_repair_timing.odb $(call flow_results,$(1))/3_place.odb))
 $(eval $(call flow_stage,$(1),cts,4_cts,\
 	$(call flow_results,$(1))/3_place.odb,# Routing,do-cts))
 $(eval $(call flow_stage,$(1),grt,5_1_grt,\

@@ -24,6 +24,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
                                  *_ASAP7_75t_R
 
+# Netlist walks shared by the hook scripts
+export NETLIST_WALK_TCL = $(PROJECT_DIR)/flow/scripts/netlist_walk.tcl
+
 # Synthesis
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/gemshorn_src/synth/gemshorn_src.v
 export SDC_FILE            = $(PROJECT_DIR)/flow/gemshorn_src/flow.sdc
@@ -62,6 +65,9 @@ export BUMP_SIZE           = 16
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 32 4 apb_clk 36 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_links.tcl
+export LINK_SKIP     = clk scan_* test_mode
+export PORT_REGISTER_PORTS = ddc* pilot* fft_*
 
 # Clock tree
 

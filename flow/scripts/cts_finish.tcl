@@ -2,36 +2,7 @@
 
 set block [ord::get_db_block]
 
-proc liberty_kind {inst} {
-    set cell [get_property [sta::db_to_sta_inst $inst] liberty_cell]
-    if {$cell eq ""} {
-        return other
-    }
-    foreach kind {is_buffer is_inverter is_sequential} {
-        if {[get_property $cell $kind]} {
-            return $kind
-        }
-    }
-    return other
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc cell_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
+source $::env(NETLIST_WALK_TCL)
 
 # True when a net hangs below root through buffers and pairs of inverters
 # alone, so that no clock gate lies between them.
@@ -70,13 +41,7 @@ proc port_registers {} {
     foreach port [$block getBTerms] {
         set net [$port getNet]
         if {$net eq "NULL"} continue
-        set skip 0
-        foreach pattern $::env(PORT_SKEW_SKIP) {
-            if {[string match $pattern [$port getName]]} {
-                set skip 1
-            }
-        }
-        if {$skip} continue
+        if {[matches_any [$port getName] $::env(PORT_SKEW_SKIP)]} continue
         set nets [list $net]
         while {[llength $nets]} {
             set nets [lassign $nets net]

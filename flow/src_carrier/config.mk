@@ -23,6 +23,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
                                  *_ASAP7_75t_R
 
+# Netlist walks shared by the hook scripts
+export NETLIST_WALK_TCL = $(PROJECT_DIR)/flow/scripts/netlist_walk.tcl
+
 # Synthesis
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/src_carrier/synth/src_carrier.v
 export SDC_FILE            = $(PROJECT_DIR)/flow/src_carrier/flow.sdc

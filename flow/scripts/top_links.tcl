@@ -1,0 +1,161 @@
+# Link stages between the centre and the partitions
+
+source $::env(NETLIST_WALK_TCL)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc centre_of {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Moves a cell, unless it is a buffer or inverter that also drives other
+# logic, which stays where that logic wants it.
+proc move {inst x y} {
+    set output [cell_output $inst]
+    if {[liberty_kind $inst] in {is_buffer is_inverter} && $output ne ""
+        && [llength [[$output getNet] getITerms]] > 2} {
+        return
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+}
+
+set partitions [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CARRIER)} continue
+    set inst
+}]
+
+# Every port of a partition other than the clock and the test controls is
+# registered on both sides. The top register next to the pin (stage A)
+# goes right beside the pin, in the channel for the north and south edges.
+# Where the inner edge faces another partition across a gap without rows
+# (P0 and P3), that is the north or south channel at the gap, whichever the
+# pin is nearer. The register one stage further (stage B) goes halfway from
+# stage A to the logic that it talks to, in the same channel where stage A
+# stands in one. This runs after global
+# placement; repair and detailed placement follow from these places.
+set gap [expr {int($::env(CHANNEL_BETWEEN) * $dbu)}]
+set north_channel [expr {([$die yMax] + [lindex [lsort -integer [lmap p $partitions { [$p getBBox] yMax }]] end]) / 2}]
+set south_channel [expr {([$die yMin] + [lindex [lsort -integer [lmap p $partitions { [$p getBBox] yMin }]] 0]) / 2}]
+set moved 0
+foreach partition $partitions {
+    set box [$partition getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach pin [$partition getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [matches_any [[$pin getMTerm] getName] $::env(LINK_SKIP)]} continue
+        lassign [$pin getAvgXY] ok pin_x pin_y
+        if {!$ok} continue
+
+        # The nearest edge, and whether another partition lies across it
+        set edges [list \
+            [list north [expr {[$box yMax] - $pin_y}]] [list south [expr {$pin_y - [$box yMin]}]] \
+            [list east [expr {[$box xMax] - $pin_x}]] [list west [expr {$pin_x - [$box xMin]}]]]
+        set edge [lindex [lsort -integer -index 1 $edges] 0 0]
+        set blocked 0
+        switch $edge {
+            north { lassign [list $pin_x $north_channel] a_x a_y }
+            south { lassign [list $pin_x $south_channel] a_x a_y }
+            default {
+                set step [expr {$edge eq "east" ? $gap : -$gap}]
+                foreach other $partitions {
+                    set other_box [$other getBBox]
+                    if {$other ne $partition && $pin_x + $step > [$other_box xMin]
+                        && $pin_x + $step < [$other_box xMax]} {
+                        set blocked 1
+                    }
+                }
+                if {$blocked} {
+                    set a_x [expr {$pin_x + $step / 2}]
+                    set a_y [expr {$pin_y > $middle ? $north_channel : $south_channel}]
+                } else {
+                    set a_x [expr {$pin_x + 2 * $step}]
+                    set a_y $pin_y
+                }
+            }
+        }
+
+        # The cells between a stage and the next go with it: the repair
+        # that follows buffers the long wire again.
+        if {[$pin isInputSignal]} {
+            set stage_a [registers_behind $net 1 between]
+        } else {
+            set stage_a [registers_ahead $net 1 between]
+        }
+        if {[llength $stage_a] != 1} continue
+        set stage_a [lindex $stage_a 0]
+        foreach inst [concat $stage_a $between] {
+            move $inst $a_x $a_y
+        }
+        incr moved
+
+        if {[$pin isInputSignal]} {
+            set stage_b [registers_behind [[$stage_a findITerm D] getNet] 1 between]
+        } else {
+            set stage_b [registers_ahead [[cell_output $stage_a] getNet] 1 between]
+        }
+        if {[llength $stage_b] != 1} {
+            # A top port drives stage A, or it drives one: its buffers go
+            # with stage A.
+            foreach inst $between {
+                move $inst $a_x $a_y
+            }
+            continue
+        }
+        set stage_b [lindex $stage_b 0]
+        # Stage B stays where it is when it serves other registers too, as
+        # the core reset's synchronizer does.
+        if {[$pin isInputSignal]} {
+            set served [registers_ahead [[cell_output $stage_b] getNet] 1]
+            set far [registers_behind [[$stage_b findITerm D] getNet] 1]
+        } else {
+            set served [registers_behind [[$stage_b findITerm D] getNet] 1]
+            set far [registers_ahead [[cell_output $stage_b] getNet] 1]
+        }
+        if {[llength $served] != 1 || ![llength $far]} continue
+        lassign [centre_of $far] far_x far_y
+        set b_y [expr {$blocked || $edge in {north south} ? $a_y : ($a_y + $far_y) / 2}]
+        foreach inst [concat $stage_b $between] {
+            move $inst [expr {($a_x + $far_x) / 2}] $b_y
+        }
+        incr moved
+    }
+}
+utl::info FLW 970 "$moved link registers moved beside their partition pins"
+
+# Registers at the top's own ports
+# The registers that take the DDC samples and the pilots and those that
+# drive the FFT bus go beside their port, so that the port's budget is
+# spent on the pin's own wire. A register that also serves other logic
+# stays with it.
+set moved 0
+foreach port [$block getBTerms] {
+    if {![matches_any [$port getName] $::env(PORT_REGISTER_PORTS)] || [$port getNet] eq "NULL"} continue
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    if {[$port getIoType] eq "INPUT"} {
+        set registers [registers_ahead [$port getNet] 0 between]
+        if {[llength $registers] != 1} continue
+        set served [registers_behind [[[lindex $registers 0] findITerm D] getNet] 0]
+    } else {
+        set registers [registers_behind [$port getNet] 0 between]
+        if {[llength $registers] != 1} continue
+        set served [registers_ahead [[cell_output [lindex $registers 0]] getNet] 0]
+    }
+    if {[llength $served] > 1} continue
+    foreach inst [concat $registers $between] {
+        move $inst $x $y
+    }
+    incr moved
+}
+utl::info FLW 971 "$moved registers moved beside their ports"
