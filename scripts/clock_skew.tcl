@@ -108,6 +108,7 @@ if {![dict size $sinks]} {
 # Each block's record holds the spread of its registers' arrival behind its
 # clock pin, at this mode and corner.
 set block_spans {}
+set block_lines {}
 foreach record [setting CHECK_BLOCK_LATENCY {}] {
     set stream [open [need_file $record]]
     foreach line [split [read $stream] "\n"] {
@@ -135,6 +136,8 @@ foreach inst [$block getInsts] {
         dict for {clock time} $at {
             dict set sinks $clock "[$inst getName] first" [expr {$time + $earliest}]
             dict set sinks $clock "[$inst getName] last" [expr {$time + $latest}]
+            lappend block_lines [format "  %-8s %s/%s at %.1f ps, its registers %.1f to %.1f ps" $clock \
+                [$inst getName] $pin $time [expr {$time + $earliest}] [expr {$time + $latest}]]
         }
     }
 }
@@ -208,13 +211,18 @@ proc say {text} {
 }
 
 say "$level $mode $corner: [file tail $database], [expr {$routed ? "extracted" : "estimated"}]"
+foreach line $block_lines {
+    say $line
+}
 dict for {clock pins} $sinks {
     set times [dict values $pins]
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     set skew [expr {$latest - $earliest}]
-    say [format "  %-8s %6d sinks  latency %7.1f to %7.1f ps  skew %6.1f ps (limit %s)" \
-        $clock [dict size $pins] $earliest $latest $skew $skew_limit]
+    set own [llength [lsearch -all -not [dict keys $pins] "* *"]]
+    set copies [expr {([dict size $pins] - $own) / 2}]
+    say [format "  %-8s %6d sinks%s  latency %7.1f to %7.1f ps  skew %6.1f ps (limit %s)" \
+        $clock $own [expr {$copies ? " and $copies blocks" : ""}] $earliest $latest $skew $skew_limit]
     if {$skew > $skew_limit} {
         say [format "FAIL %s skew %.1f ps is over %s ps" $clock $skew $skew_limit]
         set failed 1
