@@ -188,6 +188,13 @@ Each check was fed a bad input once. The inputs are in
    * - clock skew
      - no clocked database of the top
      - ``FAIL gemshorn_src has no database after the clock tree``
+   * - clock skew
+     - a stock tree of our own on the placed top, with the partition's
+       latency record raised by 100 ps
+     - ``FAIL clk skew 126.8 ps is over 120 ps`` (slow), 128.4 ps (fast)
+   * - clock skew
+     - the same top with a latency record that does not exist
+     - ``FAIL missing input build/checks/demo/no_such_latency.txt``
    * - SRAM power
      - a table with one ``fakeram7_64x256`` at 3.0 mW
      - ``FAIL g_layer[1].u_history.u_sram.u_macro: 7.900 mW, outside 9 mW +-5%``
@@ -224,9 +231,13 @@ Not yet run
 
 - The top's scan shift and Vt share on its routed database. Both ran on
   the placed top only.
-- The top's clock skew through the hierarchy, which adds the partition's
-  latency record to the arrival at each copy's clock pin. It has run on no
-  real top.
+- The top's clock skew through the hierarchy on the top's own tree. To
+  try the way it adds the partition's latency record to the arrival at
+  each copy's pin, we built a stock tree on the placed top in a scratch
+  session. With the true record it passed in func at 75.1 ps (slow) and
+  52.5 ps (fast), the copies' registers at 387.9 to 452.2 ps against the
+  top's up to 463.1 ps at the slow corner. That tree is not the flow's, so
+  these figures judge nothing.
 - SRAM power, which needs sign-off's power table of the virus run at both
   levels. Its format was taken from the sign-off command's own source,
   since no run had written one.
