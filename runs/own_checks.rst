@@ -112,6 +112,11 @@ swapping cells to SLVT. The check was not changed for this. The figure goes
 to the flow owner as a miss, and a Vt limit in the layout's repair or a
 recovery step after it is the likely fix.
 
+A later run of ``make own-checks`` on the partition's next routed database
+gave the same chains and a skew of 27.8 ps (slow) and 14.8 ps (fast), with
+the port registers within +8.4 ps and +4.4 ps of their mean. Its SLVT share
+had risen to 33.5% (23,017 of 68,716 cells), and the design's to 30.5%.
+
 How the checks work
 -------------------
 
