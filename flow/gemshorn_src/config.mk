@@ -19,13 +19,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                          $(BUILD_DIR)/src_carrier/views/src_carrier_fast.lib \
                          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
-# As in the partition: no flop without a scan twin, and RVT only as the
-# ports' driver in the constraints
+# As in the partition: no flop without a scan twin, RVT only as the ports'
+# driver in the constraints, and no SLVT cell from the repairs
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
-                                 *_ASAP7_75t_R
+                                 *_ASAP7_75t_R *_ASAP7_75t_SL
 
-# Netlist walks shared by the hook scripts
+# Scripts shared by the hooks
 export NETLIST_WALK_TCL = $(PROJECT_DIR)/flow/scripts/netlist_walk.tcl
+export DONT_USE_TCL     = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/gemshorn_src/synth/gemshorn_src.v
@@ -62,6 +63,7 @@ export BUMP_PITCH          = 50
 export BUMP_SIZE           = 16
 
 # Placement
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DONT_USE_TCL)
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 32 4 apb_clk 36 1

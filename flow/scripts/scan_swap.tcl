@@ -1,5 +1,9 @@
 # Scan flops
 
+# The floorplan step repairs timing after this without reading the list of
+# barred cells, so it is set here.
+source $::env(DONT_USE_TCL)
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -19,12 +19,16 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 
 # The platform sets this list after reading us, so it is overridden. DFFHQx4
 # and DFFLQx4 have no scan twin, and every flop becomes a scan flop. RVT
-# buffers are read only as the ports' driver in the constraints.
+# buffers are read only as the ports' driver in the constraints. Repairs
+# take no SLVT cell, because they drove the SLVT share from synthesis'
+# 15% to 33%, over the specification's 25%; the netlist's own SLVT cells
+# stay.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
-                                 *_ASAP7_75t_R
+                                 *_ASAP7_75t_R *_ASAP7_75t_SL
 
-# Netlist walks shared by the hook scripts
+# Scripts shared by the hooks
 export NETLIST_WALK_TCL = $(PROJECT_DIR)/flow/scripts/netlist_walk.tcl
+export DONT_USE_TCL     = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/src_carrier/synth/src_carrier.v
@@ -56,6 +60,7 @@ export TAPCELL_TCL         = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/carrier_pdn.tcl
 
 # Placement
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DONT_USE_TCL)
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 0 8
