@@ -86,6 +86,7 @@ module src_phase (
   logic                     armed;
   logic                     capture;
   logic signed [POS_W-1:0]  delta;
+  logic signed [POS_W-1:0]  jump_low;
 
   assign shadow_delta = delta;
 
@@ -98,18 +99,14 @@ module src_phase (
   logic signed [POS_W-1:0] lag_base;
   logic signed [POS_W-1:0] diff_base;
   logic signed [POS_W-1:0] low_base;
-  logic signed [POS_W-1:0] high_base;
   logic signed [POS_W-1:0] centre_base;
-  logic signed [POS_W-1:0] over_base;
-  logic signed [POS_W-1:0] over_moved_base;
+  logic signed [POS_W-1:0] lag_moved_base;
   logic signed [POS_W-1:0] recentre_base;
   logic signed [2:0]       back;
   logic                    moved;
   logic signed [POS_W-1:0] diff;
   logic signed [POS_W-1:0] low;
-  logic signed [POS_W-1:0] high;
   logic signed [POS_W-1:0] centre;
-  logic signed [POS_W-1:0] over;
   logic signed [POS_W-1:0] recentre_distance;
   logic signed [POS_W-1:0] back_wide;
   logic signed [2:0]       back_valid;
@@ -117,19 +114,19 @@ module src_phase (
   assign back_wide = POS_W'(back);
   assign back_valid = back + $signed({2'b00, sample_valid});
   assign lag = lag_base + back_wide - (moved ? delta : '0);
-  assign over = over_base + back_wide - (moved ? delta : '0);
   assign recentre_distance = recentre_base + back_wide - (moved ? delta : '0);
   assign diff = diff_base + back_wide;
   assign low = low_base + back_wide;
-  assign high = high_base + back_wide;
   assign centre = centre_base + back_wide;
 
   // Compares of the bases with small constants
   // Entry j holds base > j - 2 (or base < j - 2). A flag of the sum
   // base + back + sample_valid against a is entry a - back - sample_valid.
+  // The top of the jump range lies 456 samples above its bottom, so both
+  // ends are tested on the one margin.
   logic [6:0] diff_above;
   logic [6:0] low_below;
-  logic [6:0] high_above;
+  logic [6:0] low_above;
   logic [6:0] centre_above;
   logic [3:0] over_clear;
   logic [3:0] over_moved_clear;
@@ -138,12 +135,12 @@ module src_phase (
     for (int j = 0; j < 7; j++) begin
       diff_above[j] = diff_base > $signed(POS_W'(j - 2));
       low_below[j] = low_base < $signed(POS_W'(j - 2));
-      high_above[j] = high_base > $signed(POS_W'(j - 2));
+      low_above[j] = low_base > LAG_MAX - LAG_MIN + $signed(POS_W'(j - 2));
       centre_above[j] = centre_base > $signed(POS_W'(j - 2));
     end
     for (int j = 0; j < 4; j++) begin
-      over_clear[j] = over_base >= $signed(POS_W'(j - 1));
-      over_moved_clear[j] = over_moved_base >= $signed(POS_W'(j - 1));
+      over_clear[j] = lag_base > LAG_MAX - 12'sd1 + $signed(POS_W'(j));
+      over_moved_clear[j] = lag_moved_base > LAG_MAX - 12'sd1 + $signed(POS_W'(j));
     end
   end
 
@@ -161,31 +158,31 @@ module src_phase (
           due_plain[a] = diff_above[a + 4];
           due_centred[a] = centre_above[a + 4];
           below[a] = low_below[a + 4];
-          above[a] = high_above[a + 4];
+          above[a] = low_above[a + 4];
         end
         -3'sd1: begin
           due_plain[a] = diff_above[a + 3];
           due_centred[a] = centre_above[a + 3];
           below[a] = low_below[a + 3];
-          above[a] = high_above[a + 3];
+          above[a] = low_above[a + 3];
         end
         3'sd0: begin
           due_plain[a] = diff_above[a + 2];
           due_centred[a] = centre_above[a + 2];
           below[a] = low_below[a + 2];
-          above[a] = high_above[a + 2];
+          above[a] = low_above[a + 2];
         end
         3'sd1: begin
           due_plain[a] = diff_above[a + 1];
           due_centred[a] = centre_above[a + 1];
           below[a] = low_below[a + 1];
-          above[a] = high_above[a + 1];
+          above[a] = low_above[a + 1];
         end
         default: begin
           due_plain[a] = diff_above[a];
           due_centred[a] = centre_above[a];
           below[a] = low_below[a];
-          above[a] = high_above[a];
+          above[a] = low_above[a];
         end
       endcase
     end
@@ -269,8 +266,7 @@ module src_phase (
       frac1 <= offset;
       layer1_ahead <= 1'b0;
       lag_base <= '0;
-      over_base <= -(LAG_MAX + 12'sd1);
-      over_moved_base <= '0;
+      lag_moved_base <= '0;
       recentre_base <= -$signed(POS_W'(depth_clamped));
       diff_base <= -$signed(POS_W'(depth_clamped));
       back <= '0;
@@ -278,8 +274,7 @@ module src_phase (
       due <= 1'b0;
     end else begin
       lag_base <= lag;
-      over_base <= over;
-      over_moved_base <= over_base + back_wide - delta;
+      lag_moved_base <= lag_base + back_wide - delta;
       recentre_base <= recentre_distance;
       diff_base <= apply_recentre ? centre : diff;
       moved <= move;
@@ -348,19 +343,22 @@ module src_phase (
   // Distance and margins of the pending slot
   always_ff @(posedge clk) begin
     if (take_jump) begin
+      jump_low <= jump_wide + LAG_MIN;
+    end
+    if (take_jump) begin
       delta <= jump_wide;
     end else if (found_overflow || capture) begin
       delta <= recentre_distance;
     end
   end
 
+  // The jump margins start in the cycle after the jump is taken, with the
+  // jump already in delta and no move in the lag.
   always_ff @(posedge clk) begin
-    if (take_jump) begin
-      low_base <= lag - jump_wide - LAG_MIN;
-      high_base <= lag - jump_wide - LAG_MAX;
+    if (age == 4'd1) begin
+      low_base <= lag_base + back_wide - jump_low;
     end else begin
       low_base <= low;
-      high_base <= high;
     end
     if (found_overflow || capture) begin
       centre_base <= '0;
@@ -385,10 +383,14 @@ module src_phase (
       assert (armed)
         else $error("jump or re-centre applied without a shadow window");
     end
+    if (rst_n && running && (age == 4'd1)) begin
+      assert (!moved)
+        else $error("jump margins started after a move");
+    end
     if (rst_n && running) begin
       assert (eligible == ((pending != PENDING_NONE) && (age == APPLY_WAIT)))
         else $error("apply flag out of step with the pending age");
-      assert (over_found == !over[POS_W-1])
+      assert (over_found == (lag > LAG_MAX))
         else $error("overflow flag out of step with the lag");
       assert (back_valid <= 3'sd2 && back_valid >= -3'sd2)
         else $error("lag step out of range");

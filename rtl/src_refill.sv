@@ -34,9 +34,13 @@ module src_refill (
   localparam int READ_STAGES = 3;
 
   // Bank state
+  // A bank's read position is base_last plus the advance of the last cycle,
+  // added a cycle late so that the carry only reaches a two-bit register.
   // ahead counts the words written from the bank's first word on; it is
   // rebuilt in the cycle after an arm, when no request is made and no word
   // is written.
+  logic [POS_W-1:0]  base_last [2];
+  logic [1:0]        stepped [2];
   logic [POS_W-1:0]  base [2];
   logic [3:0]        valid [2];
   logic [3:0]        requested [2];
@@ -58,19 +62,21 @@ module src_refill (
   logic [1:0]        shift;
   logic [1:0]        request;
   logic [1:0]        request_step [2];
-  logic [POS_W-1:0]  base_next [2];
+  logic [1:0]        tick_advance;
+
+  assign tick_advance = tick ? advance : 2'd0;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [2:0]        offset;
     logic [1:0]        head;
     logic [3:0]        need;
 
+    assign base[bank] = base_last[bank] + POS_W'(stepped[bank]);
     assign word_base[bank] = base[bank][POS_W-1:3];
     assign offset = base[bank][2:0];
     assign head = base[bank][4:3];
     assign shift[bank] = tick && tracking[bank] &&
                          (((offset == 3'd7) && (advance != 2'd0)) || ((offset == 3'd6) && (advance == 2'd2)));
-    assign base_next[bank] = tick ? base[bank] + POS_W'(advance) : base[bank];
 
     // A word written in this cycle can be read at the next edge. The shift
     // of the last cycle is taken off here, a cycle late, to keep the carry
@@ -171,7 +177,7 @@ module src_refill (
   // Shadow target
   logic [POS_W-1:0] arm_base;
 
-  assign arm_base = base_next[active_bank] + POS_W'(shadow_delta);
+  assign arm_base = base[active_bank] + POS_W'(shadow_delta);
 
   // Bank update
   for (genvar bank = 0; bank < 2; bank++) begin : g_update
@@ -200,7 +206,8 @@ module src_refill (
 
     always_ff @(posedge clk) begin
       if (!rst_n || !running) begin
-        base[bank] <= '0;
+        base_last[bank] <= '0;
+        stepped[bank] <= '0;
         valid[bank] <= '0;
         requested[bank] <= '0;
         ahead[bank] <= '0;
@@ -208,14 +215,16 @@ module src_refill (
         settling[bank] <= 1'b0;
         tracking[bank] <= (bank == 0);
       end else if (armed_here) begin
-        base[bank] <= arm_base;
+        base_last[bank] <= arm_base;
+        stepped[bank] <= tick_advance;
         valid[bank] <= '0;
         requested[bank] <= '0;
         shifted[bank] <= 1'b0;
         settling[bank] <= 1'b1;
         tracking[bank] <= 1'b1;
       end else begin
-        base[bank] <= base_next[bank];
+        base_last[bank] <= base[bank];
+        stepped[bank] <= tick_advance;
         valid[bank] <= valid_next;
         requested[bank] <= requested_next;
         settling[bank] <= 1'b0;
@@ -242,10 +251,30 @@ module src_refill (
 
   // Window select for the next cycle
   // The windows keep their own decoded copy of the active bank's position.
+  logic [4:0] window_base [2][3];
   logic [4:0] window_base_next;
 
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int a = 0; a < 3; a++) begin
+        window_base[bank][a] = base[bank][4:0] + 5'(a);
+      end
+    end
+  end
+
   assign next_bank = running && (active_bank ^ switch_window);
-  assign window_base_next = running ? base_next[next_bank][4:0] : '0;
+
+  always_comb begin
+    case (tick_advance)
+      2'd0: window_base_next = window_base[next_bank][0];
+      2'd1: window_base_next = window_base[next_bank][1];
+      default: window_base_next = window_base[next_bank][2];
+    endcase
+    if (!running) begin
+      window_base_next = '0;
+    end
+  end
+
   assign next_head = window_base_next[4:3];
   assign next_offset = window_base_next[2:0];
 
