@@ -289,6 +289,7 @@ module src_carrier
   end
 
   // Lane issue register
+  logic        issue_load;
   logic        issue_valid;
   logic [95:0] issue_i [2];
   logic [95:0] issue_q [2];
@@ -304,6 +305,7 @@ module src_carrier
     .taps1       (taps[1]),
     .mu0         (mu[0]),
     .mu1         (mu[1]),
+    .issue_load  (issue_load),
     .issue_valid (issue_valid),
     .lane0_i     (issue_i[0]),
     .lane0_q     (issue_q[0]),
@@ -377,24 +379,16 @@ module src_carrier
   end
 
   // Invariants
-  // The window must hold the words that the issue register reads whenever
-  // the lag leaves the margin that the history is sized for.
-  logic       issue_pending;
+  // The issue register reads the two window words at the read position. We
+  // check that they are loaded whenever the lag is at least 24, the margin
+  // that the refill is built for.
   logic [3:0] last_tap [2];
 
   assign last_tap[0] = 4'(window_offset) + 4'd5;
   assign last_tap[1] = 4'(window_offset) + 4'(layer1_ahead) + 4'd5;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_issue) begin
-      issue_pending <= 1'b0;
-    end else begin
-      issue_pending <= tick;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n_issue && running && issue_pending && (lag >= 12'sd24)) begin
+    if (rst_n_issue && running && issue_load && (lag >= 12'sd24)) begin
       assert (window_valid[0] && (window_valid[1] || ((last_tap[0] < 4'd8) && (last_tap[1] < 4'd8))))
         else $error("window words of the tick not loaded");
     end

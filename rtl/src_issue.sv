@@ -10,6 +10,7 @@ module src_issue (
   input  logic [191:0] taps1,
   input  logic [15:0]  mu0,
   input  logic [15:0]  mu1,
+  output logic         issue_load,
   output logic         issue_valid,
   output logic [95:0]  lane0_i,
   output logic [95:0]  lane0_q,
@@ -20,7 +21,6 @@ module src_issue (
 );
 
   logic tick_delay;
-  logic capture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -28,18 +28,18 @@ module src_issue (
       issue_valid <= 1'b0;
     end else begin
       tick_delay <= tick;
-      issue_valid <= capture;
+      issue_valid <= issue_load;
     end
   end
 
-  assign capture = tick_delay && !flush;
+  assign issue_load = tick_delay && !flush;
 
   // Tap and mu registers
   logic issue_clk;
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (issue_load),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );

@@ -1,11 +1,11 @@
 // Phase accumulators, tick scheduler and window jump control.
 // A tick is issued whenever the lag of the read position behind the sample
 // count exceeds its target, and then both accumulators add the step and
-// their carries advance the read positions. We hold lag - target in a
-// register of its own and precompute every value that depends on the
-// advance, so the accumulator carry only drives a few narrow muxes. Jumps and
-// re-centres share one pending slot and move the positions at the first tick
-// twelve or more cycles after they were taken.
+// their carries advance the read positions. We keep the lag, lag - target
+// and the jump margins as base registers a cycle behind and reduce every
+// decision to compares with constants, so the carry only picks one-bit
+// flags. Jumps and re-centres share one pending slot and move the positions
+// at the first tick twelve or more cycles after they were taken.
 module src_phase (
   input  logic               clk,
   input  logic               rst_n,
@@ -274,6 +274,8 @@ module src_phase (
       due <= 1'b0;
     end else begin
       lag_base <= lag;
+      // Read only in the cycle after a move, and a move never follows
+      // another, so the move term can be left out here.
       lag_moved_base <= lag_base + back_wide - delta;
       recentre_base <= recentre_distance;
       diff_base <= apply_recentre ? centre : diff;
@@ -343,10 +345,8 @@ module src_phase (
   // Distance and margins of the pending slot
   always_ff @(posedge clk) begin
     if (take_jump) begin
-      jump_low <= jump_wide + LAG_MIN;
-    end
-    if (take_jump) begin
       delta <= jump_wide;
+      jump_low <= jump_wide + LAG_MIN;
     end else if (found_overflow || capture) begin
       delta <= recentre_distance;
     end

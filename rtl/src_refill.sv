@@ -101,11 +101,13 @@ module src_refill (
     end
 
     // Lowest word first, once the ingress has written it
+    logic [1:0] slot [4];
+
     always_comb begin
       for (int k = 0; k < 4; k++) begin
-        logic [1:0] slot;
-        slot = head + 2'(k);
-        need[k] = tracking[bank] && !settling[bank] && !valid[bank][slot] && !requested[bank][slot] && readable[k];
+        slot[k] = head + 2'(k);
+        need[k] = tracking[bank] && !settling[bank] && !valid[bank][slot[k]] && !requested[bank][slot[k]] &&
+                  readable[k];
       end
       request_step[bank] = 2'd0;
       for (int k = 3; k >= 0; k--) begin
