@@ -20,7 +20,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # As in the partition: no flop without a scan twin, RVT only as the ports'
-# driver in the constraints, and no SLVT cell from the repairs
+# driver in the constraints, and SLVT only in the repair after placement
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
                                  *_ASAP7_75t_R *_ASAP7_75t_SL
 
@@ -63,7 +63,7 @@ export BUMP_PITCH          = 50
 export BUMP_SIZE           = 16
 
 # Placement
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DONT_USE_TCL)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 32 4 apb_clk 36 1

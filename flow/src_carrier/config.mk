@@ -19,10 +19,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 
 # The platform sets this list after reading us, so it is overridden. DFFHQx4
 # and DFFLQx4 have no scan twin, and every flop becomes a scan flop. RVT
-# buffers are read only as the ports' driver in the constraints. Repairs
-# take no SLVT cell, because they drove the SLVT share from synthesis'
-# 15% to 33%, over the specification's 25%; the netlist's own SLVT cells
-# stay.
+# buffers are read only as the ports' driver in the constraints. SLVT cells
+# are barred from every repair but the one after placement
+# (place_repair.tcl), which keeps the SLVT share under the specification's
+# 25%.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
                                  *_ASAP7_75t_R *_ASAP7_75t_SL
 
@@ -60,7 +60,7 @@ export TAPCELL_TCL         = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/carrier_pdn.tcl
 
 # Placement
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DONT_USE_TCL)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 0 8
