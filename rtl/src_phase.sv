@@ -102,6 +102,7 @@ module src_phase (
   logic signed [POS_W-1:0] centre_base;
   logic signed [POS_W-1:0] lag_moved_base;
   logic signed [POS_W-1:0] recentre_base;
+  logic signed [POS_W-1:0] recentre_moved_base;
   logic signed [2:0]       back;
   logic                    moved;
   logic signed [POS_W-1:0] diff;
@@ -113,8 +114,8 @@ module src_phase (
 
   assign back_wide = POS_W'(back);
   assign back_valid = back + $signed({2'b00, sample_valid});
-  assign lag = lag_base + back_wide - (moved ? delta : '0);
-  assign recentre_distance = recentre_base + back_wide - (moved ? delta : '0);
+  assign lag = (moved ? lag_moved_base : lag_base) + back_wide;
+  assign recentre_distance = (moved ? recentre_moved_base : recentre_base) + back_wide;
   assign diff = diff_base + back_wide;
   assign low = low_base + back_wide;
   assign centre = centre_base + back_wide;
@@ -267,6 +268,7 @@ module src_phase (
       layer1_ahead <= 1'b0;
       lag_base <= '0;
       lag_moved_base <= '0;
+      recentre_moved_base <= '0;
       recentre_base <= -$signed(POS_W'(depth_clamped));
       diff_base <= -$signed(POS_W'(depth_clamped));
       back <= '0;
@@ -274,9 +276,10 @@ module src_phase (
       due <= 1'b0;
     end else begin
       lag_base <= lag;
-      // Read only in the cycle after a move, and a move never follows
-      // another, so the move term can be left out here.
+      // The moved bases are read only in the cycle after a move, and a move
+      // never follows another, so the move term can be left out here.
       lag_moved_base <= lag_base + back_wide - delta;
+      recentre_moved_base <= recentre_base + back_wide - delta;
       recentre_base <= recentre_distance;
       diff_base <= apply_recentre ? centre : diff;
       moved <= move;

@@ -58,6 +58,8 @@ module src_refill (
 
   // Word requests and advance
   logic [WORD_W-1:0] word_base [2];
+  logic [WORD_W-1:0] word_last [2];
+  logic [1:0]        word_carry;
   logic [WORD_W-1:0] ahead_now [2];
   logic [1:0]        shift;
   logic [1:0]        request;
@@ -71,7 +73,10 @@ module src_refill (
     logic [1:0]        head;
     logic [3:0]        need;
 
+    // The word part of the position moves by the carry out of its low bits.
     assign base[bank] = base_last[bank] + POS_W'(stepped[bank]);
+    assign word_last[bank] = base_last[bank][POS_W-1:3];
+    assign word_carry[bank] = ({1'b0, base_last[bank][2:0]} + 4'(stepped[bank])) >= 4'd8;
     assign word_base[bank] = base[bank][POS_W-1:3];
     assign offset = base[bank][2:0];
     assign head = base[bank][4:3];
@@ -151,12 +156,15 @@ module src_refill (
 
   // Arrival
   // The read data is visible while the last flight stage holds the word. A
-  // word that the bank has moved past meanwhile is dropped.
+  // word that the bank has moved past meanwhile is dropped. The distance is
+  // taken from the registered word and the carry then picks the range.
   logic              arrival_valid;
   logic              arrival_bank;
   logic [WORD_W-1:0] arrival_word;
   logic [1:0]        arrival_slot;
-  logic [WORD_W-1:0] arrival_distance;
+  logic [WORD_W-1:0] arrival_from_last;
+  logic              arrival_in_window;
+  logic              arrival_first;
   logic              arrival_load;
   logic              arrival_settle;
 
@@ -164,10 +172,21 @@ module src_refill (
   assign arrival_bank = flight_bank[READ_STAGES-1];
   assign arrival_word = flight_base[READ_STAGES-1] + WORD_W'(flight_step[READ_STAGES-1]);
   assign arrival_slot = arrival_word[1:0];
-  assign arrival_distance = arrival_word - word_base[arrival_bank];
-  assign arrival_load = arrival_valid && tracking[arrival_bank] && (arrival_distance < WORD_W'(4)) &&
+  assign arrival_from_last = arrival_word - word_last[arrival_bank];
+
+  always_comb begin
+    if (word_carry[arrival_bank]) begin
+      arrival_in_window = (arrival_from_last >= WORD_W'(1)) && (arrival_from_last <= WORD_W'(4));
+      arrival_first = arrival_from_last == WORD_W'(1);
+    end else begin
+      arrival_in_window = arrival_from_last <= WORD_W'(3);
+      arrival_first = arrival_from_last == '0;
+    end
+  end
+
+  assign arrival_load = arrival_valid && tracking[arrival_bank] && arrival_in_window &&
                         !valid[arrival_bank][arrival_slot];
-  assign arrival_settle = arrival_load && !(shift[arrival_bank] && (arrival_distance == '0));
+  assign arrival_settle = arrival_load && !(shift[arrival_bank] && arrival_first);
 
   always_comb begin
     slot_load = '0;
@@ -302,6 +321,8 @@ module src_refill (
       end
       assert (!(shadow_arm && write_next))
         else $error("shadow armed before a write cycle");
+      assert (word_base[0] == word_last[0] + WORD_W'(word_carry[0]))
+        else $error("word carry out of step with the read position");
     end
   end
 
