@@ -33,4 +33,5 @@ SIM_XPROP_OPTS   = --build-threads 3
 # Equivalence checking
 EQUIV          = eqcheck
 EQUIV_TEMPLATE = tools/equiv.yaml.in
+EQUIV_PREPARE  = tools/equiv_prepare.py
 EQUIV_WALL_S  ?= 3000
