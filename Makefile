@@ -100,8 +100,6 @@ CLOCKS_gemshorn_src = clk apb_clk
 # The last netlist of the flow is proved against the RTL, or the
 # synthesized one until the flow has written a netlist. The check runs in
 # the real folder behind the build link, with its inputs one folder below.
-comma = ,
-quoted_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
 define equiv_rules
 FLOW_NETLIST_$(1) = $(BUILD)/$(1)/flow/results/6_final.v
@@ -109,19 +107,14 @@ EQUIV_NETLIST_$(1) ?= $$(firstword $$(wildcard $$(FLOW_NETLIST_$(1))) $$(SYNTH_D
 EQUIV_DIR_$(1) = $(BUILD)/$(1)/equiv
 
 $$(EQUIV_DIR_$(1))/inputs.sha256: FORCE
-	$$(call stamp,$$@,$$(EQUIV_NETLIST_$(1)) $$(SYNTH_DIR_$(1))/reference.v $(EQUIV_TEMPLATE) tools/tools.mk,$$(EQUIV_NETLIST_$(1)))
+	$$(call stamp,$$@,$$(EQUIV_NETLIST_$(1)) $$(SYNTH_DIR_$(1))/reference.v $$(RTL_$(1)) $(EQUIV_TEMPLATE) $(EQUIV_PREPARE) tools/tools.mk,$$(EQUIV_NETLIST_$(1)))
 
 $$(EQUIV_DIR_$(1))/equiv.json: $$(EQUIV_DIR_$(1))/inputs.sha256 $$(SYNTH_DIR_$(1))/$(1).v
 	rm -f $$@
-	mkdir -p $$(EQUIV_DIR_$(1))/in
-	cp $$(EQUIV_NETLIST_$(1)) $$(EQUIV_DIR_$(1))/in/netlist.v
-	cp $$(SYNTH_DIR_$(1))/reference.v $$(SYNTH_DIR_$(1))/reference.v.boxes $$(EQUIV_DIR_$(1))/in/
-	rm -rf $$(EQUIV_DIR_$(1))/in/stages
-	cp -r $$(SYNTH_DIR_$(1))/stages $$(EQUIV_DIR_$(1))/in/stages
-	sed -e "s|@REFERENCE@|in/reference.v|g; s|@NETLIST@|in/netlist.v|; s|@TOP@|$(1)|g" \
-	    -e "s|@LIBS@|$$(call quoted_list,$$(SLOW_LIBS))|; s|@CLOCKS@|$$(call quoted_list,$$(CLOCKS_$(1)))|" \
-	    -e "s|@CONTROL_RULE@|$$(if $$(word 2,$$(CLOCKS_$(1))),off,on)|; s|@HINTS@|'in/stages'|" \
-	    -e "s|@THREADS@|$(THREADS)|; s|@WALL@|$(EQUIV_WALL_S)|" $(EQUIV_TEMPLATE) > $$(EQUIV_DIR_$(1))/job.yaml
+	python3 $(EQUIV_PREPARE) --level $(1) --netlist $$(EQUIV_NETLIST_$(1)) \
+	    --synth-dir $$(SYNTH_DIR_$(1)) --out-dir $$(EQUIV_DIR_$(1)) --template $(EQUIV_TEMPLATE) \
+	    --libs $$(SLOW_LIBS) --clocks $$(CLOCKS_$(1)) --rtl $$(RTL_$(1)) \
+	    --blackboxes $$(BLACKBOXES_$(1)) --threads $(THREADS) --wall $(EQUIV_WALL_S)
 	cd $$$$(realpath $$(EQUIV_DIR_$(1))) && $(EQUIV) --config job.yaml > equiv.out 2>&1 \
 	    || { tail -5 equiv.out; exit 1; }
 	tail -1 $$(EQUIV_DIR_$(1))/equiv.out
@@ -209,3 +202,17 @@ ci:
 
 print-%:
 	@echo $($*)
+
+# Sign-off
+# Every level from a clean checkout to GDS, the partition first, then the
+# sign-off command on each level and the project's own checks. Each miss
+# that may stand is listed in signoff/pending.
+SIGNOFF_CHECKS = check-floorplan-src_carrier check-floorplan-gemshorn_src
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth-src_carrier final-src_carrier views-src_carrier
+	$(MAKE) synth-gemshorn_src final-gemshorn_src
+	signoff run signoff/src_carrier.toml
+	signoff run signoff/gemshorn_src.toml
+	$(MAKE) -k $(SIGNOFF_CHECKS)

@@ -9,28 +9,39 @@ mkdir -p "$LOG_DIR"
 rm -f "$LOG_DIR/summary.txt"
 passed=0
 failed=0
-failures=()
 
-step() {
-    local name=$1
-    shift
+report() {
+    local name=$1 status=$2 seconds=$3
     local log=$LOG_DIR/$name.log
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo "PASS  $name ($seconds s)"
     else
         failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), log in $log"
+        echo "FAIL  $name ($seconds s), log in $log"
         tail -n 15 "$log" | sed 's/^/      /'
     fi
 }
 
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" > "$LOG_DIR/$name.log" 2>&1
+    report "$name" $? $((SECONDS - start))
+}
+
 # Bench, lock and design at both levels
-# Misses listed in signoff/pending leave the verdict OPEN, which passes.
-step bench-src_carrier signoff run signoff/src_carrier.toml --only lock,design,bench
-step bench-gemshorn_src signoff run signoff/gemshorn_src.toml --only lock,design,bench
+# Building a bench takes most of a quarter of an hour, so both run beside
+# the flow. Misses listed in signoff/pending leave the verdict OPEN, which
+# passes.
+bench_levels=(src_carrier gemshorn_src)
+bench_pids=()
+bench_start=$SECONDS
+for level in "${bench_levels[@]}"; do
+    signoff run "signoff/$level.toml" --only lock,design,bench > "$LOG_DIR/bench-$level.log" 2>&1 &
+    bench_pids+=($!)
+done
 
 # Synthesis and the flow, partition first
 # CI_FLOW_LEVEL names the flow targets that CI runs at each level, as far as
@@ -55,6 +66,11 @@ step equiv-gemshorn_src $MAKE equiv-gemshorn_src
 # Floorplan and scan targets on each placed level
 for level in $($MAKE -s print-CI_PLACED_LEVELS); do
     step "check-floorplan-$level" $MAKE "check-floorplan-$level"
+done
+
+for index in "${!bench_levels[@]}"; do
+    wait "${bench_pids[$index]}"
+    report "bench-${bench_levels[$index]}" $? $((SECONDS - bench_start))
 done
 
 echo "$passed passed, $failed failed"
