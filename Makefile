@@ -33,7 +33,7 @@ SDC_gemshorn_src = constraints/gemshorn_src.func.sdc constraints/gemshorn_src.sd
 
 # The top takes the partition's slow timing view once the flow has written
 # it, and a black box with the RTL's ports until then.
-CARRIER_VIEWS ?= $(BUILD)/src_carrier/final
+CARRIER_VIEWS ?= $(BUILD)/src_carrier/views
 CARRIER_VIEW_SLOW ?= $(CARRIER_VIEWS)/src_carrier_slow.lib
 CARRIER_VIEW_LEF ?= $(CARRIER_VIEWS)/src_carrier.lef
 BLOCK_LIBS_src_carrier =
@@ -202,6 +202,16 @@ ci:
 
 print-%:
 	@echo $($*)
+
+# Bump feed points
+# The top's power grid step writes the feed points of its bumps. Sign-off
+# reads a committed copy, and its rebuilt check holds the copy to the
+# flow's file.
+BUMP_SOURCES = $(BUILD)/gemshorn_src/flow/results/power_sources.toml
+
+.PHONY: bump-sources
+bump-sources: $(BUMP_SOURCES)
+	cp $(BUMP_SOURCES) signoff/gemshorn_src.bumps.toml
 
 # Sign-off
 # Every level from a clean checkout to GDS, the partition first, then the

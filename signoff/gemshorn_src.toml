@@ -43,9 +43,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "src_carrier"
-lef = "build/src_carrier/final/src_carrier.lef"
-gds = "build/src_carrier/final/src_carrier.gds"
-lib = { slow = "build/src_carrier/final/src_carrier_slow.lib", fast = "build/src_carrier/final/src_carrier_fast.lib" }
+lef = "build/src_carrier/views/src_carrier.lef"
+gds = "build/src_carrier/views/src_carrier.gds"
+lib = { slow = "build/src_carrier/views/src_carrier_slow.lib", fast = "build/src_carrier/views/src_carrier_fast.lib" }
 
 # Crossings
 [[crossing]]
@@ -80,3 +80,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan flop and stitches the chains"
+
+# The bump feed points that the top's power grid step wrote
+[[rebuilt]]
+committed = "signoff/gemshorn_src.bumps.toml"
+built = "build/gemshorn_src/flow/results/power_sources.toml"
