@@ -18,12 +18,20 @@ proc centre_of {insts} {
 }
 
 # Moves a cell, unless it is a buffer or inverter that also drives other
-# logic, which stays where that logic wants it.
+# logic, which stays where that logic wants it. Scan inputs do not count
+# as other logic: a chain's next flop is timed only in shift.
 proc move {inst x y} {
     set output [cell_output $inst]
-    if {[liberty_kind $inst] in {is_buffer is_inverter} && $output ne ""
-        && [llength [[$output getNet] getITerms]] > 2} {
-        return
+    if {[liberty_kind $inst] in {is_buffer is_inverter} && $output ne ""} {
+        set loads 0
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+                incr loads
+            }
+        }
+        if {$loads > 1} {
+            return
+        }
     }
     set master [$inst getMaster]
     $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
@@ -85,7 +93,7 @@ foreach partition $partitions {
         }
 
         # The cells between a stage and the next go with it: the repair
-        # that follows buffers the long wire again.
+        # that follows buffers the long wires again.
         if {[$pin isInputSignal]} {
             set stage_a [registers_behind $net 1 between]
         } else {

@@ -1,0 +1,161 @@
+src_carrier: floorplan to detailed route
+========================================
+
+The partition was taken from its synthesized netlist through floorplan,
+placement, clock tree, global and detailed routing with ``make
+final-src_carrier``, on 6 threads. A whole run takes about two and a half
+minutes. The RTL changed between most runs, so each started from a fresh
+synthesis of about 59,200 cells and 10,970 flops; the figures below are
+those of each run's own netlist.
+
+.. image:: src_carrier_placed.png
+
+Floorplan
+---------
+
+Every flop is swapped for its scan flop before the core is sized, because
+the SDFH cells are a quarter larger than the DFFHQN cells they replace. With
+the swap after sizing the first placed run started at 69%; with it before,
+the core holds exactly the 64% that the specification asks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - figure
+   * - cells and macros
+     - 9,500 um2 of cells after the scan swap, 2 x 1,556 um2 of history macros
+     - 12,614 um2
+   * - core
+     - 12,614 / 0.64, aspect ratio 0.55 (the top's outline at 7.5 : 1)
+     - 189.6 x 104.3 um
+   * - die
+     - core with 1.08 um (4 rows) on each side
+     - 191.8 x 106.4 um
+   * - history macros
+     - 33.25 x 46.8 um each, against the west edge, flush with the south and
+       north edges, mirrored so that the pins face east
+     - 10.4 um between them
+   * - rows beside the macros
+     - 2.16 um halo on the pin side, row pieces under 14 um dropped
+     - no untapped row
+
+The pins follow the data. DDC samples enter on the north edge west of the
+clock, which sits at the middle of that edge. Pilots, samples out, settings,
+status and the synchronized reset use the inner (east) edge, and the test
+pins the middle half of the south edge. The grid has M1 and M2 rails, M5
+straps of 0.12 um at 2.16 um and M6 straps of 0.288 um at 4.32 um, and the
+M6 straps are the partition's power pins over its whole area.
+
+Scan and clock
+--------------
+
+The 10,972 scan flops form 8 chains of 1,371 or 1,372, stitched after the
+first global placement. Each chain takes a stripe of the core from west to
+east and runs north through its west half and back south through its east
+half, so that both ends lie near the test pins. The repair buffers
+``scan_en`` into a tree of about 100 buffers.
+
+The tree is built from the north-centre pin with a 60 ps skew bound. Both
+history macros are taken off the tree before it is built and each gets a
+buffer of its own beside the leaf buffer of its nearest register. In the
+first run they hung on that leaf itself, and the macro pin's load made the
+36 registers on those two leaves 34 ps late against the mean.
+
+.. list-table:: Clock tree of the last run
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - latency at the registers
+     - 260 to 278 ps
+     - 
+   * - skew (tree builder)
+     - 18 ps
+     - 
+   * - 238 port registers against the mean of all registers
+     - -8.5 to +5.1 ps
+     - -3.8 to +5.4 ps
+
+The port registers needed no extra buffer in the last runs. The balancing
+step stays in the flow and reports the window at both corners.
+
+SLVT share
+----------
+
+The first routed run met timing at 33% SLVT, against the specification's
+25%. The post-placement repair had taken synthesis' 17% to 33%. Barring
+SLVT from every repair missed timing by 67 ps. The flow now lets only the
+repair after placement take SLVT cells. The tree's and the global route's
+repairs, barred from them, swap back to LVT every SLVT cell that timing
+lets go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SLVT in repairs
+     - WNS (ps)
+     - hold (ps)
+     - SLVT share
+     - DRC
+   * - A
+     - everywhere
+     - +15.5
+     - +5.2
+     - 33.5%
+     - 0
+   * - C
+     - nowhere
+     - -66.9 (1,279 endpoints)
+     - +1.9
+     - 3.3%
+     - 0
+   * - E
+     - after placement only
+     - +1.3
+     - +5.5
+     - 24.9%
+     - 0
+   * - F (new RTL)
+     - after placement only
+     - +8.9
+     - +5.4
+     - 19.8%
+     - 0
+
+The share moves with the RTL between runs, and run E came within 0.1
+points of the limit.
+
+Results of the last run
+-----------------------
+
+Slack is the flow's own final report, from extraction at both corners.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 8.88       (setup, slow)
+   worst slack min 5.37       (hold, fast)
+   Design area 13796 um^2 70% utilization.
+   [INFO GRT-9011] ... 86% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+Global routing ended with no overflow after one extra iteration. Hold
+repair added about 7,100 buffers (6,092 after the tree and 1,005 at
+global route), most of them on the shift paths from a flop's QN to the
+next SI.
+
+Open points
+-----------
+
+- Sign-off was not run on these databases by us. IR drop in the
+  partition is unchecked.
+- The hold buffers on the shift paths cost about 4% of the cell area.
+  Ordering each chain along the leaves of the built tree would save most
+  of them, but the chains are stitched before the tree exists.
+- The SLVT share depends on the run and has come within 0.1 points of the
+  limit.
+- The partition's timing views are written with ``scan_en`` free, so they
+  carry setup arcs on ``scan_in`` at the functional period.
