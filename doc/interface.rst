@@ -258,7 +258,7 @@ a start cycle the carrier takes ``cfg_step``, ``cfg_depth`` and
 
 - ``S = 0`` (samples written per layer), ``pos0 = pos1 = 0``,
   ``frac0 = 0``, ``frac1 = offset``;
-- ``target = depth``, where depth is ``cfg_depth`` clamped to 48 to 448;
+- ``target = depth``, where depth is ``cfg_depth`` clamped to 56 to 448;
 - the loop filter's integral to 0 and the step register to ``cfg_step``;
 - no pending jump or re-centre; the lane pipeline empty.
 
@@ -343,28 +343,31 @@ with no jump or re-centre pending becomes pending with ``J = r.cfg_jump(c)``
 in a cycle ``c + 12`` or later. At that tick, after step 3 above, the new lag
 is ``L = S - (pos0 + J)`` with ``S`` including the sample of that cycle:
 
-- if ``24 <= L <= 480`` and ``target - J >= 24``: ``pos0`` and ``pos1``
+- if ``24 <= L <= 480`` and ``24 <= target - J <= 480``: ``pos0`` and ``pos1``
   both move by ``J`` (the tick's own interpolation uses the moved
   positions) and ``target`` decreases by ``J``, so the tick pattern does not
   change;
 - otherwise the jump is refused. ``pos`` is not moved. If ``L < 24`` or
-  ``target - J < 24``, ``sts_underflow`` pulses; otherwise (``L > 480``)
-  ``sts_overflow`` pulses. A re-centre is then armed as below, counted from
+  ``target - J < 24``, ``sts_underflow`` pulses; otherwise (``L > 480`` or
+  ``target - J > 480``) ``sts_overflow`` pulses. A re-centre is then armed as below, counted from
   the cycle after the tick.
 
-The check on the new target matters when the carrier has a backlog: the lag
-then lies well above the target, and a forward jump that leaves ``L`` in
-range could still set a target below 24, after which the ticks would drain
-the lag into samples not yet written.
+The check on the new target matters when the lag and the target differ,
+for example with a backlog. A forward jump that leaves ``L`` in range could
+then set a target below 24, after which the ticks would drain the lag into
+samples not yet written. A target above 480 would hold the lag where the
+macro has already overwritten the samples it needs.
 
 History overflow: in an enabled cycle ``c`` with nothing pending, no jump
 command registered and ``lag(c) > 480``, ``sts_overflow`` pulses and a re-centre becomes pending
 with ``R = lag(c) - depth``. A re-centre applies at the first tick in a
 cycle ``c + 12`` or later: after step 3 both positions move by ``R`` and
-``target`` returns to ``depth``. A re-centre is never refused. Between the
-arm and the apply the lag moves by at most 24 samples down (12 ticks of 2
-with no input) or 12 up, so with the depth at 48 or more the lag after a
-re-centre stays within 24 to 480.
+``target`` returns to ``depth``. A re-centre is never refused. The target never
+exceeds 480, so a lag over 480 keeps a tick due in every cycle until the
+apply. Between the arm and the apply the lag therefore falls by at most 26
+samples (13 ticks of 2, the apply tick included, with no input) and rises by
+at most 13, and with the depth at 56 or more the lag after a re-centre stays
+within 30 to 461.
 
 Status pulses
 ~~~~~~~~~~~~~
@@ -486,7 +489,7 @@ error; writes there are ignored. Fields not listed read 0.
      - 8:0
      - RW
      - 64
-     - history depth, used clamped to 48 to 448
+     - history depth, used clamped to 56 to 448
    * - 0x108 + 0x20 N
      - ``OFFSET``
      - 23:0
