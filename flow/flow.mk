@@ -83,6 +83,12 @@ $(eval $(call flow_stage,$(1),final,6_final,\
 	$(call flow_results,$(1))/5_route.odb,# Views,\
 	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
+# Pictures small enough to keep in the repository
+IMAGE_WIDTH_src_carrier := 700
+IMAGE_WIDTH_gemshorn_src := 1400
+IMAGE_GRID_src_carrier := 2
+IMAGE_GRID_gemshorn_src := 4
+
 # Timing and area of one stage: make report-LEVEL STAGE=3_place
 .PHONY: report-$(1)
 report-$(1):
@@ -93,7 +99,8 @@ report-$(1):
 .PHONY: image-$(1)
 image-$(1): $(call flow_results,$(1))/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) OPENROAD_EXE=$$$$(command -v openroad) \
-		STAGE_STEM=3_place IMAGE_FILE=$(call flow_out,$(1))/$(1)_placed.png run \
+		STAGE_STEM=3_place IMAGE_FILE=$(call flow_out,$(1))/$(1)_placed.png \
+		IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) IMAGE_GRID=$$(IMAGE_GRID_$(1)) run \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=3_place_image
 endef
 

@@ -17,21 +17,31 @@ proc centre_of {insts} {
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# Inputs that a net reaches through buffers and inverters, scan inputs
+# left out: a chain's next flop is timed only in shift.
+proc logic_sinks {net} {
+    set count 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue
+        set inst [$load getInst]
+        set output [cell_output $inst]
+        if {[[$inst getMaster] getType] ne "BLOCK" && [liberty_kind $inst] in {is_buffer is_inverter}
+            && $output ne "" && [$output getNet] ne "NULL"} {
+            incr count [logic_sinks [$output getNet]]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Moves a cell, unless it is a buffer or inverter that also drives other
-# logic, which stays where that logic wants it. Scan inputs do not count
-# as other logic: a chain's next flop is timed only in shift.
+# logic, which stays where that logic wants it.
 proc move {inst x y} {
     set output [cell_output $inst]
-    if {[liberty_kind $inst] in {is_buffer is_inverter} && $output ne ""} {
-        set loads 0
-        foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
-                incr loads
-            }
-        }
-        if {$loads > 1} {
-            return
-        }
+    if {[liberty_kind $inst] in {is_buffer is_inverter} && $output ne ""
+        && [$output getNet] ne "NULL" && [logic_sinks [$output getNet]] > 1} {
+        return
     }
     set master [$inst getMaster]
     $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
@@ -49,12 +59,13 @@ set partitions [lmap inst [$block getInsts] {
 # (P0 and P3), that is the north or south channel at the gap, whichever the
 # pin is nearer. The register one stage further (stage B) goes halfway from
 # stage A to the logic that it talks to, in the same channel where stage A
-# stands in one. This runs after global
-# placement; repair and detailed placement follow from these places.
+# stands in one. This runs after global placement; repair and detailed
+# placement follow from these places.
 set gap [expr {int($::env(CHANNEL_BETWEEN) * $dbu)}]
 set north_channel [expr {([$die yMax] + [lindex [lsort -integer [lmap p $partitions { [$p getBBox] yMax }]] end]) / 2}]
 set south_channel [expr {([$die yMin] + [lindex [lsort -integer [lmap p $partitions { [$p getBBox] yMin }]] 0]) / 2}]
 set moved 0
+set linked {}
 foreach partition $partitions {
     set box [$partition getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -101,6 +112,7 @@ foreach partition $partitions {
         }
         if {[llength $stage_a] != 1} continue
         set stage_a [lindex $stage_a 0]
+        dict set linked [$stage_a getName] 1
         foreach inst [concat $stage_a $between] {
             move $inst $a_x $a_y
         }
@@ -144,7 +156,8 @@ utl::info FLW 970 "$moved link registers moved beside their partition pins"
 # The registers that take the DDC samples and the pilots and those that
 # drive the FFT bus go beside their port, so that the port's budget is
 # spent on the pin's own wire. A register that also serves other logic
-# stays with it.
+# stays with it, and one that is a partition's link stage too (the DDC
+# input registers) keeps its place beside the partition pin.
 set moved 0
 foreach port [$block getBTerms] {
     if {![matches_any [$port getName] $::env(PORT_REGISTER_PORTS)] || [$port getNet] eq "NULL"} continue
@@ -160,7 +173,7 @@ foreach port [$block getBTerms] {
         if {[llength $registers] != 1} continue
         set served [registers_ahead [[cell_output [lindex $registers 0]] getNet] 0]
     }
-    if {[llength $served] > 1} continue
+    if {[llength $served] > 1 || [dict exists $linked [[lindex $registers 0] getName]]} continue
     foreach inst [concat $registers $between] {
         move $inst $x $y
     }

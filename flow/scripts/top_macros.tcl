@@ -28,17 +28,43 @@ if {[llength $partitions] != 4 || [llength $srams] != 8} {
 
 # Partitions
 # West to east: P0, P1, the centre, P2, P3. Copies 2 and 3 are mirrored
-# about y, so that every copy's inner edge faces the centre.
+# about y, so that every copy's inner edge faces the centre. Each copy
+# stands where its pins meet the top's M4 and M5 tracks, which repeat at
+# the partition's own pitch. In y that is the track position nearest the
+# middle that leaves neither channel over its width.
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 set gap $::env(CHANNEL_BETWEEN)
+set channel $::env(CHANNEL_NORTH_SOUTH)
 set carrier [[lindex $partitions 0] getMaster]
 set carrier_width [microns [$carrier getWidth]]
-set carrier_y [expr {($height - [microns [$carrier getHeight]]) / 2}]
-set columns [list $gap [expr {2 * $gap + $carrier_width}] \
-    [expr {$width - 2 * $gap - 2 * $carrier_width}] [expr {$width - $gap - $carrier_width}]]
+set carrier_height [microns [$carrier getHeight]]
+# The first two tracks of a layer's grid, in x or y
+proc track_pattern {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [lrange [$grid getGrid$axis] 0 1]
+    list [microns [lindex $tracks 0]] [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+}
+proc on_track {value pitch shift} {
+    expr {round(($value - $shift) / $pitch) * $pitch + $shift}
+}
+lassign [track_pattern M4 Y] y_first y_pitch
+lassign [track_pattern M5 X] x_first x_pitch
+set carrier_y [on_track [expr {($height - $carrier_height) / 2}] $y_pitch 0]
+if {$carrier_y > $channel || $height - $carrier_height - $carrier_y > $channel} {
+    utl::error FLW 953 [format "no track position leaves both channels within %.1f um (y %.3f)" $channel $carrier_y]
+}
+# A mirrored copy's pin at x_l lands at x + width - x_l.
+set mirrored_shift [expr {2 * $x_first - $carrier_width}]
+set columns [list \
+    [on_track $gap $x_pitch 0] \
+    [on_track [expr {2 * $gap + $carrier_width}] $x_pitch 0] \
+    [on_track [expr {$width - 2 * $gap - 2 * $carrier_width}] $x_pitch $mirrored_shift] \
+    [on_track [expr {$width - $gap - $carrier_width}] $x_pitch $mirrored_shift]]
 foreach inst $partitions x $columns orientation {R0 R0 MY MY} {
-    place $inst $x $carrier_y $orientation
+    place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $carrier_y]] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
 }
 set centre_left [expr {[lindex $columns 1] + $carrier_width + $gap}]
 set centre_right [expr {[lindex $columns 2] - $gap}]

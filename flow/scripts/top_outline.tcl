@@ -30,11 +30,14 @@ set carrier_height [microns [$carrier getHeight]]
 set sram [[ord::get_db] findMaster $::env(ALIGN_RAM)]
 set sram_width [microns [$sram getWidth]]
 
-# Height: the partitions with a channel north and south. Rows are 0.27 um,
-# so the channels come out just under their width, never over.
+# Height: the partitions with a channel north and south. The die is a whole
+# number of 0.27 um rows, and each partition stands on a 0.048 um track, so
+# the height leaves two tracks' play and the channels come out a little
+# under their width, never over.
 set row 0.27
+set play 0.096
 set margin $::env(CORE_MARGIN)
-set core_height [expr {floor(($carrier_height + 2 * $::env(CHANNEL_NORTH_SOUTH) - 2 * $margin) / $row) * $row}]
+set core_height [expr {floor(($carrier_height + 2 * $::env(CHANNEL_NORTH_SOUTH) - $play - 2 * $margin) / $row) * $row}]
 set height [expr {$core_height + 2 * $margin}]
 
 # Width: four partitions, the centre and six gaps (both ends and between
