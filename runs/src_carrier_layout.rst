@@ -55,7 +55,7 @@ The 10,972 scan flops form 8 chains of 1,371 or 1,372, stitched after the
 first global placement. Each chain takes a stripe of the core from west to
 east and runs north through its west half and back south through its east
 half, so that both ends lie near the test pins. The repair buffers
-``scan_en`` into a tree of about 100 buffers.
+``scan_en`` into a tree of about 430 buffers.
 
 The tree is built from the north-centre pin with a 60 ps skew bound. Both
 history macros are taken off the tree before it is built and each gets a

@@ -22,3 +22,48 @@ Runs
      - 
      - 
      - 11,798
+   * - partition layout, SLVT free in repairs, run A (src_carrier_layout.rst)
+     - src_carrier
+     - detailed route
+     - +15.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 33.5% SLVT
+   * - partition layout, SLVT barred, run C (src_carrier_layout.rst)
+     - src_carrier
+     - detailed route
+     - -66.9
+     - -45,437
+     - +1.9
+     - 0
+     - 0
+     - 3.3% SLVT
+   * - partition layout, SLVT after placement only, run F (src_carrier_layout.rst)
+     - src_carrier
+     - detailed route
+     - +8.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 13,796 (70%), 19.8% SLVT
+   * - top placement without link placement (gemshorn_src_placement.rst)
+     - gemshorn_src
+     - placement and setup repair
+     - -208
+     - -4,957
+     - +0.8
+     - 
+     - 
+     - 
+   * - top placement with link placement (gemshorn_src_placement.rst)
+     - gemshorn_src
+     - placement and setup repair
+     - -205 (scan ports), -114 (other)
+     - -3,986
+     - +0.2
+     - 
+     - 
+     - 92,662 (78%, partitions and SRAMs counted)
