@@ -2,8 +2,7 @@
 
 FLOW_LEVELS  := src_carrier gemshorn_src
 FLOW_THREADS := 6
-FLOW_CORNERS := slow fast
-FLOW_STAGES  := floorplan place cts grt route final
+VIEW_CORNERS := slow fast typ
 
 PROJECT_DIR := $(CURDIR)
 BUILD_DIR   := $(CURDIR)/build
@@ -63,6 +62,12 @@ $(call flow_results,$(1))/$(3).odb: $(call flow_out,$(1))/$(2).inputs
 $(2)-$(1): $(call flow_results,$(1))/$(3).odb
 endef
 
+# Pictures small enough to keep in the repository
+IMAGE_WIDTH_src_carrier  := 700
+IMAGE_WIDTH_gemshorn_src := 1400
+IMAGE_GRID_src_carrier   := 2
+IMAGE_GRID_gemshorn_src  := 4
+
 define flow_level
 $(eval $(call flow_stage,$(1),synth,1_synth,\
 	,# Floorplan,do-yosys do-1_synth))
@@ -82,12 +87,6 @@ $(eval $(call flow_stage,$(1),route,5_route,\
 $(eval $(call flow_stage,$(1),final,6_final,\
 	$(call flow_results,$(1))/5_route.odb,# Views,\
 	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
-
-# Pictures small enough to keep in the repository
-IMAGE_WIDTH_src_carrier := 700
-IMAGE_WIDTH_gemshorn_src := 1400
-IMAGE_GRID_src_carrier := 2
-IMAGE_GRID_gemshorn_src := 4
 
 # Timing and area of one stage: make report-LEVEL STAGE=3_place
 .PHONY: report-$(1)
@@ -115,7 +114,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval \
 # Liberty is written one corner a session, because with both corners
 # loaded the fast view takes the slow clock-to-output and hides hold at
 # the top.
-CARRIER_FINAL := $(BUILD_DIR)/src_carrier/views
+CARRIER_VIEWS := $(BUILD_DIR)/src_carrier/views
 
 $(BUILD_DIR)/src_carrier/flow/views.inputs: \
 		$(call flow_results,src_carrier)/$(CARRIER_VIEW_STAGE).odb FORCE | flow-tools-check
@@ -125,20 +124,20 @@ $(BUILD_DIR)/src_carrier/flow/views.inputs: \
 		$(call flow_results,src_carrier)/$(CARRIER_VIEW_STAGE).odb \
 		$(PROJECT_DIR)/flow/scripts/write_views.tcl
 
-$(CARRIER_FINAL)/src_carrier.lef: $(BUILD_DIR)/src_carrier/flow/views.inputs
-	@mkdir -p $(CARRIER_FINAL)
-	$(foreach corner,$(FLOW_CORNERS),\
+$(CARRIER_VIEWS)/src_carrier.lef: $(BUILD_DIR)/src_carrier/flow/views.inputs
+	@mkdir -p $(CARRIER_VIEWS)
+	$(foreach corner,$(VIEW_CORNERS),\
 		$(call orfs_run,src_carrier,write_views.tcl,views_$(corner),\
-		CORNERS=$(corner) VIEW_CORNERS="$(FLOW_CORNERS)" STAGE_STEM=$(CARRIER_VIEW_STAGE) \
-		VIEW_DIR=$(CARRIER_FINAL)) &&) true
+		CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE_STEM=$(CARRIER_VIEW_STAGE) \
+		VIEW_DIR=$(CARRIER_VIEWS)) &&) true
 	$(if $(filter 6_final,$(CARRIER_VIEW_STAGE)),\
-		cp $(call flow_results,src_carrier)/6_final.gds $(CARRIER_FINAL)/src_carrier.gds)
+		cp $(call flow_results,src_carrier)/6_final.gds $(CARRIER_VIEWS)/src_carrier.gds)
 
 .PHONY: views-src_carrier
-views-src_carrier: $(CARRIER_FINAL)/src_carrier.lef
+views-src_carrier: $(CARRIER_VIEWS)/src_carrier.lef
 
 # The top's synthesis stage reads the partition views.
-$(BUILD_DIR)/gemshorn_src/flow/synth.inputs: $(CARRIER_FINAL)/src_carrier.lef
+$(BUILD_DIR)/gemshorn_src/flow/synth.inputs: $(CARRIER_VIEWS)/src_carrier.lef
 
 .PHONY: FORCE
 FORCE:

@@ -78,6 +78,7 @@ export PORT_REGISTER_PORTS = ddc* pilot* fft_*
 # Detailed routing
 
 # Finishing
+export ADDITIONAL_GDS       = $(BUILD_DIR)/src_carrier/views/src_carrier.gds
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
 
 # Views

@@ -4,7 +4,6 @@
 # barred cells, so it is set here.
 source $::env(DONT_USE_TCL)
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 proc find_master {name} {

@@ -17,6 +17,11 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
+# The typical corner only for the timing view that power and sign-off's
+# typical runs read at the top
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
 # The platform sets this list after reading us, so it is overridden. DFFHQx4
 # and DFFLQx4 have no scan twin, and every flop becomes a scan flop. RVT
 # buffers are read only as the ports' driver in the constraints. SLVT cells
@@ -38,8 +43,8 @@ export FLOW_SDC_FILE       = $(SDC_FILE)
 # Floorplan
 # The core is 64% full of cells and macros. Every flop becomes its scan flop
 # before the core is sized, so the 64% holds for the netlist that is
-# placed. The aspect ratio comes from the top's outline (doc/plan.rst,
-# Floorplan).
+# placed. The aspect ratio comes from the top's outline at 7.5 : 1 (the
+# plan, section Floorplan).
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export CORE_UTILIZATION  = 64
 export CORE_ASPECT_RATIO = 0.55
