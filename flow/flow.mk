@@ -41,7 +41,8 @@ flow-tools-check:
 # Stages
 # Each stage reruns only when the content of its inputs changes: the
 # previous database, the stage's part of config.mk and every project file
-# that part names. A stage writes its database and a DEF of it. Placement
+# that part names. A stage's part runs up to the label of the next stage's
+# settings, or to the end where that label is missing. A stage writes its database and a DEF of it. Placement
 # ends with the flow's optional setup repair, whose database the clock tree
 # then starts from.
 #   $(1) level, $(2) stage, $(3) database stem, $(4) previous database,

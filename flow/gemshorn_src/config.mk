@@ -72,13 +72,8 @@ export LINK_SKIP     = clk scan_* test_mode
 export PORT_REGISTER_PORTS = ddc* pilot* fft_*
 
 # Clock tree
-
-# Routing
-
-# Detailed routing
+export HOLD_SLACK_MARGIN = 6
 
 # Finishing
 export ADDITIONAL_GDS       = $(BUILD_DIR)/src_carrier/views/src_carrier.gds
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
-
-# Views

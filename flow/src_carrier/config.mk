@@ -80,11 +80,3 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_finish.tcl
 export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
-
-# Routing
-
-# Detailed routing
-
-# Finishing
-
-# Views
