@@ -73,8 +73,12 @@ set_layout_estimate -figures {leak_price 0.3}
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Build
+# Without -provable the partition's constant multiplies and Horner products
+# were left undecided by equivalence checking after 50 minutes; with it
+# the proof takes half a minute. At high effort it costs 15 ps of slack by
+# the layout estimate.
 file mkdir $out_dir/stages
-synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
+synthesize -effort $env(SYNTH_EFFORT) -provable -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/$level.v

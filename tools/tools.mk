@@ -6,7 +6,7 @@ THREADS ?= 4
 SYNTH         = gatesyn
 SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_SUMMARY = tools/synth_summary.py
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Place and route
