@@ -107,20 +107,21 @@ EQUIV_NETLIST_$(1) ?= $$(firstword $$(wildcard $$(FLOW_NETLIST_$(1))) $$(SYNTH_D
 EQUIV_DIR_$(1) = $(BUILD)/$(1)/equiv
 
 $$(EQUIV_DIR_$(1))/inputs.sha256: FORCE
-	$$(call stamp,$$@,$$(EQUIV_NETLIST_$(1)) $$(SYNTH_DIR_$(1))/reference.v $$(RTL_$(1)) $(EQUIV_TEMPLATE) $(EQUIV_PREPARE) tools/tools.mk,$$(EQUIV_NETLIST_$(1)))
+	$$(call stamp,$$@,$$(EQUIV_NETLIST_$(1)) $$(SYNTH_DIR_$(1))/reference.v $$(BLOCK_LIBS_$(1)) $$(RTL_$(1)) $(EQUIV_TEMPLATE) $(EQUIV_PREPARE) tools/tools.mk,$$(EQUIV_NETLIST_$(1)))
 
-$$(EQUIV_DIR_$(1))/equiv.json: $$(EQUIV_DIR_$(1))/inputs.sha256 $$(SYNTH_DIR_$(1))/$(1).v
+$$(EQUIV_DIR_$(1))/equiv.pass: $$(EQUIV_DIR_$(1))/inputs.sha256 $$(SYNTH_DIR_$(1))/$(1).v
 	rm -f $$@
 	python3 $(EQUIV_PREPARE) --level $(1) --netlist $$(EQUIV_NETLIST_$(1)) \
 	    --synth-dir $$(SYNTH_DIR_$(1)) --out-dir $$(EQUIV_DIR_$(1)) --template $(EQUIV_TEMPLATE) \
-	    --libs $$(SLOW_LIBS) --clocks $$(CLOCKS_$(1)) --rtl $$(RTL_$(1)) \
+	    --libs $$(SLOW_LIBS) $$(realpath $$(BLOCK_LIBS_$(1))) --clocks $$(CLOCKS_$(1)) --rtl $$(RTL_$(1)) \
 	    --blackboxes $$(BLACKBOXES_$(1)) --threads $(THREADS) --wall $(EQUIV_WALL_S)
 	cd $$$$(realpath $$(EQUIV_DIR_$(1))) && $(EQUIV) --config job.yaml > equiv.out 2>&1 \
 	    || { tail -5 equiv.out; exit 1; }
 	tail -1 $$(EQUIV_DIR_$(1))/equiv.out
+	touch $$@
 
 .PHONY: equiv-$(1)
-equiv-$(1): $$(EQUIV_DIR_$(1))/equiv.json
+equiv-$(1): $$(EQUIV_DIR_$(1))/equiv.pass
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
