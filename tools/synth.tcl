@@ -65,9 +65,10 @@ foreach box $env(SYNTH_BLACKBOXES) {
 read_rtl {*}$rtl_options {*}$env(SYNTH_FILES)
 
 # SLVT may be at most a quarter of the cells. At the default price of
-# leakage the partition came out 38% SLVT; at 0.3 it is 16%, which leaves
-# room for the layout's repairs.
-set_layout_estimate -figures {leak_price 0.3}
+# leakage the partition came out 38% SLVT, and at 0.3 from 16% to 26% as
+# the RTL moved. At 0.5 it is 11%, at the same estimated slack, which
+# leaves room for the layout's repairs.
+set_layout_estimate -figures {leak_price 0.5}
 
 # Constraints
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
