@@ -1,96 +1,155 @@
-First synthesis of the partition
-================================
+Synthesis of both levels
+========================
 
-The partition ``src_carrier`` was synthesized at full size (``LANES`` = 2)
-at the slow corner (SS, 0.63 V, 100 C) against the func-mode constraints,
-with LVT and SLVT cells. The run is ``make synth-src_carrier`` on commit
-5f3cacc.
+Both levels were synthesized at full size (``LANES`` = 2) at the slow
+corner (SS, 0.63 V, 100 C) against the func-mode constraints, with LVT and
+SLVT cells, by ``make synth-src_carrier`` and ``make synth-gemshorn_src``.
+The top reads the partition's slow timing view, which the flow had written
+from a routed partition of an earlier netlist.
 
-Result
-------
+Result at commit 71c787d
+------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - ``src_carrier``
+     - ``gemshorn_src``
    * - standard cells
-     - 60,001
+     - 61,496
+     - 24,041
    * - flops
-     - 10,793
+     - 10,972
+     - 8,884
    * - macros
      - 2 ``fakeram7_64x256``
+     - 8 ``fakeram_256x64``, 4 ``src_carrier``
    * - SLVT share
-     - 14.5% (8,677 cells)
-   * - cell area
-     - 11,798 um2, macros included
-   * - worst setup slack, ideal clocks, wires by fan-out
-     - -122 ps (TNS -39,259 ps)
-   * - worst setup slack, synthesis's layout estimate
-     - -3 ps
+     - 11.3%
+     - 0.0% (4 cells)
+   * - cell area (um2)
+     - 12,099, macros included
+     - 65,147, partitions and macros included
+   * - worst slack, ideal clocks, wires by fan-out (ps)
+     - -136 (TNS -79,336)
+     - -73 (TNS -29,813)
+   * - worst slack by the layout estimate (ps)
+     - -19
+     - +1
+   * - equivalence with the RTL
+     - proved, 35 s
+     - proved, 5 s
 
-The partition is at 55% of the sign-off capacity of about 110,000
-synthesized cells, so ``LANES`` stays at 2. The plan's first estimate of
-70,000 cells was high by about 15%. At the plan's 0.12 um2 per cell the
-core would be (60,001 x 0.12 + 3,112) / 0.64 = 16,100 um2. The cells
-actually average 0.145 um2 (11,798 um2 less the two macros' 3,035 um2, over
-60,001 cells), so the core comes to about 18,500 um2, close to the plan's
-18,000.
+The partition is at 56% of the sign-off capacity of about 110,000
+synthesized cells, so ``LANES`` stays at 2. The plan's estimate of 70,000
+cells was high by about 12%. Its cells average 0.147 um2 (12,099 um2 less
+3,035 um2 of macros, over 61,496 cells), so the core at 64% comes to
+(9,064 + 3,112) / 0.64 = 19,000 um2 against the plan's 18,000.
 
-The worst path at ideal clocks runs from the lane issue register
-(``u_issue.lane1_q[73]``) into branch 3 of lane 1, ending at its sum
-register ``group_sum[2][25]``: 763 ps of arrival against 641 ps required,
-through 19 cells, 3 of them full adders. The layout estimate, which counts
-the repair that placement does on such paths, misses by 3 ps. Both
-figures are before placement and rest on estimated wires.
+The worst partition path at ideal clocks runs from the lane issue
+register (``u_issue.lane0_i[91]``) into branch 3 of lane 0 and ends at
+its sum register ``group_sum[2][24]``. At the top it runs from the read
+side of the alignment buffer (``u_align1.u_layer0.read_back``) to the
+output register ``u_align1.u_out_data.q[26]``. The layout estimate, which
+counts the repair that placement does on such paths, puts both within 20
+ps of the clock.
 
-SLVT share
-----------
+Equivalence: provable rewrites only
+-----------------------------------
 
-The first run, at the default price that synthesis puts on leakage, mixed
-the two flavours freely and came out at 38% SLVT, over the specification's
-limit of 25%. Leakage was priced up and the technology and cell LEF were
-read, so that wires come from the kit rather than from fan-out. These runs
-used the RTL of the time, slightly smaller than commit 5f3cacc.
+The first partition netlist (commit 5f3cacc, medium effort, all rewrites)
+could not be proved equal to the RTL. After 50 minutes on four threads,
+748 compare points were still undecided, all in the branch filters' sum
+registers (``group_sum``, about 3,800 gates over 32 inputs each) and the
+Horner steps' partial products (``partial``). The cause is the arithmetic
+rewriting, which the checker cannot follow without hints. Restricting
+synthesis to rewrites that it can prove closed the gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition netlist
+     - cells
+     - SLVT
+     - estimate slack (ps)
+     - equivalence
+   * - medium effort, all rewrites
+     - 60,001
+     - 14.5%
+     - -3
+     - undecided after 3,000 s
+   * - medium effort, provable rewrites
+     - 60,857
+     - 20.7%
+     - -51
+     - proved in 32 s
+   * - high effort, provable rewrites
+     - 60,842
+     - 15.7%
+     - -18
+     - proved in 32 s
+
+High effort with provable rewrites was kept. It costs about 15 ps of
+estimated slack against the unprovable netlist, which the layout's repair
+has to find.
+
+SLVT share: the price of leakage
+--------------------------------
+
+The first run, at the default price that synthesis puts on leakage, came
+out at 38% SLVT, over the specification's limit of 25%. Leakage was
+priced up, and the technology and cell LEF were read so that wires come
+from the kit rather than from fan-out. A price of 0.3 gave 15.7% on the
+RTL of that time, but 26.4% once the phase unit changed (commit c5cb98d),
+so the price went to 0.5.
 
 .. list-table::
    :header-rows: 1
 
    * - leakage price
-     - LEF
+     - RTL
      - cells
      - SLVT
-     - estimate slack
-   * - 0.04 (default)
-     - no
+     - estimate slack (ps)
+   * - 0.04 (default), medium effort
+     - before 5f3cacc
      - 57,303
      - 37.8%
-     - -8 ps
-   * - 0.15
-     - no
+     - -8
+   * - 0.15, medium effort
+     - before 5f3cacc
      - 58,541
      - 25.0%
-     - -4 ps
-   * - 0.4
-     - no
+     - -4
+   * - 0.4, medium effort
+     - before 5f3cacc
      - 59,969
      - 13.2%
-     - -5 ps
-   * - 0.3
-     - yes
+     - -5
+   * - 0.3, medium effort, LEF
+     - before 5f3cacc
      - 59,345
      - 15.7%
-     - -3 ps
-
-A price of 0.3 with the LEF was kept: it leaves about ten points of SLVT
-for the layout's repairs at no cost in slack by the estimate, for 3.6% more
-cells than the default.
+     - -3
+   * - 0.3, high effort, provable, LEF
+     - c5cb98d
+     - 61,062
+     - 26.4%
+     - -19
+   * - 0.5, high effort, provable, LEF
+     - c5cb98d
+     - 61,496
+     - 11.3%
+     - -19
 
 Not checked
 -----------
 
-Nothing here has been placed, so the slack figures are estimates. The
-equivalence of this netlist with the RTL was not run on this commit. The
-synthesis reports one warning on the RTL, a read of ``window`` in
-``src_window.sv`` that can pass the end of its 512 bits, where the
-simulator gives x and the netlist any value.
+Nothing here has been placed by these settings, so the slack figures are
+estimates. The flow's earlier routed partition came from a netlist of the
+old settings. The synthesis reports one warning on the partition RTL, a
+read of ``window`` in ``src_window.sv`` that can pass the end of its 512
+bits, where the simulator gives x and the netlist any value. The top's
+reference holds one x (a constant in ``gemshorn_src``), so equivalence
+checking there takes the RTL's x as don't care.

@@ -22,6 +22,24 @@ Runs
      - 
      - 
      - 11,798
+   * - synthesis, commit 71c787d, high effort, provable rewrites (synthesis.rst)
+     - src_carrier
+     - synthesis
+     - -136 (ideal clocks), -19 (estimate)
+     - -79,336
+     - not timed
+     - 
+     - 
+     - 12,099
+   * - synthesis, commit 71c787d, high effort, provable rewrites (synthesis.rst)
+     - gemshorn_src
+     - synthesis
+     - -73 (ideal clocks), +1 (estimate)
+     - -29,813
+     - not timed
+     - 
+     - 
+     - 65,147 (partitions and SRAMs counted)
    * - partition layout, SLVT free in repairs, run A (src_carrier_layout.rst)
      - src_carrier
      - detailed route
