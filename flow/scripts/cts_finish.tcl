@@ -242,6 +242,7 @@ estimate_parasitics -placement
 repair_timing_helper
 balance_port_registers $registers
 repair_timing_helper -hold
+source $::env(VT_RECOVERY_TCL)
 
 # Legal places for all that was added
 detailed_placement

@@ -26,8 +26,9 @@ export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 # and DFFLQx4 have no scan twin, and every flop becomes a scan flop. RVT
 # buffers are read only as the ports' driver in the constraints. SLVT cells
 # are barred from every repair but the one after placement
-# (place_repair.tcl), which keeps the SLVT share under the specification's
-# 25%.
+# (place_repair.tcl), and those with slack to spare go back to LVT after
+# the tree (vt_recovery.tcl), which keeps the SLVT share under the
+# specification's 25%.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
                                  *_ASAP7_75t_R *_ASAP7_75t_SL
 
@@ -80,3 +81,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_finish.tcl
 export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
+export VT_RECOVERY_TCL        = $(PROJECT_DIR)/flow/scripts/vt_recovery.tcl
+export VT_RECOVERY_SLACK      = 20
+export VT_RECOVERY_MARGIN     = 0
+export VT_RECOVERY_BATCH      = 100
