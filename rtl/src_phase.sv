@@ -5,7 +5,8 @@
 // and the jump margins as base registers a cycle behind and reduce every
 // decision to compares with constants, so the carry only picks one-bit
 // flags. Jumps and re-centres share one pending slot and move the positions
-// at the first tick twelve or more cycles after they were taken.
+// at the first tick twelve or more cycles after they were taken. A jump is
+// refused when the lag or the target it would leave lies outside 24 to 480.
 module src_phase (
   input  logic               clk,
   input  logic               rst_n,
@@ -37,7 +38,9 @@ module src_phase (
   localparam int POS_W = 12;
   localparam logic signed [POS_W-1:0] LAG_MIN = 12'sd24;
   localparam logic signed [POS_W-1:0] LAG_MAX = 12'sd480;
-  localparam logic [8:0] DEPTH_MIN = 9'd32;
+  // The lag can fall 26 samples between a re-centre's arm and its apply, and
+  // this floor still lands it at 24 or more.
+  localparam logic [8:0] DEPTH_MIN = 9'd56;
   localparam logic [8:0] DEPTH_MAX = 9'd448;
   localparam logic [3:0] APPLY_WAIT = 4'd12;
 
@@ -224,6 +227,24 @@ module src_phase (
     endcase
   end
 
+  // New target of a pending jump
+  // low_base - diff_base is target - J - 24, and nothing else moves the
+  // target while a jump waits. Its range is registered every cycle and is
+  // in step from the third cycle of the wait. jump_fits also carries the
+  // pending kind, so it takes the place of the kind's decode in the move
+  // term and the carry meets no added gate.
+  logic signed [POS_W-1:0] target_margin;
+  logic                    target_below;
+  logic                    jump_fits;
+
+  assign target_margin = low_base - diff_base;
+
+  always_ff @(posedge clk) begin
+    target_below <= target_margin < 12'sd0;
+    jump_fits <= (pending == PENDING_JUMP) && (target_margin >= 12'sd0) &&
+                 (target_margin <= LAG_MAX - LAG_MIN);
+  end
+
   // Apply, accept or refuse
   logic apply;
   logic apply_jump;
@@ -234,8 +255,8 @@ module src_phase (
   assign apply = tick && eligible;
   assign apply_jump = apply && (pending == PENDING_JUMP);
   assign apply_recentre = apply && (pending == PENDING_RECENTRE);
-  assign refuse = apply_jump && (below_sel || above_sel);
-  assign move = apply_recentre || (apply_jump && !below_sel && !above_sel);
+  assign refuse = apply_jump && (!jump_fits || below_sel || above_sel);
+  assign move = apply_recentre || (apply && jump_fits && !below_sel && !above_sel);
 
   assign switch_window = move;
   assign shadow_release = refuse;
@@ -251,8 +272,8 @@ module src_phase (
   assign found_overflow = running && !jump_valid && (pending == PENDING_NONE) && over_found;
 
   assign jump_dropped = running && jump_valid && (pending != PENDING_NONE);
-  assign overflow = found_overflow || (refuse && above_sel);
-  assign underflow = refuse && below_sel;
+  assign overflow = found_overflow || (refuse && !below_sel && !target_below);
+  assign underflow = refuse && (below_sel || target_below);
   assign slip = tick && (advance != 2'd1);
 
   // Lag, target difference and accumulators
@@ -386,6 +407,19 @@ module src_phase (
       assert (armed)
         else $error("jump or re-centre applied without a shadow window");
     end
+    if (rst_n && apply_jump) begin
+      assert (target_below == (lag - diff - delta < LAG_MIN) &&
+              jump_fits == (lag - diff - delta >= LAG_MIN && lag - diff - delta <= LAG_MAX))
+        else $error("new target flags out of step with the target");
+    end
+    if (rst_n && apply_recentre) begin
+      assert (!jump_fits)
+        else $error("jump flag set at a re-centre");
+    end
+    if (rst_n && running && moved) begin
+      assert (lag >= LAG_MIN && lag <= LAG_MAX)
+        else $error("lag after a jump or re-centre outside 24 .. 480");
+    end
     if (rst_n && running && (age == 4'd1)) begin
       assert (!moved)
         else $error("jump margins started after a move");
@@ -395,6 +429,8 @@ module src_phase (
         else $error("apply flag out of step with the pending age");
       assert (over_found == (lag > LAG_MAX))
         else $error("overflow flag out of step with the lag");
+      assert (lag - diff >= LAG_MIN && lag - diff <= LAG_MAX)
+        else $error("target outside 24 .. 480");
       assert (back_valid <= 3'sd2 && back_valid >= -3'sd2)
         else $error("lag step out of range");
     end
