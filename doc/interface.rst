@@ -215,7 +215,7 @@ Partition ports
    * - ``sts_underflow``
      - out
      - 1
-     - one-cycle pulse: a jump was refused for too small a lag
+     - one-cycle pulse: a jump was refused for too small a lag or target
    * - ``sts_jump_dropped``
      - out
      - 1
