@@ -71,25 +71,35 @@ set_output_delay {*}$core -max [expr {$shift ? 5000 : 270}] $bist_outputs
 set_output_delay {*}$core -min 0 $bist_outputs
 
 # Scan chains
-# Bit 36 is the APB chain. Outside shift scan_en leaves every scan input
-# unselected, but the flops still time their scan pins. There the scan
-# ports get 100 ps outside, which leaves most of the cycle for the wire
-# across the die to partition 3.
-set scan_delay [expr {$shift ? 5000 : 100}]
-set core_scan_inputs {}
-set core_scan_outputs {}
-for {set chain 0} {$chain < 36} {incr chain} {
-    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
-    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+# Bit 36 is the APB chain. In shift the ports carry the chains at 100 MHz
+# and get the shift budget.
+if {$shift} {
+    set core_scan_inputs {}
+    set core_scan_outputs {}
+    for {set chain 0} {$chain < 36} {incr chain} {
+        lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+        lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+    }
+    set_input_delay {*}$core -max 5000 $core_scan_inputs
+    set_input_delay {*}$core -min 0 $core_scan_inputs
+    set_output_delay {*}$core -max 5000 $core_scan_outputs
+    set_output_delay {*}$core -min 0 $core_scan_outputs
+    set_input_delay {*}$apb -max 5000 [get_ports {scan_in[36]}]
+    set_input_delay {*}$apb -min 0 [get_ports {scan_in[36]}]
+    set_output_delay {*}$apb -max 5000 [get_ports {scan_out[36]}]
+    set_output_delay {*}$apb -min 0 [get_ports {scan_out[36]}]
 }
-set_input_delay {*}$core -max $scan_delay $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max $scan_delay $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$apb -max $scan_delay [get_ports {scan_in[36]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$apb -max $scan_delay [get_ports {scan_out[36]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[36]}]
+
+# Outside shift scan_en holds every scan input unselected and the tester
+# reads scan_out only while shifting, yet the flops still time their scan
+# pins. These paths are bounded by the shift period, without a hold check,
+# instead of the core clock across up to 900 um of die.
+if {!$shift} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
+}
 
 # Crossings
 # The APB bridge hands each access to the core by a request and acknowledge

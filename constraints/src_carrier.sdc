@@ -56,9 +56,22 @@ set_output_delay {*}$outside -max $boundary_delay $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 # Scan ports
-# Outside shift the chains' first and last flops still time their scan
-# paths, so the ports keep the boundary budget there too.
-set_input_delay {*}$outside -max $boundary_delay [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $boundary_delay [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# In shift the ports carry the chains at 100 MHz and get the shift budget.
+if {$shift} {
+    set_input_delay {*}$outside -max $boundary_delay [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max $boundary_delay [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}
+
+# Outside shift scan_en holds every scan input unselected and the tester
+# reads scan_out only while shifting, yet the flops still time their scan
+# pins. These paths are bounded by the shift period, without a hold check,
+# so that the chains' end flops need not be balanced with the port
+# registers.
+if {!$shift} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
+}
