@@ -194,8 +194,8 @@ check-floorplan-gemshorn_src:
 # as that level reaches today, and holds each placed level to the
 # floorplan and scan targets.
 CI_FLOW_src_carrier = route-src_carrier views-src_carrier
-CI_FLOW_gemshorn_src =
-CI_PLACED_LEVELS = src_carrier
+CI_FLOW_gemshorn_src = place-gemshorn_src
+CI_PLACED_LEVELS = src_carrier gemshorn_src
 
 .PHONY: ci
 ci:

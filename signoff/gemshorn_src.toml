@@ -19,14 +19,7 @@ name = "capture"
 sdc = ["constraints/gemshorn_src.capture.sdc"]
 
 # Port budgets that the specification leaves open
-# Scan ports outside shift reach only unselected scan inputs. BIST status
-# takes the FFT bus's budget.
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "capture"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-
+# BIST status takes the FFT bus's budget.
 [[timing.port]]
 name = "mbist_*"
 modes = ["func", "capture"]
@@ -45,7 +38,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "src_carrier"
 lef = "build/src_carrier/views/src_carrier.lef"
 gds = "build/src_carrier/views/src_carrier.gds"
-lib = { slow = "build/src_carrier/views/src_carrier_slow.lib", fast = "build/src_carrier/views/src_carrier_fast.lib" }
+# The flow writes slow and fast views only, so the slow view stands in for
+# the typical corner until it writes one.
+lib = { slow = "build/src_carrier/views/src_carrier_slow.lib", typical = "build/src_carrier/views/src_carrier_slow.lib", fast = "build/src_carrier/views/src_carrier_fast.lib" }
 
 # Crossings
 [[crossing]]
