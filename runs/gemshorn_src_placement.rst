@@ -2,10 +2,11 @@ gemshorn_src: first floorplan and placement
 ===========================================
 
 The top was taken through floorplan and placement with ``make
-place-gemshorn_src``, on the abstract, the timing views of both corners and
-the GDS of the routed partition from the run in the partition's layout
-record. The top's netlist had 24,363 cells and 8,884 flops besides the 8
-alignment SRAMs and the 4 partition copies. A run takes about 40 seconds.
+place-gemshorn_src``, on the abstract, the timing views and the GDS of the
+routed partition from the last run of the partition's layout record. The
+top's netlist had 24,050 cells and 8,884 flops besides the 8 alignment
+SRAMs and the 4 partition copies. A run takes about 40 seconds. The figures
+are those of the last run unless a table says otherwise.
 
 .. image:: gemshorn_src_placed.png
 
@@ -23,27 +24,27 @@ Outline
      - derivation
      - figure
    * - height
-     - partition (106.37 um) plus two 10 um channels, in whole rows, less
+     - partition (107.91 um) plus two 10 um channels, in whole rows, less
        two tracks of play for the partitions' track alignment
-     - 126.09 um
+     - 127.71 um
    * - centre, by the aspect ratio
-     - 7.5 x 126.09 - 4 x 191.63 - 6 x 5
-     - 149.2 um
+     - 7.5 x 127.71 - 4 x 194.43 - 6 x 5
+     - 150.1 um
    * - centre, by area
      - top cells and SRAMs at 64% over the core height
-     - 128.2 um
+     - 126.4 um
    * - centre, by the SRAM banks
      - two banks of 2 x 16.72 + 20 um, with 20 um for rows beside and
        between them
      - 166.9 um (binding)
    * - die
-     - 4 x 191.63 + 166.9 + 6 x 5
-     - 963.41 x 126.09 um (7.64 : 1)
+     - 4 x 194.43 + 166.9 + 6 x 5
+     - 974.65 x 127.71 um (7.63 : 1)
    * - channels
      - partitions on the track grid of their pins
-     - 9.84 um south, 9.88 um north, 4.98 to 5.03 um between blocks
+     - 9.89 um south, 9.91 um north, 4.96 to 5.03 um between blocks
 
-The banks set the centre's width, so the outline is 7.64 : 1 rather than
+The banks set the centre's width, so the outline is 7.63 : 1 rather than
 7.5. The 20 um bank channel is what keeps rows there at all: rows are cut
 2.16 um around every macro and pieces under 14 um are dropped, because they
 would get no tap. The 5 um gaps between partitions and at the die's ends
@@ -70,11 +71,12 @@ lattice, so that every pad lies over exactly two straps of its own rail.
 V8 arrays have a 0.114 um cut pitch. The top's own rows have the
 partition's M1, M2, M5 and M6 grid.
 
-The die fits 19 x 3 whole pads at 50 um: columns at x = 31.71 + 50 i and
-rows at y = 13.05, 63.05 and 113.05 um, VDD where i + j is even. That is 29
-VDD and 28 VSS bumps and 58 and 56 feed points, written at every floorplan
-to ``build/gemshorn_src/flow/results/power_sources.toml`` as sign-off's
-power sources.
+The die fits 20 x 3 whole pads at 50 um: columns at x = 12.33 + 50 i and
+rows at y = 13.86, 63.86 and 113.86 um, VDD where i + j is even. That is 30
+bumps and 60 feed points for each rail, written at every floorplan to
+``build/gemshorn_src/flow/results/power_sources.toml`` as sign-off's power
+sources. The lattice follows the outline: an earlier run's 963 um die
+fitted 19 columns.
 
 Link stages
 -----------
@@ -106,36 +108,49 @@ had the partition views of an earlier partition run.
      - 33
      - 24
      - -932
-   * - link placement (last)
+   * - link placement
      - -205
      - -3,986
      - 33
      - 8
      - -514
+   * - link placement, new constraints and RTL (last)
+     - +52.2
+     - 0
+     - 0
+     - 0
+     - 0
 
 The 24 ends without link placement were mostly settings of P0 and P3
-(``u_carrier0/cfg_jump[1]`` at -92 ps). Hold was met in both (+0.2 ps at
-the fast corner). Utilization is 78% of the core with the partitions and
-SRAMs counted.
+(``u_carrier0/cfg_jump[1]`` at -92 ps). The two runs with link placement
+differ by the constraints and the netlist, not by the layout scripts: the
+scan ports are now bounded by the shift period outside shift, and the top
+was synthesized anew. Hold is met at +0.4 ps at the fast corner. Utilization is 78% of the core with the partitions and SRAMs
+counted.
 
-What still fails
-----------------
+Failures seen on the way
+------------------------
 
-- Scan ports (33 ends, down to -205 ps). In the functional mode the
-  constraints time ``scan_in`` into the partitions and the partitions'
-  ``scan_out`` to the top's pins against the core clock, but the pins are on
-  the west edge, up to 900 um from P3. In functional and capture mode
-  ``scan_en`` is 0 and no such path is live, while the partitions' timing
-  views are written with ``scan_en`` free and carry the arcs. This needs a
-  decision in the constraints.
-- ``u_alignN.u_valid_delay.echo`` (4 ends, -19 to -114 ps): 14 levels of
-  logic from ``read_index`` through the 768-entry read mux in one cycle.
-  This is in the RTL.
-- ``mbist_done`` and ``mbist_fail`` (-64 and -109 ps): the BIST controller
-  in the spine drives the west-edge pins 480 um away within the FFT bus's
-  270 ps budget, and the registers also feed the register file, so they
-  cannot move to the pins.
-- ``u_carrier0/cfg_step[1]`` and ``[5]`` (-33 and -18 ps).
-- The top has no clock tree yet, so these are ideal-clock figures, and the
-  partitions' views carry their clock latency. No global route, IR drop or
-  sign-off was run on the top.
+The second run with link placement still failed in three places. The
+constraints have since bounded the scan ports by the shift period; the
+other two met in the last run, on a new synthesis of the top, and their
+margin there was not examined:
+
+- Scan ports (33 ends, down to -205 ps), timed against the core clock from
+  the west-edge pins up to 900 um into P3, although ``scan_en`` is 0
+  outside shift.
+- ``u_alignN.u_valid_delay.echo`` (4 ends, -19 to -114 ps), 14 levels of
+  logic from ``read_index`` through the 768-entry read mux.
+- ``mbist_done`` and ``mbist_fail`` (-64 and -109 ps), driven from the
+  spine 480 um from their west-edge pins within the FFT bus's 270 ps
+  budget.
+
+Not checked
+-----------
+
+The top has no clock tree yet, so these are ideal-clock figures, and the
+partitions' views carry their own clock latency. No global route, IR drop
+or sign-off run was made on the top by us. The tap rule and the
+constraints were checked by sign-off's early run on the placed DEF of the
+second link-placement run: the tap check passed, and the constraint checks
+could not run until the partition had a typical-corner view.

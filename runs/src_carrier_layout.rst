@@ -4,9 +4,10 @@ src_carrier: floorplan to detailed route
 The partition was taken from its synthesized netlist through floorplan,
 placement, clock tree, global and detailed routing with ``make
 final-src_carrier``, on 6 threads. A whole run takes about two and a half
-minutes. The RTL changed between most runs, so each started from a fresh
-synthesis of about 59,200 cells and 10,970 flops; the figures below are
-those of each run's own netlist.
+minutes after synthesis. The RTL and the synthesis effort changed between
+most runs, so each started from a fresh netlist of 59,000 to 61,000 cells
+and about 10,970 flops. The floorplan and the last row of each table are
+those of the last run (I).
 
 .. image:: src_carrier_placed.png
 
@@ -25,18 +26,18 @@ the core holds exactly the 64% that the specification asks for.
      - derivation
      - figure
    * - cells and macros
-     - 9,500 um2 of cells after the scan swap, 2 x 1,556 um2 of history macros
-     - 12,614 um2
+     - 9,923 um2 of cells after the scan swap, 2 x 1,556 um2 of history macros
+     - 13,035 um2
    * - core
-     - 12,614 / 0.64, aspect ratio 0.55 (the top's outline at 7.5 : 1)
-     - 189.6 x 104.3 um
+     - 13,035 / 0.64, aspect ratio 0.55 (the top's outline at 7.5 : 1)
+     - 192.3 x 105.7 um
    * - die
      - core with 1.08 um (4 rows) on each side
-     - 191.8 x 106.4 um
+     - 194.4 x 107.9 um
    * - history macros
      - 33.25 x 46.8 um each, against the west edge, flush with the south and
        north edges, mirrored so that the pins face east
-     - 10.4 um between them
+     - 11.8 um between them
    * - rows beside the macros
      - 2.16 um halo on the pin side, row pieces under 14 um dropped
      - no untapped row
@@ -51,7 +52,7 @@ M6 straps are the partition's power pins over its whole area.
 Scan and clock
 --------------
 
-The 10,972 scan flops form 8 chains of 1,371 or 1,372, stitched after the
+The 10,974 scan flops form 8 chains of 1,371 or 1,372, stitched after the
 first global placement. Each chain takes a stripe of the core from west to
 east and runs north through its west half and back south through its east
 half, so that both ends lie near the test pins. The repair buffers
@@ -70,14 +71,14 @@ first run they hung on that leaf itself, and the macro pin's load made the
      - slow
      - fast
    * - latency at the registers
-     - 260 to 278 ps
+     - 237 to 251 ps
      - 
    * - skew (tree builder)
-     - 18 ps
+     - 14 ps
      - 
    * - 238 port registers against the mean of all registers
-     - -8.5 to +5.1 ps
-     - -3.8 to +5.4 ps
+     - -4.0 to +8.7 ps
+     - -4.5 to +5.4 ps
 
 The port registers needed no extra buffer in the last runs. The balancing
 step stays in the flow and reports the window at both corners.
@@ -88,9 +89,13 @@ SLVT share
 The first routed run met timing at 33% SLVT, against the specification's
 25%. The post-placement repair had taken synthesis' 17% to 33%. Barring
 SLVT from every repair missed timing by 67 ps. The flow now lets only the
-repair after placement take SLVT cells. The tree's and the global route's
-repairs, barred from them, swap back to LVT every SLVT cell that timing
-lets go.
+repair after placement take SLVT cells, and the tree's and the global
+route's repairs, barred from them, swap many back to LVT. That left runs
+between 19.8% and 25.8%, so after the tree every SLVT cell with 20 ps of
+setup slack, whose drivers have some slack too, goes back to LVT in
+batches of 100. A batch is undone if it costs the worst slack or more than
+1 ps of total negative slack. In run I this took back 3,200 of 14,936
+such cells.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +130,22 @@ lets go.
      - +5.4
      - 19.8%
      - 0
+   * - H (new RTL, higher synthesis effort)
+     - after placement only
+     - -4.0
+     - +3.2
+     - 25.8%
+     - 0
+   * - I (as H)
+     - after placement only, then LVT where slack allows
+     - +4.7
+     - +5.7
+     - 24.2%
+     - 0
 
-The share moves with the RTL between runs, and run E came within 0.1
-points of the limit.
+The share moves with the netlist between runs. Even with the recovery it
+stays close to the limit, because the repair after placement reaches for
+SLVT on most of the lanes' paths.
 
 Results of the last run
 -----------------------
@@ -137,13 +155,13 @@ Slack is the flow's own final report, from extraction at both corners.
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 8.88       (setup, slow)
-   worst slack min 5.37       (hold, fast)
-   Design area 13796 um^2 70% utilization.
-   [INFO GRT-9011] ... 86% of what detailed routing can fill; 0.0% of the die is above 100%.
+   worst slack max 4.67       (setup)
+   5.71   slack (MET)         (hold)
+   Design area 14170 um^2 70% utilization.
+   cells 73082 SLVT 17688 (24.2%)
 
 Global routing ended with no overflow after one extra iteration. Hold
-repair added about 7,100 buffers (6,092 after the tree and 1,005 at
+repair added about 7,200 buffers (6,089 after the tree and 1,082 at
 global route), most of them on the shift paths from a flop's QN to the
 next SI.
 
@@ -155,7 +173,7 @@ Open points
 - The hold buffers on the shift paths cost about 4% of the cell area.
   Ordering each chain along the leaves of the built tree would save most
   of them, but the chains are stitched before the tree exists.
-- The SLVT share depends on the run and has come within 0.1 points of the
-  limit.
+- The SLVT share depends on the netlist and came out between 19.8% and
+  25.8% over the last runs; the last was 24.2%.
 - The partition's timing views are written with ``scan_en`` free, so they
   carry setup arcs on ``scan_in`` at the functional period.

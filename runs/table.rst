@@ -85,3 +85,21 @@ Runs
      - 
      - 
      - 92,662 (78%, partitions and SRAMs counted)
+   * - partition layout with LVT recovery after the tree, run I (src_carrier_layout.rst)
+     - src_carrier
+     - detailed route
+     - +4.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 14,170 (70%), 24.2% SLVT
+   * - top placement on run I's views, scan ports bounded by the shift period (gemshorn_src_placement.rst)
+     - gemshorn_src
+     - placement and setup repair
+     - +52.2
+     - 0
+     - +0.4
+     - 
+     - 
+     - 94,835 (78%, partitions and SRAMs counted)
