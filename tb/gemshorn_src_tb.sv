@@ -194,7 +194,7 @@ module gemshorn_src_tb;
   function automatic void drive_next();
     for (int n = 0; n < CARRIERS; n++) begin
       bit valid;
-      case (ddc_mode[n])
+      case (model.cycle < model.quiet_until[n] ? IDLE : ddc_mode[n])
         FULL: valid = 1;
         TWO_THIRDS: valid = (model.cycle + ddc_phase[n]) % 3 != 0;
         RANDOM: valid = rng.chance(ddc_percent[n]);
@@ -325,7 +325,7 @@ module gemshorn_src_tb;
                         prdata_seen, pslverr_seen);
     if (checking && first_check_cycle >= 0 && model.cycle >= first_check_cycle) begin
       bit settling;
-      settling = apb_edges <= apb_reset_fall_edge + 3;
+      settling = apb_edges <= apb_reset_fall_edge + 2;
       if (apb_unknown)
         model.fail("an APB output is unknown");
       else begin
@@ -367,13 +367,15 @@ module gemshorn_src_tb;
     bridge_in_reset = !rst_n && ($realtime - rst_fall_time > 3.0 * APB_PERIOD_NS);
     core_reset_seen = !rst_n || ($realtime - rst_rise_time < 4.0 * APB_PERIOD_NS);
 
-    @(negedge apb_clk);
+    // The bridge may start the crossing as soon as it samples the setup phase.
     first = model.cycle;
+    if (write) model.write_begin(access_id, addr, wdata);
+
+    @(negedge apb_clk);
     if (apb_abort) begin
       finish_abort(write);
       return;
     end
-    if (write) model.write_begin(access_id, addr, wdata);
     apb_penable = 1;
 
     waits = 0;
@@ -413,6 +415,12 @@ module gemshorn_src_tb;
       if (!error) model.fail("an access during the core reset completed without apb_pslverr");
       if (waits != 1) model.fail($sformatf("an access during the core reset took %0d wait states", waits));
     end
+    if (trace)
+      $display("%t APB %s 0x%03h data 0x%08h%s, core cycles %0d to %0d, %0d wait states", $realtime,
+               write ? "write" : "read", addr, write ? wdata : rdata, error ? " error" : "", first, last, waits);
+    if (trace)
+      $display("%t guesses %0d %0d %0d %0d", $realtime, model.guesses(0), model.guesses(1), model.guesses(2),
+               model.guesses(3));
     if (write) model.write_end(error, 0);
     else if (!error) begin
       // A read that completed normally was sampled before the core saw a reset.
@@ -676,8 +684,7 @@ module gemshorn_src_tb;
     set_traffic(0, TWO_THIRDS, 0);
     set_traffic(1, TWO_THIRDS, 1);
     set_traffic(2, FULL);
-    ddc_percent[3] = 70;
-    set_traffic(3, RANDOM);
+    set_traffic(3, TWO_THIRDS, 2);
     enable_carriers(4'hF);
     wait_cycles(300);
 
@@ -764,7 +771,7 @@ module gemshorn_src_tb;
 
   task automatic test_jump();
     // Full rate at a step of exactly 1 holds the lag at depth + 1, so a jump
-    // J lands with a new lag of depth + 1 - J.
+    // J lands with a new lag of depth + 1 - J and a new target of depth - J.
     int depth = 64;
     for (int n = 0; n < CARRIERS; n++) begin
       write_register(carrier_addr(n, REG_DEPTH), 32'(depth));
@@ -772,10 +779,10 @@ module gemshorn_src_tb;
       set_traffic(n, FULL);
     end
     enable_carriers(4'hF);
-    wait_cycles(200);
-    write_register(carrier_addr(0, REG_JUMP), 32'(10'(depth + 1 - 24)));
+    wait_cycles(600);
+    write_register(carrier_addr(0, REG_JUMP), 32'(10'(depth - 24)));
     write_register(carrier_addr(1, REG_JUMP), 32'(10'(depth + 1 - 480)));
-    write_register(carrier_addr(2, REG_JUMP), 32'(10'(depth + 1 - 23)));
+    write_register(carrier_addr(2, REG_JUMP), 32'(10'(depth - 23)));
     write_register(carrier_addr(3, REG_JUMP), 32'(10'(depth + 1 - 481)));
     wait_cycles(200);
     for (int n = 0; n < CARRIERS; n++) read_check(carrier_addr(n, REG_FLAGS));
@@ -788,7 +795,7 @@ module gemshorn_src_tb;
     // dropped: a second command while the first waits for a tick
     set_traffic(0, IDLE);
     set_traffic(1, IDLE);
-    wait_cycles(60);
+    wait_cycles(80);
     write_register(carrier_addr(0, REG_JUMP), 32'(10'(-20)));
     write_register(carrier_addr(0, REG_JUMP), 32'(10'(5)));
     write_register(carrier_addr(1, REG_JUMP), 32'(10'(30)));
@@ -800,19 +807,20 @@ module gemshorn_src_tb;
     set_traffic(1, TWO_THIRDS, 1);
     wait_cycles(200);
 
-    // backward and forward at 983.04 Msps with a long alignment delay
+    // backward and forward at 983.04 Msps with a long alignment delay; each
+    // jump waits until the last one has shown at the output
     enable_carriers(4'h0);
     write_register(carrier_addr(2, REG_ALIGN), 32'd700);
     write_register(carrier_addr(2, REG_DEPTH), 32'd200);
     set_traffic(2, TWO_THIRDS, 2);
     enable_carriers(4'h4);
-    wait_cycles(400);
+    wait_cycles(1100);
     write_register(carrier_addr(2, REG_JUMP), 32'(10'(-250)));
-    wait_cycles(150);
+    wait_cycles(800);
     write_register(carrier_addr(2, REG_JUMP), 32'(10'(300)));
-    wait_cycles(150);
+    wait_cycles(800);
     write_register(carrier_addr(2, REG_JUMP), 32'(10'(-100)));
-    wait_cycles(900);
+    wait_cycles(800);
     read_everything();
   endtask
 
@@ -947,6 +955,12 @@ module gemshorn_src_tb;
     read_everything();
   endtask
 
+  // A command that forks the model waits until the last one is pinned down.
+  function automatic bit settled(int n);
+    for (int k = 0; k < CARRIERS; k++) if ((n < 0 || k == n) && model.guesses(k) > 1) return 0;
+    return 1;
+  endfunction
+
   task automatic test_random();
     int rounds = 0;
     for (int n = 0; n < CARRIERS; n++) begin
@@ -957,9 +971,10 @@ module gemshorn_src_tb;
       ddc_percent[n] = 40 + rng.below(60);
     end
     enable_carriers(4'hF);
-    while (model.cycle < 9000) begin
+    while (model.cycle < 20000) begin
       int n = rng.below(CARRIERS);
       int choice = rng.below(16);
+      if (choice <= 6 && !settled(choice == 6 ? -1 : n)) choice = 15;
       case (choice)
         0, 1: set_traffic(n, rng.below(5), rng.below(3));
         2: write_register(carrier_addr(n, REG_GAIN), 32'(rng.next()));

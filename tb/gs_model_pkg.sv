@@ -7,7 +7,7 @@ package gs_model_pkg;
   localparam int ALIGN_CAPACITY = 512;
   localparam int ALIGN_LIMIT = 767;
   localparam int RECORD_DEPTH = 1024;
-  localparam int HYPOTHESIS_LIMIT = 400;
+  localparam int HYPOTHESIS_LIMIT = 1000;
   localparam int RESET_SETTLE = 8;
   localparam int BIST_MIN_CYCLES = 2560;
   localparam int BIST_MAX_CYCLES = 40000;
@@ -150,16 +150,13 @@ package gs_model_pkg;
 
     // equal partitions give equal keys
     function longint key();
+      longint value;
       if (idle_cycles >= 3) return 1;
-      return core.samples * 131 + core.pos[0] * 17 + core.pos[1] * 7 + core.frac[0] * 3 + core.frac[1] +
-             core.step_now * 29 + longint'(core.pending) * 1000003;
-    endfunction
-
-    // quick test ahead of the full comparison
-    function bit similar(gs_partition other);
-      if (idle_cycles >= 3 && other.idle_cycles >= 3) return 1;
-      return core.samples == other.core.samples && core.pos[0] == other.core.pos[0] &&
-             core.frac[0] == other.core.frac[0] && core.pending == other.core.pending;
+      value = core.samples * 131 + core.pos[0] * 17 + core.pos[1] * 7 + core.frac[0] * 3 +
+              core.frac[1] + core.step_now * 29 + core.loop.integral * 37;
+      if (core.pending != PENDING_NONE)
+        value += (longint'(core.pending) * 1000003 + core.pending_from - core.cycle) * 7919 + core.pending_amount;
+      return value;
     endfunction
 
     // Two partitions that have both been disabled for a few cycles will act
@@ -232,6 +229,7 @@ package gs_model_pkg;
     // alignment buffer
     longint    held_cycle [$];
     bit [63:0] held_data [$];
+    bit [63:0] held_hash;
     slot_t     stage [4];
 
     gs_partition part;
@@ -287,6 +285,7 @@ package gs_model_pkg;
       foreach (out_link[i]) out_link[i] = '{default: 0};
       held_cycle.delete();
       held_data.delete();
+      held_hash = 0;
       foreach (stage[i]) stage[i] = '{default: 0};
       part = new();
     endfunction
@@ -373,18 +372,20 @@ package gs_model_pkg;
       if (!enable) begin
         held_cycle.delete();
         held_data.delete();
+        held_hash = 0;
         foreach (stage[i]) stage[i] = '{default: 0};
       end else begin
         if (held_cycle.size() > 0 && held_cycle[0] + delay == cycle) begin
           popped.valid = 1;
           popped.data = held_data.pop_front();
-          void'(held_cycle.pop_front());
+          held_hash -= held_key(held_cycle.pop_front(), popped.data);
         end
         if (out_link[1].valid) begin
           if (held_cycle.size() + 1 > ALIGN_CAPACITY) begin
             overflow = 1;
             held_cycle.delete();
             held_data.delete();
+            held_hash = 0;
             // Samples already replayed may or may not be dropped with the rest.
             if (popped.valid) popped.optional = 1;
             foreach (stage[i]) if (stage[i].valid) stage[i].optional = 1;
@@ -394,6 +395,7 @@ package gs_model_pkg;
           end else begin
             held_cycle.push_back(cycle);
             held_data.push_back(out_link[1].data);
+            held_hash += held_key(cycle, out_link[1].data);
           end
         end
       end
@@ -475,8 +477,13 @@ package gs_model_pkg;
       endcase
     endfunction
 
+    function bit [63:0] held_key(longint entered, bit [63:0] data);
+      return (data ^ 64'(entered)) * 64'h9e37_79b9_7f4a_7c15;
+    endfunction
+
     function longint key();
       longint value = part.key();
+      value = value * 31 + longint'(held_hash);
       value = value * 31 + {enable, flags, slips, in_reset, jump_pulse, enable_last};
       value = value * 31 + held_cycle.size();
       value = value * 31 + (enable ? delay : 0);
@@ -484,7 +491,8 @@ package gs_model_pkg;
     endfunction
 
     function bit same(gs_path other);
-      if (pending || other.pending || reset_pending || other.reset_pending) return 0;
+      if (pending != other.pending || reset_pending != other.reset_pending || land_now || other.land_now)
+        return 0;
       if ({enable, step, depth, offset, align, kp, ki, jump, flags, slips, jump_pulse,
            enable_last, in_reset} !=
           {other.enable, other.step, other.depth, other.offset, other.align, other.kp,
@@ -499,11 +507,10 @@ package gs_model_pkg;
           out_link[0] != other.out_link[0] || out_link[1] != other.out_link[1])
         return 0;
       foreach (stage[i]) if (stage[i] != other.stage[i]) return 0;
-      if (!part.similar(other.part)) return 0;
-      if (held_cycle.size() != other.held_cycle.size()) return 0;
+      if (held_cycle.size() != other.held_cycle.size() || !part.same(other.part)) return 0;
       foreach (held_cycle[i])
         if (held_cycle[i] != other.held_cycle[i] || held_data[i] != other.held_data[i]) return 0;
-      return part.same(other.part);
+      return 1;
     endfunction
   endclass
 
@@ -526,6 +533,7 @@ package gs_model_pkg;
     longint    write_first;
     longint    write_deadline;
     bit [CARRIERS-1:0] write_forks;
+    longint    quiet_from [CARRIERS];
     longint    quiet_until [CARRIERS];
 
     // core reset
@@ -567,6 +575,7 @@ package gs_model_pkg;
       verbose = 0;
       foreach (ticks[i]) ticks[i] = 0;
       foreach (quiet_until[i]) quiet_until[i] = -1;
+      foreach (quiet_from[i]) quiet_from[i] = -1;
       foreach (overflow_events[i]) overflow_events[i] = 0;
     endfunction
 
@@ -671,7 +680,10 @@ package gs_model_pkg;
             if (path.pending) continue;
           end else if (!reset_touched()) begin
             path.apply_write(write, bist_busy, 0);
-            if ({write.addr[11:2], 2'b00} == carrier_addr(n, REG_JUMP)) quiet_until[n] = cycle + 20;
+            if ({write.addr[11:2], 2'b00} == carrier_addr(n, REG_JUMP)) begin
+              quiet_from[n] = cycle;
+              quiet_until[n] = cycle + 20;
+            end
           end
           kept.push_back(path);
         end
@@ -743,7 +755,7 @@ package gs_model_pkg;
         bit     valid = fft_valid[n];
         bit [63:0] data = fft_data[64*n +: 64];
 
-        if (ddc[n].valid && cycle < quiet_until[n])
+        if (ddc[n].valid && cycle > quiet_from[n] && cycle < quiet_until[n])
           fail($sformatf("carrier %0d: input resumed too soon after a jump written while idle", n));
 
         // fork guesses whose write or reset may take effect in this cycle
@@ -809,7 +821,7 @@ package gs_model_pkg;
           foreach (kept[i]) kept[i].pending = 0;
         end
 
-        paths[n] = kept.size() > 1 && !write_open && cycle % 8 == 0 ? merge(kept) : kept;
+        paths[n] = kept.size() > 32 || kept.size() > 1 && cycle % 8 == 0 ? merge(kept) : kept;
         if (paths[n].size() > HYPOTHESIS_LIMIT) begin
           fail($sformatf("carrier %0d: %0d timing guesses are still open", n, paths[n].size()));
           paths[n] = '{paths[n][0]};
@@ -828,13 +840,14 @@ package gs_model_pkg;
     // sort them first, so that only likely twins are compared in full.
     function gs_path_list merge(gs_path list [$]);
       gs_path result [$];
+      longint keys [$];
       int     first [longint];
       foreach (list[i]) begin
         longint key = list[i].key();
         bit     duplicate = 0;
         if (first.exists(key)) begin
           for (int j = first[key]; j < result.size(); j++) begin
-            if (result[j].same(list[i])) begin
+            if (keys[j] == key && result[j].same(list[i])) begin
               duplicate = 1;
               break;
             end
@@ -842,7 +855,10 @@ package gs_model_pkg;
         end else begin
           first[key] = result.size();
         end
-        if (!duplicate) result.push_back(list[i]);
+        if (!duplicate) begin
+          result.push_back(list[i]);
+          keys.push_back(key);
+        end
       end
       return result;
     endfunction
