@@ -199,7 +199,7 @@ CI_PLACED_LEVELS = src_carrier gemshorn_src
 
 .PHONY: ci
 ci:
-	scripts/ci.sh
+	@scripts/ci.sh
 
 print-%:
 	@echo $($*)

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 MAKE="${MAKE:-make}"
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
-rm -f "$LOG_DIR/summary.txt"
+rm -f "$LOG_DIR/summary.txt" "$LOG_DIR"/bench-*.result
 passed=0
 failed=0
 
@@ -50,9 +50,12 @@ step() {
 # passes.
 bench_levels=(src_carrier gemshorn_src)
 bench_pids=()
-bench_start=$SECONDS
 for level in "${bench_levels[@]}"; do
-    signoff run "signoff/$level.toml" --only lock,design,bench > "$LOG_DIR/bench-$level.log" 2>&1 &
+    (
+        start=$SECONDS
+        signoff run "signoff/$level.toml" --only lock,design,bench > "$LOG_DIR/bench-$level.log" 2>&1
+        echo "$? $((SECONDS - start))" > "$LOG_DIR/bench-$level.result"
+    ) &
     bench_pids+=($!)
 done
 
@@ -81,9 +84,11 @@ for level in $($MAKE -s print-CI_PLACED_LEVELS); do
     step "check-floorplan-$level" $MAKE "check-floorplan-$level"
 done
 
-for index in "${!bench_levels[@]}"; do
-    wait "${bench_pids[$index]}"
-    report "bench-${bench_levels[$index]}" $? $((SECONDS - bench_start))
+wait "${bench_pids[@]}"
+for level in "${bench_levels[@]}"; do
+    result=(1 0)
+    [ -f "$LOG_DIR/bench-$level.result" ] && read -r -a result < "$LOG_DIR/bench-$level.result"
+    report "bench-$level" "${result[0]}" "${result[1]}"
 done
 
 [ "$open_misses" -gt 0 ] && echo "$open_misses of the passed steps stand as open misses"
