@@ -25,6 +25,11 @@ SIM_OPTS  = --threads 1 --build-threads 4 --seed $(SIM_SEED)
 # Lines of the simulator's own that follow the bench's last line
 SIM_NOTE_PREFIX = poppy:
 
+# The reset run of the top bench from a random start state of the design.
+# The seed draws the design's register values, the bench stays four-state.
+SIM_RANDOM_START_OPTS = --threads 1 --build-threads 2 --seed $(SIM_SEED) \
+                        --two-state=random:$(SIM_SEED) --two-state-module
+
 # The project's own checks run netlists from X without timing checks, and
 # build on three threads.
 SIM_NETLIST_OPTS = -nospecify --build-threads 3
