@@ -1,10 +1,10 @@
 // Gemshorn-SRC top-level testbench
 module gemshorn_src_tb;
 
-  import gs_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 100fs;
+
+  import gs_model_pkg::*;
 
   localparam int IDLE = 0;
   localparam int FULL = 1;
@@ -89,6 +89,7 @@ module gemshorn_src_tb;
   gs_random rng;
   string    test_name;
   bit       trace;
+  int       error_limit;
   int       seed;
 
   // Both clocks run on a 100 fs grid with clk edges on even and apb_clk
@@ -188,7 +189,7 @@ module gemshorn_src_tb;
     if (shadow != null) probe_step();
     model.step(rst_n, ddc_now, pilot_now, fft_valid_seen, fft_data_seen, mbist_done_seen,
                mbist_fail_seen, check_now);
-    if (model.errors >= 8) finish_run();
+    if (model.errors >= error_limit) finish_run();
   end
 
   function automatic void drive_next();
@@ -1001,6 +1002,8 @@ module gemshorn_src_tb;
   initial begin
     seed = 1;
     trace = $test$plusargs("trace");
+    error_limit = 8;
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     rng = new(64'(seed) * 64'h1_0000_0001 + 64'(test_name.len()));

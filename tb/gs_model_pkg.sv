@@ -585,12 +585,12 @@ package gs_model_pkg;
     endfunction
 
     function bit any_enabled(int carrier);
-      foreach (paths[carrier][i]) if (paths[carrier][i].enable) return 1;
+      for (int i = 0; i < paths[carrier].size(); i++) if (paths[carrier][i].enable) return 1;
       return 0;
     endfunction
 
     function bit all_disabled(int carrier);
-      foreach (paths[carrier][i]) if (paths[carrier][i].enable) return 0;
+      for (int i = 0; i < paths[carrier].size(); i++) if (paths[carrier][i].enable) return 0;
       return 1;
     endfunction
 
@@ -598,7 +598,7 @@ package gs_model_pkg;
     // until new samples arrive, so the landing cycle of a jump does not
     // matter as long as the input stays away a little longer.
     function bit quiet(int carrier);
-      foreach (paths[carrier][i])
+      for (int i = 0; i < paths[carrier].size(); i++)
         if (cycle - paths[carrier][i].last_ddc_cycle < 64 || cycle - paths[carrier][i].last_out_cycle < 32)
           return 0;
       return 1;
@@ -616,7 +616,7 @@ package gs_model_pkg;
       if (addr == ADDR_CONTROL) begin
         if (w.data[8]) return any_enabled(carrier);
         if (bist_busy) return 0;
-        foreach (paths[carrier][i])
+        for (int i = 0; i < paths[carrier].size(); i++)
           if (paths[carrier][i].enable != w.data[carrier]) return 1;
         return 0;
       end
@@ -640,7 +640,7 @@ package gs_model_pkg;
       write_deadline = -1;
       for (int n = 0; n < CARRIERS; n++) begin
         write_forks[n] = write_touches(n, write);
-        foreach (paths[n][i]) begin
+        for (int i = 0; i < paths[n].size(); i++) begin
           paths[n][i].write = write;
           paths[n][i].pending = write_forks[n];
         end
@@ -663,7 +663,7 @@ package gs_model_pkg;
         for (int n = 0; n < CARRIERS; n++) begin
           if (!write_forks[n] && write_touches(n, write)) begin
             write_forks[n] = 1;
-            foreach (paths[n][i]) paths[n][i].pending = 1;
+            for (int i = 0; i < paths[n].size(); i++) paths[n][i].pending = 1;
           end
         end
         return;
@@ -671,7 +671,7 @@ package gs_model_pkg;
       write_open = 0;
       for (int n = 0; n < CARRIERS; n++) begin
         gs_path kept [$];
-        foreach (paths[n][i]) begin
+        for (int i = 0; i < paths[n].size(); i++) begin
           gs_path path = paths[n][i];
           if (error) begin
             if (path.landed_id == write.id) continue;
@@ -716,7 +716,7 @@ package gs_model_pkg;
       bist_start_last = cycle + 6;
       for (int n = 0; n < CARRIERS; n++) begin
         if (!any_enabled(n)) continue;
-        foreach (paths[n][i]) begin
+        for (int i = 0; i < paths[n].size(); i++) begin
           paths[n][i].write.id = -2;
           paths[n][i].write.addr = ADDR_CONTROL;
           paths[n][i].write.data = 32'h100;
@@ -736,7 +736,7 @@ package gs_model_pkg;
         reset_fall = cycle;
         reset_count++;
         for (int n = 0; n < CARRIERS; n++)
-          foreach (paths[n][i]) paths[n][i].reset_pending = 1;
+          for (int i = 0; i < paths[n].size(); i++) paths[n][i].reset_pending = 1;
         bist_window = 0;
         bist_busy = 0;
         bist_done_expected = 0;
@@ -759,7 +759,7 @@ package gs_model_pkg;
           fail($sformatf("carrier %0d: input resumed too soon after a jump written while idle", n));
 
         // fork guesses whose write or reset may take effect in this cycle
-        foreach (paths[n][i]) begin
+        for (int i = 0; i < paths[n].size(); i++) begin
           gs_path path = paths[n][i];
           if (path.reset_pending) begin
             gs_path other = path.copy();
@@ -925,13 +925,13 @@ package gs_model_pkg;
           prune_reads(n, addr, value, first, last);
         end else begin
           bit found = 0;
-          foreach (paths[n][i]) if (paths[n][i].read_setting(offset_in_block) == value) found = 1;
+          for (int i = 0; i < paths[n].size(); i++) if (paths[n][i].read_setting(offset_in_block) == value) found = 1;
           if (!found)
             fail($sformatf("carrier %0d: register 0x%03h reads 0x%08h, expected 0x%08h", n, word,
                            value, paths[n][0].read_setting(offset_in_block)));
           else if (paths[n].size() > 1) begin
             gs_path kept [$];
-            foreach (paths[n][i])
+            for (int i = 0; i < paths[n].size(); i++)
               if (paths[n][i].read_setting(offset_in_block) == value) kept.push_back(paths[n][i]);
             paths[n] = kept;
           end
@@ -943,7 +943,7 @@ package gs_model_pkg;
 
     function void prune_reads(int n, bit [11:0] addr, bit [31:0] value, longint first, longint last);
       gs_path kept [$];
-      foreach (paths[n][i])
+      for (int i = 0; i < paths[n].size(); i++)
         if (paths[n][i].read_matches(addr, value, first, last)) kept.push_back(paths[n][i]);
       if (kept.size() == 0) begin
         bit [21:0] entry = paths[n][0].record[last % RECORD_DEPTH];
