@@ -67,8 +67,14 @@ reason = "the bridge's request and acknowledge, and the core reset as seen by th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata", "u_apb_bridge.hold_write", "u_apb_bridge.read_hold"]
+from = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata", "u_apb_bridge.hold_write", "u_apb_bridge.u_read_hold.q"]
 reason = "held while the request or acknowledge is high, and loaded only behind the synchronized handshake"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_carrier*.scan_in"]
+reason = "outside shift scan_en leaves every scan input unselected, and the partitions' chains start at their scan_in pins"
 
 [[inserted]]
 hold = { scan_en = 0 }
