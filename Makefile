@@ -54,7 +54,7 @@ endef
 FORCE:
 
 help:
-	@echo "make synth-src_carrier | synth-gemshorn_src | bench | equiv-LEVEL | early-LEVEL | ci | signoff"
+	@echo "make synth-LEVEL | bench | equiv-LEVEL | early-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff"
 
 # Synthesis
 define synth_rules
@@ -218,7 +218,7 @@ bump-sources: $(BUMP_SOURCES)
 # Every level from a clean checkout to GDS, the partition first, then the
 # sign-off command on each level and the project's own checks. Each miss
 # that may stand is listed in signoff/pending.
-SIGNOFF_CHECKS = check-floorplan-src_carrier check-floorplan-gemshorn_src
+SIGNOFF_CHECKS = check-floorplan-src_carrier check-floorplan-gemshorn_src own-checks
 
 .PHONY: signoff
 signoff:
