@@ -1,4 +1,4 @@
-# 19 x 3 bumps of 16 um at 50 um pitch
+# 20 x 3 bumps of 16 um at 50 um pitch
 [power]
-sources.VDD = [["M9", 33.269, 13.180], ["M9", 27.019, 13.180], ["M9", 33.269, 113.180], ["M9", 27.019, 113.180], ["M9", 83.269, 63.180], ["M9", 77.019, 63.180], ["M9", 133.269, 13.180], ["M9", 127.019, 13.180], ["M9", 133.269, 113.180], ["M9", 127.019, 113.180], ["M9", 183.269, 63.180], ["M9", 177.019, 63.180], ["M9", 233.269, 13.180], ["M9", 227.019, 13.180], ["M9", 233.269, 113.180], ["M9", 227.019, 113.180], ["M9", 283.269, 63.180], ["M9", 277.019, 63.180], ["M9", 333.269, 13.180], ["M9", 327.019, 13.180], ["M9", 333.269, 113.180], ["M9", 327.019, 113.180], ["M9", 383.269, 63.180], ["M9", 377.019, 63.180], ["M9", 433.269, 13.180], ["M9", 427.019, 13.180], ["M9", 433.269, 113.180], ["M9", 427.019, 113.180], ["M9", 483.269, 63.180], ["M9", 477.019, 63.180], ["M9", 533.269, 13.180], ["M9", 527.019, 13.180], ["M9", 533.269, 113.180], ["M9", 527.019, 113.180], ["M9", 583.269, 63.180], ["M9", 577.019, 63.180], ["M9", 633.269, 13.180], ["M9", 627.019, 13.180], ["M9", 633.269, 113.180], ["M9", 627.019, 113.180], ["M9", 683.269, 63.180], ["M9", 677.019, 63.180], ["M9", 733.269, 13.180], ["M9", 727.019, 13.180], ["M9", 733.269, 113.180], ["M9", 727.019, 113.180], ["M9", 783.269, 63.180], ["M9", 777.019, 63.180], ["M9", 833.269, 13.180], ["M9", 827.019, 13.180], ["M9", 833.269, 113.180], ["M9", 827.019, 113.180], ["M9", 883.269, 63.180], ["M9", 877.019, 63.180], ["M9", 933.269, 13.180], ["M9", 927.019, 13.180], ["M9", 933.269, 113.180], ["M9", 927.019, 113.180]]
-sources.VSS = [["M9", 36.394, 63.180], ["M9", 30.144, 63.180], ["M9", 86.394, 13.180], ["M9", 80.144, 13.180], ["M9", 86.394, 113.180], ["M9", 80.144, 113.180], ["M9", 136.394, 63.180], ["M9", 130.144, 63.180], ["M9", 186.394, 13.180], ["M9", 180.144, 13.180], ["M9", 186.394, 113.180], ["M9", 180.144, 113.180], ["M9", 236.394, 63.180], ["M9", 230.144, 63.180], ["M9", 286.394, 13.180], ["M9", 280.144, 13.180], ["M9", 286.394, 113.180], ["M9", 280.144, 113.180], ["M9", 336.394, 63.180], ["M9", 330.144, 63.180], ["M9", 386.394, 13.180], ["M9", 380.144, 13.180], ["M9", 386.394, 113.180], ["M9", 380.144, 113.180], ["M9", 436.394, 63.180], ["M9", 430.144, 63.180], ["M9", 486.394, 13.180], ["M9", 480.144, 13.180], ["M9", 486.394, 113.180], ["M9", 480.144, 113.180], ["M9", 536.394, 63.180], ["M9", 530.144, 63.180], ["M9", 586.394, 13.180], ["M9", 580.144, 13.180], ["M9", 586.394, 113.180], ["M9", 580.144, 113.180], ["M9", 636.394, 63.180], ["M9", 630.144, 63.180], ["M9", 686.394, 13.180], ["M9", 680.144, 13.180], ["M9", 686.394, 113.180], ["M9", 680.144, 113.180], ["M9", 736.394, 63.180], ["M9", 730.144, 63.180], ["M9", 786.394, 13.180], ["M9", 780.144, 13.180], ["M9", 786.394, 113.180], ["M9", 780.144, 113.180], ["M9", 836.394, 63.180], ["M9", 830.144, 63.180], ["M9", 886.394, 13.180], ["M9", 880.144, 13.180], ["M9", 886.394, 113.180], ["M9", 880.144, 113.180], ["M9", 936.394, 63.180], ["M9", 930.144, 63.180]]
+sources.VDD = [["M9", 13.885, 13.855], ["M9", 7.635, 13.855], ["M9", 13.885, 113.855], ["M9", 7.635, 113.855], ["M9", 63.885, 63.855], ["M9", 57.635, 63.855], ["M9", 113.885, 13.855], ["M9", 107.635, 13.855], ["M9", 113.885, 113.855], ["M9", 107.635, 113.855], ["M9", 163.885, 63.855], ["M9", 157.635, 63.855], ["M9", 213.885, 13.855], ["M9", 207.635, 13.855], ["M9", 213.885, 113.855], ["M9", 207.635, 113.855], ["M9", 263.885, 63.855], ["M9", 257.635, 63.855], ["M9", 313.885, 13.855], ["M9", 307.635, 13.855], ["M9", 313.885, 113.855], ["M9", 307.635, 113.855], ["M9", 363.885, 63.855], ["M9", 357.635, 63.855], ["M9", 413.885, 13.855], ["M9", 407.635, 13.855], ["M9", 413.885, 113.855], ["M9", 407.635, 113.855], ["M9", 463.885, 63.855], ["M9", 457.635, 63.855], ["M9", 513.885, 13.855], ["M9", 507.635, 13.855], ["M9", 513.885, 113.855], ["M9", 507.635, 113.855], ["M9", 563.885, 63.855], ["M9", 557.635, 63.855], ["M9", 613.885, 13.855], ["M9", 607.635, 13.855], ["M9", 613.885, 113.855], ["M9", 607.635, 113.855], ["M9", 663.885, 63.855], ["M9", 657.635, 63.855], ["M9", 713.885, 13.855], ["M9", 707.635, 13.855], ["M9", 713.885, 113.855], ["M9", 707.635, 113.855], ["M9", 763.885, 63.855], ["M9", 757.635, 63.855], ["M9", 813.885, 13.855], ["M9", 807.635, 13.855], ["M9", 813.885, 113.855], ["M9", 807.635, 113.855], ["M9", 863.885, 63.855], ["M9", 857.635, 63.855], ["M9", 913.885, 13.855], ["M9", 907.635, 13.855], ["M9", 913.885, 113.855], ["M9", 907.635, 113.855], ["M9", 963.885, 63.855], ["M9", 957.635, 63.855]]
+sources.VSS = [["M9", 17.010, 63.855], ["M9", 10.760, 63.855], ["M9", 67.010, 13.855], ["M9", 60.760, 13.855], ["M9", 67.010, 113.855], ["M9", 60.760, 113.855], ["M9", 117.010, 63.855], ["M9", 110.760, 63.855], ["M9", 167.010, 13.855], ["M9", 160.760, 13.855], ["M9", 167.010, 113.855], ["M9", 160.760, 113.855], ["M9", 217.010, 63.855], ["M9", 210.760, 63.855], ["M9", 267.010, 13.855], ["M9", 260.760, 13.855], ["M9", 267.010, 113.855], ["M9", 260.760, 113.855], ["M9", 317.010, 63.855], ["M9", 310.760, 63.855], ["M9", 367.010, 13.855], ["M9", 360.760, 13.855], ["M9", 367.010, 113.855], ["M9", 360.760, 113.855], ["M9", 417.010, 63.855], ["M9", 410.760, 63.855], ["M9", 467.010, 13.855], ["M9", 460.760, 13.855], ["M9", 467.010, 113.855], ["M9", 460.760, 113.855], ["M9", 517.010, 63.855], ["M9", 510.760, 63.855], ["M9", 567.010, 13.855], ["M9", 560.760, 13.855], ["M9", 567.010, 113.855], ["M9", 560.760, 113.855], ["M9", 617.010, 63.855], ["M9", 610.760, 63.855], ["M9", 667.010, 13.855], ["M9", 660.760, 13.855], ["M9", 667.010, 113.855], ["M9", 660.760, 113.855], ["M9", 717.010, 63.855], ["M9", 710.760, 63.855], ["M9", 767.010, 13.855], ["M9", 760.760, 13.855], ["M9", 767.010, 113.855], ["M9", 760.760, 113.855], ["M9", 817.010, 63.855], ["M9", 810.760, 63.855], ["M9", 867.010, 13.855], ["M9", 860.760, 13.855], ["M9", 867.010, 113.855], ["M9", 860.760, 113.855], ["M9", 917.010, 63.855], ["M9", 910.760, 63.855], ["M9", 967.010, 13.855], ["M9", 960.760, 13.855], ["M9", 967.010, 113.855], ["M9", 960.760, 113.855]]
