@@ -718,6 +718,23 @@ module gemshorn_src_tb;
     wait_cycles(20);
     enable_carriers(4'hF);
     wait_cycles(400);
+
+    // loop filter at its limits: the integral saturates both ways and the
+    // step clamps at both ends, with slips at every tick and overflows
+    set_gain(3, 5'd0, 5'd0);
+    pilot_shift[3] = 22;
+    pilot_bias[3] = 24'sh50_0000;
+    pilot_percent[3] = 100;
+    wait_cycles(700);
+    pilot_bias[3] = -24'sh50_0000;
+    wait_cycles(1500);
+    pilot_percent[3] = 0;
+    wait_cycles(50);
+    enable_carriers(4'h7);
+    wait_cycles(20);
+    set_gain(3, 5'd8, 5'd16);
+    enable_carriers(4'hF);
+    wait_cycles(400);
     read_everything();
   endtask
 
