@@ -159,6 +159,7 @@ module gemshorn_src_tb;
     latency_found = -1;
     latency_max = 0;
     probe_next = 0;
+    probe_busy = 0;
   end
 
   // Inputs change and outputs are read at the falling edge, so that nothing
@@ -996,7 +997,12 @@ module gemshorn_src_tb;
       case (choice)
         0, 1: set_traffic(n, rng.below(5), rng.below(3));
         2: write_register(carrier_addr(n, REG_GAIN), 32'(rng.next()));
-        3: write_register(carrier_addr(n, REG_JUMP), 32'(10'(int'(rng.below(161)) - 80)));
+        3: begin
+          // A backward jump must stay within the samples written since the start.
+          longint room = model.lead(n).part.core.pos[0] - 16;
+          int back = room > 80 ? 80 : room < 0 ? 0 : int'(room);
+          write_register(carrier_addr(n, REG_JUMP), 32'(10'(int'(rng.below(81 + back)) - back)));
+        end
         4: write_register(carrier_addr(n, REG_FLAGS), 32'(rng.next()));
         5: write_register(carrier_addr(n, 5'(4 * rng.below(4))), 32'(rng.next()) &
                           (rng.chance(50) ? 32'h01FF_FFFF : 32'h0000_01FF));

@@ -259,8 +259,11 @@ package gs_model_pkg;
       landed_id = -1;
       reset_epoch = 0;
       pending = 0;
+      land_now = 0;
       reset_pending = 0;
+      reset_now = 0;
       in_reset = 0;
+      write = '{id: -1, addr: 0, data: 0};
       foreach (record_cycle[i]) record_cycle[i] = -1;
     endfunction
 
@@ -563,6 +566,10 @@ package gs_model_pkg;
       errors = 0;
       failed_carriers = 0;
       write_open = 0;
+      write_optional = 0;
+      write_first = 0;
+      write_deadline = -1;
+      write_forks = 0;
       reset_low = 0;
       reset_fall = -1000;
       reset_rise = -1000;
@@ -571,6 +578,8 @@ package gs_model_pkg;
       bist_window = 0;
       bist_done_expected = 0;
       bist_done_last = 0;
+      bist_start_first = 0;
+      bist_start_last = -1;
       foreach (bist_record_cycle[i]) bist_record_cycle[i] = -1;
       verbose = 0;
       foreach (ticks[i]) ticks[i] = 0;
@@ -640,6 +649,11 @@ package gs_model_pkg;
       write_deadline = -1;
       for (int n = 0; n < CARRIERS; n++) begin
         write_forks[n] = write_touches(n, write);
+        // The bench holds the input of a quiet carrier off until the jump is in.
+        if (!write_forks[n] && {addr[11:2], 2'b00} == carrier_addr(n, REG_JUMP) && any_enabled(n)) begin
+          quiet_from[n] = cycle;
+          quiet_until[n] = cycle + 1000000;
+        end
         for (int i = 0; i < paths[n].size(); i++) begin
           paths[n][i].write = write;
           paths[n][i].pending = write_forks[n];
@@ -657,6 +671,8 @@ package gs_model_pkg;
     // the middle, so it may land late or not at all.
     function void write_end(bit error, bit optional);
       if (!write_open) return;
+      for (int n = 0; n < CARRIERS; n++)
+        if (quiet_until[n] > cycle + 84) quiet_until[n] = optional ? cycle + 84 : cycle + 20;
       if (optional) begin
         write_optional = 1;
         write_deadline = cycle + 64;
@@ -680,10 +696,6 @@ package gs_model_pkg;
             if (path.pending) continue;
           end else if (!reset_touched()) begin
             path.apply_write(write, bist_busy, 0);
-            if ({write.addr[11:2], 2'b00} == carrier_addr(n, REG_JUMP)) begin
-              quiet_from[n] = cycle;
-              quiet_until[n] = cycle + 20;
-            end
           end
           kept.push_back(path);
         end
