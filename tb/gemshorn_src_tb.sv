@@ -129,6 +129,7 @@ module gemshorn_src_tb;
   int        shadow_delay;
   int        latency_found;
   int        latency_max;
+  int        latency_count [int];
   bit        probe_next;
   bit        probe_busy;
   int        probe_carrier;
@@ -259,6 +260,8 @@ module gemshorn_src_tb;
       if (trace) $display("carrier %0d: the pilot update of cycle %0d first shows in cycle %0d (latency %0d)",
                           shadow_carrier, shadow_cycle, model.cycle, latency_found);
       if (latency_found > latency_max) latency_max = latency_found;
+      if (latency_count.exists(latency_found)) latency_count[latency_found]++;
+      else latency_count[latency_found] = 1;
       shadow = null;
       probe_busy = 0;
       return;
@@ -280,7 +283,6 @@ module gemshorn_src_tb;
   bit        access_active;
   longint    apb_edges;
   longint    apb_reset_fall_edge;
-  longint    apb_release_edge;
   realtime   rst_fall_time;
   realtime   rst_rise_time;
   int        error_responses;
@@ -291,7 +293,6 @@ module gemshorn_src_tb;
     access_active = 0;
     apb_edges = 0;
     apb_reset_fall_edge = -100;
-    apb_release_edge = -100;
     rst_fall_time = 0;
     rst_rise_time = 0;
     error_responses = 0;
@@ -303,7 +304,6 @@ module gemshorn_src_tb;
     apb_reset_fall_edge = apb_edges;
     if (access_active) apb_abort = 1;
   end
-  always @(posedge apb_rst_n) apb_release_edge = apb_edges;
 
   // bus-side checks: outputs read at the falling edge, judged with the
   // control values that the next rising edge samples
@@ -631,6 +631,7 @@ module gemshorn_src_tb;
       wait_cycles(k % 5);
     end
     for (int k = 0; k < 4; k++) probe(1, k % 2 ? 24'h10_0000 : 24'hF0_0000);
+    foreach (latency_count[l]) $display("latency %0d cycles: %0d updates", l, latency_count[l]);
     $display("FIGURE loop_latency_cycles %0d", latency_max);
   endtask
 
