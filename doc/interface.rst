@@ -577,8 +577,9 @@ the reset directly.
      - 4 ``apb_clk`` periods (40 ns)
    * - ``apb_rst_n``
      - the APB bridge only
-     - ``apb_pready`` 0 from the second ``apb_clk`` edge after the port
-       falls until the port rises
+     - ``apb_pready`` 0 from the third ``apb_clk`` edge after the port
+       falls (the edge at which the synchronized reset reaches the bridge)
+       until the port rises
      - 4 ``apb_clk`` periods (40 ns)
 
 The core reset takes effect at the partition registers 5 cycles after the
