@@ -191,6 +191,11 @@ package src_model_pkg;
   //
   // Counters (.ticks, .slips, .jumps_applied ...) and the record of the last
   // jump decision (.last_jump_*) serve the testbench's own checks.
+  //
+  // rst_n passes the input register and a local stage, so a low at the port
+  // clears the state two edges later. The control input registers are cleared
+  // with the rest, so the first input the model takes after a reset is the one
+  // driven two cycles after rst_n rises.
   class src_carrier_model;
 
     // Reset stages in the partition: input register, local register
