@@ -6,7 +6,9 @@
 // raises ack. The synchronized ack completes the access and req falls, and
 // the next request waits until ack has fallen again. The core reset state is
 // synchronized as well, so that an access the core cannot answer ends with
-// apb_pslverr instead of hanging.
+// apb_pslverr instead of hanging. An access is taken in its setup or its
+// access phase, because a setup phase can fall in the reset synchronizer's
+// lag after apb_rst_n rises.
 module gs_apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
@@ -76,11 +78,11 @@ module gs_apb_bridge (
   logic [9:0]  hold_addr;
   logic [31:0] hold_wdata;
   logic        hold_write;
-  logic        setup;
+  logic        start;
   logic        answered;
   logic        refused;
 
-  assign setup    = apb_psel && !apb_penable;
+  assign start    = (state == IDLE) && apb_psel;
   assign answered = (state == WAIT) && req && ack_sync;
   assign refused  = (state == WAIT) && !answered && !core_running;
 
@@ -91,7 +93,7 @@ module gs_apb_bridge (
     end else begin
       case (state)
         IDLE: begin
-          if (setup) begin
+          if (start) begin
             if (!core_running) begin
               state <= REFUSE;
             end else begin
@@ -116,7 +118,7 @@ module gs_apb_bridge (
   end
 
   always_ff @(posedge apb_clk) begin
-    if (state == IDLE && setup) begin
+    if (start) begin
       hold_addr  <= apb_paddr[11:2];
       hold_wdata <= apb_pwdata;
       hold_write <= apb_pwrite;
@@ -185,33 +187,62 @@ module gs_apb_bridge (
   );
 
   // Response
-  // The response follows the synchronized reset only. Gating it with the raw
-  // port would put an asynchronous input on a combinational path to the APB
-  // outputs, which no synchronizer guards.
-  assign apb_pready  = answered || refused;
-  assign apb_pslverr = refused;
-  assign apb_prdata  = (answered && !hold_write) ? read_data : '0;
+  // The synchronized reset gates the response too. It falls at the second
+  // edge after the port, so apb_pready is already low when the third edge
+  // samples it, the edge at which the state register clears. The raw port
+  // stays off this path, because nothing would synchronize it on its way to
+  // the APB outputs.
+  assign apb_pready  = (answered || refused) && apb_reset_n;
+  assign apb_pslverr = refused && apb_reset_n;
+  assign apb_prdata  = (answered && !hold_write && apb_reset_n) ? read_data : '0;
 
   // Handshake checks
+  // Each half's checks start two edges after its reset has first been seen,
+  // because the registers start anywhere until then. The APB half's checks
+  // also rest while the raw port is low, because the synchronized reset lags
+  // it by two edges and the master abandons its access at once.
+  bit apb_reset_seen;
+  bit core_reset_seen;
+
+  initial begin
+    apb_reset_seen = 1'b0;
+    wait (apb_reset_n === 1'b0);
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+    apb_reset_seen = 1'b1;
+  end
+
+  initial begin
+    core_reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    @(posedge clk);
+    @(posedge clk);
+    core_reset_seen = 1'b1;
+  end
+
   a_req_waits_for_ack_low: assert property (
-    @(posedge apb_clk) disable iff (!apb_reset_n) (!req && ack_sync) |=> !req);
+    @(posedge apb_clk) disable iff (!apb_reset_seen || !apb_rst_n || !apb_reset_n)
+    (!req && ack_sync) |=> !req);
   a_req_held_until_end: assert property (
-    @(posedge apb_clk) disable iff (!apb_reset_n) (req && !answered && !refused) |=> req);
+    @(posedge apb_clk) disable iff (!apb_reset_seen || !apb_rst_n || !apb_reset_n)
+    (req && !answered && !refused) |=> req);
   a_request_held: assert property (
-    @(posedge apb_clk) disable iff (!apb_reset_n)
+    @(posedge apb_clk) disable iff (!apb_reset_seen || !apb_rst_n || !apb_reset_n)
     req |=> $stable(hold_addr) && $stable(hold_wdata) && $stable(hold_write));
   a_ready_in_access: assert property (
-    @(posedge apb_clk) disable iff (!apb_reset_n) apb_pready |-> apb_psel && apb_penable);
+    @(posedge apb_clk) disable iff (!apb_reset_seen || !apb_rst_n || !apb_reset_n)
+    apb_pready |-> apb_psel && apb_penable);
   a_ready_one_cycle: assert property (
-    @(posedge apb_clk) disable iff (!apb_reset_n) apb_pready |=> !apb_pready);
+    @(posedge apb_clk) disable iff (!apb_reset_seen || !apb_rst_n || !apb_reset_n)
+    apb_pready |=> !apb_pready);
   a_ack_follows_take: assert property (
-    @(posedge clk) disable iff (!rst_n) (!ack && !take) |=> !ack);
+    @(posedge clk) disable iff (!core_reset_seen || !rst_n) (!ack && !take) |=> !ack);
   a_request_stable_at_take: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!core_reset_seen || !rst_n)
     settle |=> $stable(reg_addr) && $stable(reg_wdata) && $stable(reg_write));
   a_ack_held_with_req: assert property (
-    @(posedge clk) disable iff (!rst_n) (ack && req_sync) |=> ack);
+    @(posedge clk) disable iff (!core_reset_seen || !rst_n) (ack && req_sync) |=> ack);
   a_read_hold_stable: assert property (
-    @(posedge clk) disable iff (!rst_n) ack |=> $stable(read_hold));
+    @(posedge clk) disable iff (!core_reset_seen || !rst_n) ack |=> $stable(read_hold));
 
 endmodule
