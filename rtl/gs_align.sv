@@ -181,11 +181,22 @@ module gs_align (
   end
 
   // Checks
-  // Every check here and below waits for a known reset, because the
-  // synchronized reset of the top is X for its first edges.
+  // Every check here and below waits until the reset has been seen low and
+  // has acted, because the synchronized reset of the top is X for its first
+  // edges and the registers may start anywhere.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    @(posedge clk);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   a_held_bound: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) held <= 10'd512);
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held <= 10'd512);
   a_output_zero_when_idle: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !out_valid |-> out_data == 64'd0);
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !out_valid |-> out_data == 64'd0);
 
 endmodule

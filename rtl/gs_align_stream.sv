@@ -208,26 +208,37 @@ module gs_align_stream (
   );
 
   // Checks
+  // They start once the reset has been seen low and has acted.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    @(posedge clk);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // A pop that finds nothing in the queue or returning must be the even
   // sample of the pair still forming, with nothing held anywhere else.
   a_pop_finds_sample: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pop && !from_queue && !read_back |-> forming && !odd_head && !stored_any && !read_sent);
   // Words are read in order, so a write into a full macro would overwrite
   // the oldest word before it was read.
   a_read_before_overwrite: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     write && !restart |-> !(stored_any && write_address == read_address));
   a_single_port: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(write && read));
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(write && read));
   a_queue_room: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) append |-> queued != 2'd2 || free_queue);
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) append |-> queued != 2'd2 || free_queue);
   a_committed_count: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     3'(committed) == 3'(queued) + 3'(read_sent) + 3'(read_back) && committed != 2'd3);
   a_empty_macro: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !stored_any |-> write_address == read_address);
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !stored_any |-> write_address == read_address);
   a_bist_while_held_clear: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) bist_busy |-> restart);
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bist_busy |-> restart);
 
 endmodule

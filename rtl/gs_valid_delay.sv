@@ -114,11 +114,22 @@ module gs_valid_delay (
 
   // Checks
   // The state needs no reset of its own, because enabled is reset and every
-  // register here is loaded while it is low. rst_n only quiets the checks.
+  // register here is loaded while it is low. rst_n only quiets the checks,
+  // which start once it has been seen low and has acted.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    @(posedge clk);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   a_line_copy: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) enabled |-> line_valid == valid);
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) enabled |-> line_valid == valid);
   a_read_behind_write: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) enabled && !delay_zero |->
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) enabled && !delay_zero |->
       int'(read_index) == (int'(write_index) + ENTRIES + 1 - int'(delay_cycles)) % ENTRIES);
 
 endmodule
