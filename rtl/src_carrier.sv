@@ -387,12 +387,25 @@ module src_carrier
   assign last_tap[0] = 4'(window_offset) + 4'd5;
   assign last_tap[1] = 4'(window_offset) + 4'(layer1_ahead) + 4'd5;
 
+  // The invariants hold once the port reset has been seen low and has
+  // passed the input register and the local copies to the units.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    @(posedge clk);
+    @(posedge clk);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n_issue && running && issue_load && (lag >= 12'sd24)) begin
+    if (reset_seen && rst_n_issue && running && issue_load && (lag >= 12'sd24)) begin
       assert (window_valid[0] && (window_valid[1] || ((last_tap[0] < 4'd8) && (last_tap[1] < 4'd8))))
         else $error("window words of the tick not loaded");
     end
-    if (rst_n_issue) begin
+    if (reset_seen && rst_n_issue) begin
       assert (lane_valid[0] == lane_valid[1])
         else $error("lanes out of step");
       assert (!((bist_busy[0] || bist_busy[1]) && running))

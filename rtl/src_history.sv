@@ -81,8 +81,20 @@ module src_history (
     .bist_wdata  (bist_wdata)
   );
 
+  // Check
+  // It starts once the reset has been seen low and has acted.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    @(posedge clk);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(write_valid && read_valid))
         else $error("history read requested in a write cycle");
     end

@@ -392,39 +392,50 @@ module src_phase (
   end
 
   // Invariants
+  // They hold once the reset has been seen low and has acted.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    @(posedge clk);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && move) begin
+    if (reset_seen && rst_n && move) begin
       assert (!moved)
         else $error("two moves in a row");
     end
-    if (rst_n && tick) begin
+    if (reset_seen && rst_n && tick) begin
       assert (ahead_next <= 2'd1)
         else $error("layer 1 position left pos0 .. pos0 + 1");
       assert (advance != 2'd3)
         else $error("accumulator advance above 2");
     end
-    if (rst_n && apply) begin
+    if (reset_seen && rst_n && apply) begin
       assert (armed)
         else $error("jump or re-centre applied without a shadow window");
     end
-    if (rst_n && apply_jump) begin
+    if (reset_seen && rst_n && apply_jump) begin
       assert (target_below == (lag - diff - delta < LAG_MIN) &&
               jump_fits == (lag - diff - delta >= LAG_MIN && lag - diff - delta <= LAG_MAX))
         else $error("new target flags out of step with the target");
     end
-    if (rst_n && apply_recentre) begin
+    if (reset_seen && rst_n && apply_recentre) begin
       assert (!jump_fits)
         else $error("jump flag set at a re-centre");
     end
-    if (rst_n && running && moved) begin
+    if (reset_seen && rst_n && running && moved) begin
       assert (lag >= LAG_MIN && lag <= LAG_MAX)
         else $error("lag after a jump or re-centre outside 24 .. 480");
     end
-    if (rst_n && running && (age == 4'd1)) begin
+    if (reset_seen && rst_n && running && (age == 4'd1)) begin
       assert (!moved)
         else $error("jump margins started after a move");
     end
-    if (rst_n && running) begin
+    if (reset_seen && rst_n && running) begin
       assert (eligible == ((pending != PENDING_NONE) && (age == APPLY_WAIT)))
         else $error("apply flag out of step with the pending age");
       assert (over_found == (lag > LAG_MAX))

@@ -309,8 +309,19 @@ module src_refill (
   assign window_offset = base[active_bank][2:0];
 
   // Invariants
+  // They hold once the reset has been seen low and has acted.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    @(posedge clk);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && running) begin
+    if (reset_seen && rst_n && running) begin
       assert (!(shadow_arm && switch_window))
         else $error("shadow armed in the apply cycle");
       assert (tracking[active_bank])
