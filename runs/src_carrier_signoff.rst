@@ -1,0 +1,51 @@
+First sign-off run of the partition
+===================================
+
+The routed partition of 12:17 (the flow's ``6_final``, from the synthesis
+with provable rewrites) was run through sign-off's logic, timing, layout
+and deck groups (``signoff run signoff/src_carrier.toml --only
+logic,timing,layout,decks``, 41 minutes on four cores). The bench, coverage
+and mutant checks were left out, since the partition bench was still
+changing. 18 checks passed, and three failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, size, structure, grid, macros, corners, parasitics, routing, electrical, clocks, sdc, constrained, exceptions, crossings
+     - pass
+   * - equiv
+     - pass, with ``scan_en`` at 0 and the scan outputs left out
+   * - rtl
+     - pass; 1,633 of 33,523 compare points (the branch filters' sums) rest on 20,000 random cycles rather than a proof
+   * - drc, lvs
+     - pass (44 of 220 windows; no device extraction on this kit)
+   * - slack
+     - setup +8.7 ps; hold fails in shift mode only, -42 ps at SS, -36 at TT, -30 at FF
+   * - power, ir
+     - cannot run: the virus workload fails on the final netlist
+
+Hold in shift
+-------------
+
+All eight misses run from ``scan_in[k]`` to the first flop of chain k,
+``scan_in[0]`` to ``g_layer[0].u_history.u_sram.rdata[247]`` being the
+worst. Since the scan ports were bounded by the shift period outside
+shift (scan_ports.rst), the func constraints that the flow times carry no
+hold check on them, and the flow's hold repair never sees these paths.
+Only the shift mode checks them, with an input delay of 0 against the
+mean clock arrival. Either the flow repairs hold with the shift-mode port
+delays as well, or the func constraints get a hold bound on the scan
+ports. Neither has been done yet.
+
+Power and IR drop
+-----------------
+
+The virus run of the partition bench fails on the final netlist in cycle
+3 with ``scan_out is ff, expected 00``. The RTL ties ``scan_out`` low, and
+the bench holds it to that, but in the layout the stitched chains drive
+it. Sign-off leaves the scan outputs out of its own comparisons
+(``[[inserted]]``); the bench has to leave them alone too.
+
+Both misses stand in signoff/pending with these figures.
