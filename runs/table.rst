@@ -103,3 +103,12 @@ Runs
      - 
      - 
      - 94,835 (78%, partitions and SRAMs counted)
+   * - sign-off of the routed partition, logic, timing, layout and decks (src_carrier_signoff.rst)
+     - src_carrier
+     - sign-off
+     - +8.7
+     - 0
+     - -41.6 (shift, scan_in to the chains' first flops)
+     - 
+     - 0 judged
+     - 11,000 cells in a 20,295 um2 core
