@@ -92,11 +92,12 @@ if {$shift} {
 
 # Outside shift scan_en holds every scan input unselected and the tester
 # reads scan_out only while shifting, yet the flops still time their scan
-# pins. These paths are bounded by the shift period, without a hold check,
-# instead of the core clock across up to 900 um of die.
+# pins. These paths are bounded by the shift period instead of the core
+# clock across up to 900 um of die. The flow times this mode alone, so an
+# 80 ps floor on the scan inputs stands for their hold check in shift.
 if {!$shift} {
     set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
-    set_false_path -hold -from [get_ports scan_in*]
+    set_min_delay 80 -ignore_clock_latency -from [get_ports scan_in*]
     set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
 }

@@ -66,12 +66,14 @@ if {$shift} {
 
 # Outside shift scan_en holds every scan input unselected and the tester
 # reads scan_out only while shifting, yet the flops still time their scan
-# pins. These paths are bounded by the shift period, without a hold check,
-# so that the chains' end flops need not be balanced with the port
-# registers.
+# pins. These paths are bounded by the shift period, so that the chains'
+# end flops need not be balanced with the port registers. The flow times
+# this mode alone, so an 80 ps floor on the scan inputs stands for their
+# hold check in shift. That check counts from the mean clock arrival, which
+# a chain's first flop may trail by up to the 60 ps skew bound.
 if {!$shift} {
     set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
-    set_false_path -hold -from [get_ports scan_in*]
+    set_min_delay 80 -ignore_clock_latency -from [get_ports scan_in*]
     set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
 }
