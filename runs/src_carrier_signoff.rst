@@ -35,9 +35,12 @@ worst. Since the scan ports were bounded by the shift period outside
 shift (scan_ports.rst), the func constraints that the flow times carry no
 hold check on them, and the flow's hold repair never sees these paths.
 Only the shift mode checks them, with an input delay of 0 against the
-mean clock arrival. Either the flow repairs hold with the shift-mode port
-delays as well, or the func constraints get a hold bound on the scan
-ports. Neither has been done yet.
+mean clock arrival. The func constraints now put an 80 ps floor on the
+scan inputs (``set_min_delay -ignore_clock_latency``), which covers the
+60 ps skew bound and the 8 ps hold uncertainty, so that the flow's hold
+repair sees these paths. ``signoff run --early`` accepts the new
+exception on both levels. No layout has been made with it yet, so the fix
+is not yet seen to close the miss.
 
 Power and IR drop
 -----------------
