@@ -348,8 +348,7 @@ module src_carrier_tb;
 
   task automatic run_bist(output longint length);
     bist_request = 1'b1;
-    run(1);
-    run(2);
+    run(3);
     for (int k = 0; k < BIST_MAX_CYCLES + 8 && !model.bist_done; k++) run(1);
     if (!model.bist_done) fail("mbist_done never rose");
     length = model.last_bist_cycles;
@@ -425,13 +424,17 @@ module src_carrier_tb;
   task automatic test_virus();
     longint ticks_before;
     longint window;
+    int step;
+    int depth;
 
     reset_partition(RESET_CYCLES);
     valid_mode = VALID_FULL;
     level.cfg_kp = 8;
     level.cfg_ki = 16;
     pilots(2, 5, 23, 0);
-    start_carrier(32'h1000000 + rng.range(32'h10000, 32'h3FFFF), rng.range(64, 127), rng.range(0, 32'hFFFFFF));
+    step = 32'h1000000 + rng.range(32'h10000, 32'h3FFFF);
+    depth = rng.range(64, 127);
+    start_carrier(step, depth, rng.range(0, 32'hFFFFFF));
     run(200);
 
     ticks_before = model.ticks;
@@ -468,7 +471,7 @@ module src_carrier_tb;
   endtask
 
   // Pilot update to the first output whose tick used it
-  task automatic measure_latency(int updates, bit full_rate, inout int worst, inout int waits [3]);
+  task automatic measure_latency(int updates, bit full_rate, inout int worst, inout int waits [3], inout int phases [3]);
     longint tick_cycles [$];
     longint pilot_cycle;
     int update_id;
@@ -479,6 +482,7 @@ module src_carrier_tb;
     for (int n = 0; n < updates; n++) begin
       update_id = model.step_update_count + 1;
       pilot_cycle = cycle_count;
+      phases[valid_phase % 3]++;
       send_pilot((n % 2) ? 32'sh10000 : -32'sh10000);
       seen = 1'b0;
       tick_cycles.delete();
@@ -512,6 +516,8 @@ module src_carrier_tb;
     int waits [3];
     int full_waits [3];
     int steps [3];
+    int phases [3];
+    int full_phases [3];
 
     reset_partition(RESET_CYCLES);
     level.cfg_kp = 4;
@@ -520,6 +526,8 @@ module src_carrier_tb;
     worst = 0;
     waits = '{0, 0, 0};
     full_waits = '{0, 0, 0};
+    phases = '{0, 0, 0};
+    full_phases = '{0, 0, 0};
 
     // Two valid cycles in three, with and without slips
     steps = '{32'h1000000, 32'h1200000, 32'h0F00000};
@@ -527,7 +535,7 @@ module src_carrier_tb;
     foreach (steps[i]) begin
       start_carrier(steps[i], 48, rng.range(0, 32'hFFFFFF));
       run(120);
-      measure_latency(40, 1'b0, worst, waits);
+      measure_latency(40, 1'b0, worst, waits, phases);
       stop_carrier(3);
     end
 
@@ -535,11 +543,12 @@ module src_carrier_tb;
     valid_mode = VALID_FULL;
     start_carrier(32'h0FC0000, 48, rng.range(0, 32'hFFFFFF));
     run(120);
-    measure_latency(20, 1'b1, worst, full_waits);
+    measure_latency(20, 1'b1, worst, full_waits, full_phases);
 
-    $display("latency: worst %0d cycles from pilot_valid to out_valid, waits 0/1/2 seen %0d/%0d/%0d, full rate %0d",
-             worst, waits[0], waits[1], waits[2], full_waits[0]);
+    $display("latency: worst %0d cycles from pilot_valid to out_valid, waits 0/1/2 seen %0d/%0d/%0d, input phases %0d/%0d/%0d, full rate %0d",
+             worst, waits[0], waits[1], waits[2], phases[0], phases[1], phases[2], full_waits[0]);
     if (waits[0] == 0 || waits[1] == 0 || waits[2] == 0) fail("the latency runs missed a wait of 0, 1 or 2 cycles");
+    if (phases[0] == 0 || phases[1] == 0 || phases[2] == 0) fail("the latency runs missed a phase of the input pattern");
     if (worst > OUTPUT_DELAY + 1 + STEP_DELAY + 2) fail("latency over its bound");
   endtask
 
@@ -706,6 +715,7 @@ module src_carrier_tb;
 
   task automatic test_enable();
     int off_lengths [7] = '{1, 2, 3, 5, 9, 16, 17};
+    int depths [7] = '{0, 55, 56, 57, 447, 448, 511};
 
     reset_partition(RESET_CYCLES);
     valid_mode = VALID_TWO_THIRDS;
@@ -751,14 +761,15 @@ module src_carrier_tb;
     pilots(3, 9, 12, 0);
     run(400);
 
-    // Enable toggled mid-traffic, ticks and samples in flight are dropped
+    // Enable toggled mid-traffic, ticks and samples in flight are dropped.
+    // The depths sit at both ends of the clamp.
     foreach (off_lengths[i]) begin
       stop_carrier(off_lengths[i]);
       level.cfg_step = 32'h1000000 + rng.range(-32'h40000, 32'h40000);
-      level.cfg_depth = rng.range(0, 511);
+      level.cfg_depth = depths[i];
       level.cfg_offset = rng.range(0, 32'hFFFFFF);
       level.cfg_enable = 1'b1;
-      run(rng.range(40, 160));
+      run(depths[i] > 200 ? 760 : rng.range(100, 200));
     end
 
     // A jump pending at the disable is cleared by the start
@@ -890,6 +901,10 @@ module src_carrier_tb;
   endfunction
 
   task automatic test_random();
+    int gap_min;
+    int gap_max;
+    int step;
+    int depth;
     longint bist_length;
 
     reset_partition(RESET_CYCLES);
@@ -902,9 +917,17 @@ module src_carrier_tb;
         valid_percent = rng.range(30, 100);
         level.cfg_kp = rng.range(0, 31);
         level.cfg_ki = rng.range(0, 31);
-        if (rng.chance(60)) pilots(rng.range(1, 20), rng.range(20, 40), rng.range(0, 23), 0);
-        else pilots(0, 0, 0, 0);
-        start_carrier(random_step(), rng.chance(70) ? rng.range(20, 128) : rng.range(0, 511), rng.range(0, 32'hFFFFFF));
+        // Arguments are drawn one by one, since simulators differ in their order
+        if (rng.chance(60)) begin
+          gap_min = rng.range(1, 20);
+          gap_max = rng.range(20, 40);
+          pilots(gap_min, gap_max, rng.range(0, 23), 0);
+        end else begin
+          pilots(0, 0, 0, 0);
+        end
+        step = random_step();
+        depth = rng.chance(70) ? rng.range(20, 128) : rng.range(0, 511);
+        start_carrier(step, depth, rng.range(0, 32'hFFFFFF));
         if (rng.chance(30)) level.cfg_step = rng.range(0, 32'h1FFFFFF);
         run(rng.range(200, 500));
       end else if (choice < 55) begin
