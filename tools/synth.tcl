@@ -39,10 +39,10 @@ foreach lef $env(SYNTH_BLOCK_LEFS) {
 }
 
 # Barred cells
-# DFFHQx4, DFFLQx4 and the set-reset flop have no scan twin, and the layout
-# swaps every flop for its scan flop. Scan flops and gates of their own are
-# left to the layout. The half-size and fractional drives are barred as the
-# platform bars them, so that the router sees only cells that it may keep.
+# DFFHQx4, DFFLQx4, the set-reset flop and the latches have no scan twin,
+# and the layout swaps every flop for its scan flop, so scan flops are left
+# to it too. The fractional drives are barred as the platform bars them,
+# so that the router sees only cells that it may keep.
 set_dont_use {
     *DFFHQx4_* *DFFLQx4_* *DFFASRHQN* *DHL* *DLL*
     *SDF* *x1p*_ASAP7* *xp*_ASAP7*
