@@ -787,6 +787,27 @@ module gemshorn_src_tb;
     enable_carriers(4'h6);
     wait_cycles(300);
     read_everything();
+
+    // from the port as the first run after a core reset, so that no unit
+    // still shows the done of an earlier run
+    @(negedge clk);
+    rst_n = 0;
+    #(RESET_NS);
+    rst_n = 1;
+    wait_apb(4);
+    @(negedge clk);
+    mbist_start = 1;
+    model.bist_port_start();
+    wait_cycles(40);
+    mbist_start = 0;
+    guard = 0;
+    while (!mbist_done && guard < 60000) begin
+      wait_cycles(1);
+      guard++;
+    end
+    wait_cycles(20);
+    read_check(ADDR_BIST);
+    read_check(ADDR_CONTROL);
   endtask
 
   task automatic test_jump();

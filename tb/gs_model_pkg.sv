@@ -9,8 +9,16 @@ package gs_model_pkg;
   localparam int RECORD_DEPTH = 1024;
   localparam int HYPOTHESIS_LIMIT = 1000;
   localparam int RESET_SETTLE = 8;
-  localparam int BIST_MIN_CYCLES = 2560;
   localparam int BIST_MAX_CYCLES = 40000;
+
+  // BIST timing as built, which the specification leaves open. The 256-word
+  // alignment macros take 2560 March C- operations, and the start
+  // synchronizer, the request and result stages add the rest. Counts run from
+  // the cycle in which the bench raises mbist_start, or in which a CONTROL
+  // write lands in the register file.
+  localparam int BIST_PORT_FALL = 4;
+  localparam int BIST_PORT_CYCLES = 2572;
+  localparam int BIST_WRITE_CYCLES = 2570;
 
   localparam bit [31:0] ID_VALUE = 32'h4753_0002;
 
@@ -548,6 +556,7 @@ package gs_model_pkg;
     // BIST
     bit        bist_busy;
     bit        bist_window;
+    bit        bist_from_port;
     longint    bist_start_first;
     longint    bist_start_last;
     bit        bist_done_expected;
@@ -576,6 +585,7 @@ package gs_model_pkg;
       reset_count = 0;
       bist_busy = 0;
       bist_window = 0;
+      bist_from_port = 0;
       bist_done_expected = 0;
       bist_done_last = 0;
       bist_start_first = 0;
@@ -662,6 +672,7 @@ package gs_model_pkg;
       if ({addr[11:2], 2'b00} == ADDR_CONTROL && data[8]) begin
         bist_window = 1;
         bist_busy = 1;
+        bist_from_port = 0;
         bist_start_first = cycle;
         bist_start_last = -1;
       end
@@ -724,6 +735,7 @@ package gs_model_pkg;
     function void bist_port_start();
       bist_window = 1;
       bist_busy = 1;
+      bist_from_port = 1;
       bist_start_first = cycle;
       bist_start_last = cycle + 6;
       for (int n = 0; n < CARRIERS; n++) begin
@@ -751,6 +763,7 @@ package gs_model_pkg;
           for (int i = 0; i < paths[n].size(); i++) paths[n][i].reset_pending = 1;
         bist_window = 0;
         bist_busy = 0;
+        bist_from_port = 0;
         bist_done_expected = 0;
       end
       if (rst_n && reset_low) begin
@@ -875,32 +888,42 @@ package gs_model_pkg;
       return result;
     endfunction
 
-    // mbist_done may only rise once a March C- pass over 256 words can have
-    // finished, and mbist_fail never rises with fault-free macros.
+    // A port start is timed to the cycle. A start from the register lands
+    // somewhere in its write's window, so the rise is bounded by that window.
+    // mbist_fail never rises with fault-free macros.
     function void check_bist(bit done, bit fail_out, bit check);
+      bit settled = check && cycle >= reset_fall + RESET_SETTLE;
       bit starting = bist_window && (bist_start_last < 0 || cycle <= bist_start_last + RESET_SETTLE);
-      if (!check || cycle < reset_fall + RESET_SETTLE || starting) begin
-        if (check && cycle >= reset_fall + RESET_SETTLE && fail_out)
-          fail("mbist_fail is set with fault-free macros");
-        bist_done_last = done;
-        return;
-      end
-      if (fail_out) fail("mbist_fail is set with fault-free macros");
-      if (bist_busy) begin
+      longint age = cycle - bist_start_first;
+      if (settled && fail_out) fail("mbist_fail is set with fault-free macros");
+
+      if (settled && bist_from_port) begin
+        bit expected = age < BIST_PORT_FALL ? bist_done_expected : age >= BIST_PORT_CYCLES;
+        if (done != expected)
+          fail($sformatf("mbist_done is %0b %0d cycles after the port start, expected %0b", done, age, expected));
+        if (age >= BIST_PORT_CYCLES) begin
+          bist_from_port = 0;
+          bist_busy = 0;
+          bist_window = 0;
+          bist_done_expected = 1;
+        end
+      end else if (settled && !starting && bist_busy) begin
         if (done && !bist_done_last) begin
-          if (cycle - bist_start_first < BIST_MIN_CYCLES)
-            fail($sformatf("mbist_done rose %0d cycles after the start", cycle - bist_start_first));
+          if (age < BIST_WRITE_CYCLES || bist_start_last >= 0 && cycle > bist_start_last + BIST_WRITE_CYCLES)
+            fail($sformatf("mbist_done rose %0d cycles after the start write began and %0d after it ended",
+                           age, cycle - bist_start_last));
           bist_busy = 0;
           bist_window = 0;
           bist_done_expected = 1;
         end else if (done) begin
           fail("mbist_done did not fall when BIST started");
-        end else if (cycle - bist_start_first > BIST_MAX_CYCLES) begin
+        end else if (bist_start_last >= 0 && cycle > bist_start_last + BIST_WRITE_CYCLES ||
+                     age > BIST_MAX_CYCLES) begin
           fail("BIST has not finished");
           bist_busy = 0;
           bist_window = 0;
         end
-      end else if (done != bist_done_expected) begin
+      end else if (settled && !starting && done != bist_done_expected) begin
         fail($sformatf("mbist_done is %0b, expected %0b", done, bist_done_expected));
         bist_done_expected = done;
       end
