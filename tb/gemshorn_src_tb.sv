@@ -865,6 +865,96 @@ module gemshorn_src_tb;
     read_everything();
   endtask
 
+  function automatic bit flags_raised(bit [4:0] mask);
+    for (int n = 0; n < CARRIERS; n++) if ((model.lead(n).flags & mask) != mask) return 0;
+    return 1;
+  endfunction
+
+  // Every flag of every carrier is raised, and then each bit takes W1C
+  // writes of 0 and of 1 with the carriers idle, so that no new event can
+  // hide a clear that went wrong.
+  task automatic test_flags();
+    int guard;
+    for (int n = 0; n < CARRIERS; n++) begin
+      configure(n, 25'h080_0000 + 25'(n) * 25'h8_0000, 9'd64, 24'(n) * 24'h30_0000, 10'd600);
+      set_traffic(n, FULL);
+    end
+    enable_carriers(4'hF);
+
+    // history overflow, alignment overflow, slips
+    guard = 0;
+    while (!flags_raised(5'b11001) && guard < 40) begin
+      wait_cycles(100);
+      guard++;
+    end
+
+    // Underflow from a jump far past the newest sample, and dropped from a
+    // second jump while the first waits. Both are written while the carriers
+    // are idle, because a jump that lands among running ticks forks the
+    // model for as long as the alignment delay hides its effect.
+    settle_carriers(0);
+    for (int n = 0; n < CARRIERS; n++) begin
+      write_register(carrier_addr(n, REG_JUMP), 32'd300);
+      write_register(carrier_addr(n, REG_JUMP), 32'd0);
+    end
+    wait_cycles(24);
+    all_traffic(FULL);
+    wait_cycles(100);
+    settle_carriers(0);
+    for (int n = 0; n < CARRIERS; n++)
+      if (model.lead(n).flags != 5'h1F)
+        model.fail($sformatf("carrier %0d: flags 0x%02h raised, not all five", n, model.lead(n).flags));
+
+    // W1C, reading back after every write
+    for (int n = 0; n < CARRIERS; n++) begin
+      read_check(carrier_addr(n, REG_FLAGS));
+      write_register(carrier_addr(n, REG_FLAGS), 32'h0);
+      read_check(carrier_addr(n, REG_FLAGS));
+      write_register(carrier_addr(n, REG_FLAGS), 32'hFFFF_FFE0);
+      read_check(carrier_addr(n, REG_FLAGS));
+      for (int b = 0; b < 5; b++) begin
+        write_register(carrier_addr(n, REG_FLAGS), 32'(1) << b);
+        read_check(carrier_addr(n, REG_FLAGS));
+      end
+      if (model.lead(n).flags != 0)
+        model.fail($sformatf("carrier %0d: flags 0x%02h left after clearing each", n, model.lead(n).flags));
+    end
+
+    // events against clears: slips at every tick set flag 4 again
+    all_traffic(FULL);
+    wait_cycles(200);
+    for (int n = 0; n < CARRIERS; n++) begin
+      clear_flags(n);
+      read_check(carrier_addr(n, REG_FLAGS));
+      write_register(carrier_addr(n, REG_FLAGS), 32'h10);
+      read_check(carrier_addr(n, REG_FLAGS));
+    end
+    read_everything();
+  endtask
+
+  // Idle every carrier until it is quiet, with one timing guess left and
+  // nothing pending. A pending re-centre waits for a tick, so its carrier
+  // gets some samples first when feed is set.
+  task automatic settle_carriers(input bit feed);
+    for (int round = 0; round < 100; round++) begin
+      bit busy = 0;
+      all_traffic(IDLE);
+      wait_cycles(16);
+      for (int n = 0; n < CARRIERS; n++) if (!model.quiet(n) || model.guesses(n) > 1) busy = 1;
+      if (busy) continue;
+      if (!feed) return;
+      for (int n = 0; n < CARRIERS; n++) begin
+        if (model.lead(n).part.core.pending != src_model_pkg::PENDING_NONE) begin
+          set_traffic(n, FULL);
+          busy = 1;
+        end
+      end
+      if (!busy) return;
+      wait_cycles(24);
+    end
+    model.fail("the carriers did not settle");
+  endtask
+
   // Core reset with its falling edge in a given core cycle of an access
   task automatic reset_during_access(input bit write, input int offset, input bit [31:0] value);
     bit [31:0] rdata;
@@ -1065,6 +1155,7 @@ module gemshorn_src_tb;
       "jump": test_jump();
       "reset": test_reset();
       "random": test_random();
+      "flags": test_flags();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
