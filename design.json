@@ -72,6 +72,7 @@
       "+test=settings",
       "+test=bist",
       "+test=jump",
+      "+test=jump_edges",
       "+test=flags",
       "+test=reset",
       "+test=random"

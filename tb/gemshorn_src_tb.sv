@@ -11,6 +11,7 @@ module gemshorn_src_tb;
   localparam int TWO_THIRDS = 2;
   localparam int RANDOM = 3;
   localparam int BURST = 4;
+  localparam int PATTERN = 5;
 
   localparam real APB_PERIOD_NS = 10.0;
   localparam real RESET_NS = 40.0;
@@ -121,6 +122,7 @@ module gemshorn_src_tb;
   int        pilot_bias [CARRIERS];
   bit        checking;
   int        ddc_count [CARRIERS];
+  bit        pattern [CARRIERS][$];
 
   // latency probe: the same carrier without the probed pilot update
   gs_path    shadow;
@@ -215,6 +217,7 @@ module gemshorn_src_tb;
             if (burst_left[n] == 0) gap_left[n] = int'(model.lead(n).delay) + 1 + rng.below(gap_extra[n]);
           end
         end
+        PATTERN: valid = pattern[n].size() > 0 ? pattern[n].pop_front() : 1'b0;
         default: valid = 0;
       endcase
       ddc_valid[n] = valid;
@@ -955,6 +958,111 @@ module gemshorn_src_tb;
     model.fail("the carriers did not settle");
   endtask
 
+  // Jump edges. A jump written while its carrier is idle applies at the
+  // first tick after the input resumes, where the lag is exactly
+  // target + 1. With sample s and advance a in that tick the new lag is
+  // target + 1 + s - a - J, so J puts the new lag or the new target on
+  // either side of 24 or of 480. The steps give the carriers different
+  // advances, and rounds go on until every edge has been met with every
+  // sample and advance.
+  localparam int EDGES [4] = '{23, 24, 480, 481};
+
+  task automatic test_jump_edges();
+    bit [24:0] steps [CARRIERS] = '{25'h080_0000, 25'h180_0000, 25'h040_0000, 25'h1C0_0000};
+    bit [47:0] met = 0;
+    int        rounds = 0;
+    for (int n = 0; n < CARRIERS; n++) begin
+      configure(n, steps[n], 9'd64, 24'(n) * 24'h25_0000, 10'(n));
+      set_traffic(n, FULL);
+    end
+    enable_carriers(4'hF);
+    wait_cycles(700);
+    settle_carriers(1);
+
+    while (met != '1 && rounds < 40) begin
+      longint planned_lag [CARRIERS];
+      longint planned_target [CARRIERS];
+      longint decisions [CARRIERS];
+      int     cases [CARRIERS];
+
+      // plan and write one jump per carrier
+      for (int n = 0; n < CARRIERS; n++) begin
+        src_model_pkg::src_carrier_model core = model.lead(n).part.core;
+        longint target = core.target;
+        longint lag = core.lag();
+        int     advance = int'((core.frac[0] + core.step_now) >>> 24);
+        int     first = int'(rng.below(16));
+        int     choice = first;
+        int     kind;
+        int     sample;
+        longint jump;
+        for (int k = 0; k < 16; k++) begin
+          if (!met[((first + k) % 16) * 3 + advance]) begin
+            choice = (first + k) % 16;
+            break;
+          end
+        end
+        kind = choice / 2;
+        sample = choice % 2;
+        jump = kind < 4 ? target + 1 + sample - advance - EDGES[kind] : target - EDGES[kind - 4];
+        planned_lag[n] = target + 1 + sample - advance - jump;
+        planned_target[n] = target - jump;
+        decisions[n] = core.jumps_applied + core.jumps_refused;
+        cases[n] = choice * 3 + advance;
+        if (lag > target || jump < -512 || jump > 511)
+          model.fail($sformatf("carrier %0d: no jump fits lag %0d and target %0d", n, lag, target));
+
+        // samples up to target + 1 with gaps, then those of the apply tick and the next cycle
+        pattern[n].delete();
+        for (longint k = lag; k <= target; k++) begin
+          if (rng.chance(30)) pattern[n].push_back(1'b0);
+          pattern[n].push_back(1'b1);
+        end
+        pattern[n].push_back(sample[0]);
+        pattern[n].push_back(rng.chance(50));
+        write_register(carrier_addr(n, REG_JUMP), 32'(10'(jump)));
+      end
+
+      // apply
+      wait_cycles(24);
+      for (int n = 0; n < CARRIERS; n++) set_traffic(n, PATTERN);
+      for (int n = 0; n < CARRIERS; n++) while (pattern[n].size() > 0) wait_cycles(1);
+      wait_cycles(20);
+
+      // each carrier decided its jump at the planned lag and target, as the rules say
+      for (int n = 0; n < CARRIERS; n++) begin
+        src_model_pkg::src_carrier_model core = model.lead(n).part.core;
+        bit accept = planned_lag[n] >= 24 && planned_lag[n] <= 480 && planned_target[n] >= 24 &&
+                     planned_target[n] <= 480;
+        if (core.jumps_applied + core.jumps_refused != decisions[n] + 1)
+          model.fail($sformatf("carrier %0d: the jump of round %0d was not decided", n, rounds));
+        else if (core.last_jump_lag != planned_lag[n] || core.last_jump_target != planned_target[n] ||
+                 core.last_jump_accepted != accept)
+          model.fail($sformatf("carrier %0d: jump decided at lag %0d target %0d (%s), planned %0d %0d (%s)", n,
+                               core.last_jump_lag, core.last_jump_target,
+                               core.last_jump_accepted ? "taken" : "refused", planned_lag[n],
+                               planned_target[n], accept ? "taken" : "refused"));
+        else
+          met[cases[n]] = 1;
+      end
+      for (int n = 0; n < CARRIERS; n++) begin
+        read_check(carrier_addr(n, REG_FLAGS));
+        clear_flags(n);
+      end
+
+      // move the accumulators on, and let refused jumps' re-centres apply
+      all_traffic(FULL);
+      wait_cycles(8 + int'(rng.below(40)));
+      settle_carriers(1);
+      rounds++;
+    end
+    if (met != '1)
+      model.fail($sformatf("jump edges: %0d of 48 cases met in %0d rounds", $countones(met), rounds));
+    else
+      $display("jump edges: 48 cases met in %0d rounds", rounds);
+    read_everything();
+  endtask
+
   // Core reset with its falling edge in a given core cycle of an access
   task automatic reset_during_access(input bit write, input int offset, input bit [31:0] value);
     bit [31:0] rdata;
@@ -1156,6 +1264,7 @@ module gemshorn_src_tb;
       "reset": test_reset();
       "random": test_random();
       "flags": test_flags();
+      "jump_edges": test_jump_edges();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
