@@ -238,6 +238,8 @@ module src_carrier_tb;
     mbist_start = drive.mbist_start;
   endfunction
 
+  // scan_out is left out. The layout stitches the chains onto it, so a
+  // netlist drives it with flop contents where the RTL ties it low.
   function automatic string port_mismatch();
     carrier_out_t wanted = model.out;
     if (out_valid !== wanted.out_valid) return $sformatf("out_valid is %b, expected %b", out_valid, wanted.out_valid);
@@ -246,7 +248,6 @@ module src_carrier_tb;
     if (sts_underflow !== wanted.sts_underflow) return $sformatf("sts_underflow is %b, expected %b", sts_underflow, wanted.sts_underflow);
     if (sts_jump_dropped !== wanted.sts_jump_dropped) return $sformatf("sts_jump_dropped is %b, expected %b", sts_jump_dropped, wanted.sts_jump_dropped);
     if (sts_slip !== wanted.sts_slip) return $sformatf("sts_slip is %b, expected %b", sts_slip, wanted.sts_slip);
-    if (scan_out !== wanted.scan_out) return $sformatf("scan_out is %h, expected %h", scan_out, wanted.scan_out);
     if (mbist_done !== wanted.mbist_done) return $sformatf("mbist_done is %b, expected %b", mbist_done, wanted.mbist_done);
     if (mbist_fail !== wanted.mbist_fail) return $sformatf("mbist_fail is %b, expected %b", mbist_fail, wanted.mbist_fail);
     return "";
@@ -424,6 +425,8 @@ module src_carrier_tb;
   task automatic test_virus();
     longint ticks_before;
     longint window;
+    longint last_mu;
+    int mu_repeats;
     int step;
     int depth;
 
@@ -439,9 +442,18 @@ module src_carrier_tb;
 
     ticks_before = model.ticks;
     window = 4000;
-    run(int'(window));
+    mu_repeats = 0;
+    last_mu = -1;
+    repeat (window) begin
+      run(1);
+      if (model.line[0].valid) begin
+        if (model.frac[0][23:8] == last_mu) mu_repeats++;
+        last_mu = model.frac[0][23:8];
+      end
+    end
     $display("virus: %0d ticks in %0d cycles, %0d slips", model.ticks - ticks_before, window, model.slips);
     if ((model.ticks - ticks_before) * 100 < window * 95) fail("virus runs under 0.95 ticks a cycle");
+    if (mu_repeats > 0) fail($sformatf("mu repeated at %0d ticks", mu_repeats));
   endtask
 
   task automatic test_workload();
