@@ -16,13 +16,20 @@ shift 5
 settings=$(awk -v stop="$end_label" 'stop != "" && $0 == stop { exit } { print }' "$config")
 
 # Project and build files named in that part, and the SDC files that a
-# named SDC sources from its own folder
+# named SDC sources from its own folder or from the project
 files=$(grep -o '$(\(PROJECT\|BUILD\)_DIR)/[^ )]*' <<<"$settings" \
     | sed -e "s|\$(PROJECT_DIR)|$project_dir|" -e "s|\$(BUILD_DIR)|$build_dir|" \
     | sort -u || true)
-sdc_dirs=$(grep '\.sdc$' <<<"$files" | xargs -r -n1 dirname | sort -u || true)
+sdc_files=$(grep '\.sdc$' <<<"$files" || true)
+sourced=$(cat $sdc_files /dev/null | grep -o '$::env(PROJECT_DIR)/[^] ]*\.sdc' \
+    | sed "s|\$::env(PROJECT_DIR)|$project_dir|" || true)
+sdc_dirs=$(printf '%s\n' $sdc_files | xargs -r -n1 dirname | sort -u || true)
 for dir in $sdc_dirs; do
     files+=$'\n'$(ls "$dir"/*.sdc)
+done
+for file in $sourced; do
+    stem=$(basename "$file")
+    files+=$'\n'$(ls "$(dirname "$file")/${stem%%.*}".*sdc)
 done
 
 new=$(mktemp)
