@@ -214,6 +214,11 @@ foreach entry $::macro_clock_pins {
     utl::info FLW 942 "[$macro getName]/[[$iterm getMTerm] getName] is fed from [$feed getName] beside [$leaf getName]"
 }
 
+# Hardened blocks on their trunk
+if {[llength $::trunk_clock_pins]} {
+    source $::env(CLOCK_TRUNK_TCL)
+}
+
 # Constraints against the built tree
 # Port delays count from the mean arrival at the registers, which only the
 # built tree gives. SDC_FILE is no longer set in this step.
@@ -243,6 +248,23 @@ repair_timing_helper
 balance_port_registers $registers
 repair_timing_helper -hold
 source $::env(VT_RECOVERY_TCL)
+
+# Clock buffers apart
+# The roots of gated branches stand in clumps beside their gates, and under
+# the power virus the supply drop peaked over such a clump. Each buffer or
+# inverter of the tree keeps CLOCK_BUFFER_PADDING sites free on either side
+# while it is legalized, which spreads the clumps.
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [liberty_kind $inst] ni {is_buffer is_inverter}} continue
+    set output [cell_output $inst]
+    if {$output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend clock_buffers [sta::db_to_sta_inst $inst]
+    }
+}
+set_placement_padding -instances $clock_buffers \
+    -left $::env(CLOCK_BUFFER_PADDING) -right $::env(CLOCK_BUFFER_PADDING)
+utl::info FLW 938 "[llength $clock_buffers] clock buffers padded by $::env(CLOCK_BUFFER_PADDING) sites"
 
 # Legal places for all that was added
 detailed_placement

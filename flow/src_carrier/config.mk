@@ -85,3 +85,7 @@ export VT_RECOVERY_TCL        = $(PROJECT_DIR)/flow/scripts/vt_recovery.tcl
 export VT_RECOVERY_SLACK      = 20
 export VT_RECOVERY_MARGIN     = 0
 export VT_RECOVERY_BATCH      = 100
+export CLOCK_BUFFER_PADDING   = 20
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_slvt.tcl

@@ -1,0 +1,29 @@
+# SLVT on the paths that the global route's repair leaves short
+
+# That repair takes no SLVT cell, so that the share stays under the
+# specification's 25%; allowed them, it took the partition from 22% to 35%
+# SLVT. Where it leaves an endpoint short, each LVT cell on the endpoint's
+# worst path goes to its SLVT twin instead, a few paths at a time. The twins
+# have the same footprint, so placement and global routes stand.
+estimate_parasitics -global_routing
+set margin $::env(SETUP_SLACK_MARGIN)
+set swapped 0
+for {set round 1} {$round <= 5} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 50 -slack_max $margin]
+    set changed 0
+    foreach end $ends {
+        foreach point [$end points] {
+            set inst [sta::sta_to_db_inst [[$point pin] instance]]
+            set name [[$inst getMaster] getName]
+            if {[string match *x*p*_ASAP7* $name] || ![regsub {_L$} $name _SL twin]} continue
+            set twin [[ord::get_db] findMaster $twin]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr changed
+        }
+    }
+    utl::info FLW 985 "round $round: [llength $ends] short paths, $changed cells to SLVT"
+    incr swapped $changed
+    if {!$changed} break
+}
+utl::info FLW 986 [format "%d cells to SLVT, worst slack %.1f ps" $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
