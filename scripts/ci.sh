@@ -44,16 +44,17 @@ step() {
     report "$name" $? $((SECONDS - start))
 }
 
-# Bench, lock and design at both levels
+# Bench, lock and design at both levels, and mutants where the bench passes
 # Building a bench takes most of a quarter of an hour, so both run beside
 # the flow. Misses listed in signoff/pending leave the verdict OPEN, which
 # passes.
 bench_levels=(src_carrier gemshorn_src)
 bench_pids=()
 for level in "${bench_levels[@]}"; do
+    checks=$($MAKE -s "print-CI_SIGNOFF_$level")
     (
         start=$SECONDS
-        signoff run "signoff/$level.toml" --only lock,design,bench > "$LOG_DIR/bench-$level.log" 2>&1
+        signoff run "signoff/$level.toml" --only "$checks" > "$LOG_DIR/bench-$level.log" 2>&1
         echo "$? $((SECONDS - start))" > "$LOG_DIR/bench-$level.result"
     ) &
     bench_pids+=($!)
