@@ -52,3 +52,19 @@ it. Sign-off leaves the scan outputs out of its own comparisons
 (``[[inserted]]``); the bench has to leave them alone too.
 
 Both misses stand in signoff/pending with these figures.
+
+Bench and mutants
+-----------------
+
+The bench and mutant checks ran separately, on the working tree of the
+early afternoon, in which the partition bench was not yet committed. All
+ten bench runs passed (974 s, nearly all of it building the bench). The
+mutant check passed in 1,314 s with three survivors, within its bars:
+
+- bit 1 of an OR stuck at 0 in ``u_refill.g_update[1].valid_next``;
+- ``element >= 3'd1`` stuck at 1 in the BIST engine of layer 1
+  (``two_ops``);
+- the case match for -1 inverted in ``u_phase.below``.
+
+CI runs the partition's mutants from here on. The top's bench still failed
+its reset run, so its mutants wait.
