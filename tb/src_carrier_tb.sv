@@ -564,6 +564,15 @@ module src_carrier_tb;
     if (worst > OUTPUT_DELAY + 1 + STEP_DELAY + 2) fail("latency over its bound");
   endtask
 
+  task automatic rapid_jump();
+    longint amount;
+    for (int k = 0; k < 60 && model.pending != PENDING_NONE; k++) run(1);
+    amount = model.lag() - rng.range(30, 470);
+    if (model.pos[0] + amount < 16) amount = 0;
+    send_jump(int'(amount));
+    run(JUMP_DELAY + 1);
+  endtask
+
   task automatic test_jump();
     longint overflows_seen;
 
@@ -639,6 +648,12 @@ module src_carrier_tb;
     for (int n = 0; n < 10; n++) begin
       jump_to(1'b0, rng.range(LAG_MIN, LAG_MAX - 10), 1'b1);
       run(rng.range(0, 20));
+    end
+
+    // Jumps back to back, each sent in the first cycle with nothing pending
+    for (int n = 0; n < 24; n++) begin
+      if (n == 12) valid_mode = VALID_FULL;
+      rapid_jump();
     end
 
     // A backlog parts lag and target, and a forward jump that keeps the lag
@@ -806,6 +821,17 @@ module src_carrier_tb;
     pilots(0, 0, 0, 0);
     level.cfg_enable = 1'b1;
     run(200);
+
+    // Pilot updates still in the loop pipeline at a start are lost
+    for (int off_cycles = 1; off_cycles <= 4; off_cycles++) begin
+      pilots(1, 1, 22, 0);
+      run(30);
+      level.cfg_enable = 1'b0;
+      run(off_cycles);
+      pilots(0, 0, 0, 0);
+      level.cfg_enable = 1'b1;
+      run(150);
+    end
     $display("enable: %0d starts, %0d ticks", model.starts, model.ticks);
   endtask
 

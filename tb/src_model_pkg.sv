@@ -423,7 +423,7 @@ package src_model_pkg;
         if (depth < DEPTH_MIN) depth = DEPTH_MIN;
         if (depth > DEPTH_MAX) depth = DEPTH_MAX;
         target = depth;
-        if (step_due_cycle.size() > 0) flag("a start while a pilot update is in flight");
+        // The start also clears the loop pipeline, so updates in flight are lost
         step_due_cycle.delete();
         step_due_value.delete();
         loop.start(longint'(r.cfg_step));
