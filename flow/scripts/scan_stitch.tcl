@@ -113,8 +113,9 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
             utl::error FLW 922 "chain $chain holds only synchronizer first stages"
         }
         if {$swap != $last} {
+            set moved [lindex $order $swap]
             set order [lreplace $order $swap $swap [lindex $order $last]]
-            set order [lreplace $order $last $last [lindex $order $swap]]
+            set order [lreplace $order $last $last $moved]
         }
 
         set index [expr {$first + $chain}]
