@@ -360,13 +360,17 @@ module src_carrier_tb;
     run(OUTPUT_DELAY + 4);
   endtask
 
-  // Lag and target that a jump command sent in the coming cycle would meet
-  function automatic bit predict_jump(int amount, output longint lag_met, output longint target_met);
+  // What a jump command sent in the coming cycle would meet at its tick:
+  // the new lag and target, the layer 0 advance and whether a sample came
+  function automatic bit predict_jump(int amount, output longint lag_met, output longint target_met,
+                                      output int advance, output bit sample);
     src_carrier_model probe = model.copy();
     carrier_in_t in;
     longint decisions = probe.jumps_applied + probe.jumps_refused;
     lag_met = 0;
     target_met = 0;
+    advance = 0;
+    sample = 1'b0;
     for (int k = 0; k < 64; k++) begin
       in = level;
       in.ddc_valid = valid_at(valid_phase + k);
@@ -376,6 +380,8 @@ module src_carrier_tb;
       if (probe.jumps_applied + probe.jumps_refused != decisions) begin
         lag_met = probe.last_jump_lag;
         target_met = probe.last_jump_target;
+        advance = int'(probe.last_jump_advance);
+        sample = probe.last_jump_sample;
         return 1'b1;
       end
     end
@@ -388,26 +394,33 @@ module src_carrier_tb;
 
   // Jump so that the new lag (by_target 0) or the new target (by_target 1)
   // is exactly value at the switch, in a cycle where the other one is in
-  // range and so does not decide
-  task automatic jump_to(bit by_target, longint value, bit watch_pattern);
+  // range and so does not decide. want_advance and want_sample (-1 for any)
+  // pick the kind of tick that the jump meets.
+  task automatic jump_to(bit by_target, longint value, bit watch_pattern, int want_advance = -1,
+                         int want_sample = -1, int attempts = 120);
     longint lag_met;
     longint target_met;
     longint amount;
     longint other;
+    int advance;
+    bit sample;
     bit found;
     bit ready;
 
     ready = 1'b0;
-    for (int attempt = 0; attempt < 120 && !ready; attempt++) begin
-      if (!predict_jump(0, lag_met, target_met)) fail("no tick to apply a jump on");
+    for (int attempt = 0; attempt < attempts && !ready; attempt++) begin
+      if (!predict_jump(0, lag_met, target_met, advance, sample)) fail("no tick to apply a jump on");
       amount = by_target ? target_met - value : lag_met - value;
       other = by_target ? lag_met - amount : target_met - amount;
-      ready = in_window(other) && amount >= -512 && amount <= 511;
+      ready = in_window(other) && amount >= -512 && amount <= 511 && model.pos[0] + amount >= 8 &&
+              (want_advance < 0 || advance == want_advance) && (want_sample < 0 || sample == want_sample);
       if (!ready) run(1);
     end
-    if (!ready) fail($sformatf("found no cycle to jump to %s %0d", by_target ? "target" : "lag", value));
-    if (model.pos[0] + amount < 8) fail("a backward jump before enough samples were written");
-    found = predict_jump(int'(amount), lag_met, target_met);
+    if (!ready) begin
+      fail($sformatf("found no cycle to jump to %s %0d at advance %0d, sample %0d",
+                     by_target ? "target" : "lag", value, want_advance, want_sample));
+    end
+    found = predict_jump(int'(amount), lag_met, target_met, advance, sample);
     if (!found || (by_target ? target_met : lag_met) != value) fail("jump prediction is inconsistent");
 
     if (watch_pattern && in_window(value)) begin
@@ -418,6 +431,15 @@ module src_carrier_tb;
     run(JUMP_DELAY + 6);
     if ((by_target ? model.last_jump_target : model.last_jump_lag) != value) fail("jump did not meet its planned value");
     if (in_window(value) != model.last_jump_accepted) fail("jump decision differs from its bounds");
+  endtask
+
+  // Step of the coming ticks, set through one pilot (kp 0, ki 31)
+  task automatic steer_step(longint wanted);
+    longint slope = wanted - model.loop.nominal - model.loop.integral;
+    if (slope < 0) slope = wanted - model.loop.nominal - (model.loop.integral - 1);
+    if (slope < -(64'sd1 <<< 23) || slope >= (64'sd1 <<< 23)) fail("steered step out of the pilot's reach");
+    send_pilot(int'(slope));
+    run(STEP_DELAY + 1);
   endtask
 
   // Tests
@@ -573,6 +595,39 @@ module src_carrier_tb;
     run(JUMP_DELAY + 1);
   endtask
 
+  // A backlog (lag above target + 1) lets the new lag decide at the upper
+  // bound and the new target at the lower one, at every kind of tick. The
+  // step comes from pilots: half a sample builds the backlog at two valid
+  // cycles in three, and 1.25 drains it with advances of 2.
+  task automatic jump_bounds_by_tick();
+    longint values [4] = '{LAG_MIN - 1, LAG_MIN, LAG_MAX + 1, LAG_MAX};
+    longint half = FRAC_ONE / 2;
+    longint fast = FRAC_ONE + FRAC_ONE / 4;
+
+    valid_mode = VALID_TWO_THIRDS;
+    pilots(0, 0, 0, 0);
+    level.cfg_kp = 0;
+    level.cfg_ki = 31;
+    stop_carrier(2);
+    start_carrier(32'h1000000, 200, rng.range(0, 32'hFFFFFF));
+    run(420);
+
+    foreach (values[i]) begin
+      for (int advance = 0; advance < 3; advance++) begin
+        for (int sample = 0; sample < 2; sample++) begin
+          int backlog = (advance == 2) ? 30 : 8;
+          if (model.lag() - model.target < backlog) begin
+            steer_step(half);
+            for (int k = 0; k < 1200 && model.lag() - model.target < backlog; k++) run(1);
+          end
+          steer_step(advance == 2 ? fast : half);
+          jump_to(i < 2, values[i], 1'b0, advance, sample, 40);
+          run(30);
+        end
+      end
+    end
+  endtask
+
   task automatic test_jump();
     longint overflows_seen;
 
@@ -655,6 +710,10 @@ module src_carrier_tb;
       if (n == 12) valid_mode = VALID_FULL;
       rapid_jump();
     end
+
+    // Each bound that can decide alone, met at every advance with and
+    // without a sample in that cycle
+    jump_bounds_by_tick();
 
     // A backlog parts lag and target, and a forward jump that keeps the lag
     // in range is refused for its target

@@ -263,6 +263,8 @@ package src_model_pkg;
     longint last_jump_cycle;
     longint last_jump_lag;
     longint last_jump_target;
+    longint last_jump_advance;
+    bit last_jump_sample;
     bit last_jump_accepted;
 
     function new();
@@ -288,6 +290,8 @@ package src_model_pkg;
       last_jump_cycle = -1;
       last_jump_lag = 0;
       last_jump_target = 0;
+      last_jump_advance = 0;
+      last_jump_sample = 1'b0;
       last_jump_accepted = 1'b0;
     endfunction
 
@@ -380,6 +384,7 @@ package src_model_pkg;
       bit start;
       bit tick;
       bit [63:0] tick_data;
+      longint tick_advance;
       carrier_out_t next;
       pending_t pending_before;
 
@@ -480,6 +485,7 @@ package src_model_pkg;
             longint advance = sum >>> 24;
             frac[layer] = sum & (FRAC_ONE - 1);
             pos[layer] += advance;
+            if (layer == 0) tick_advance = advance;
             if (layer == 0 && advance != 1) begin
               next.sts_slip = 1'b1;
               slips++;
@@ -493,6 +499,8 @@ package src_model_pkg;
               last_jump_cycle = cycle;
               last_jump_lag = new_lag;
               last_jump_target = new_target;
+              last_jump_advance = tick_advance;
+              last_jump_sample = r.ddc_valid;
               if (new_lag >= LAG_MIN && new_lag <= LAG_MAX && new_target >= LAG_MIN && new_target <= LAG_MAX) begin
                 pos[0] += pending_amount;
                 pos[1] += pending_amount;
@@ -614,6 +622,8 @@ package src_model_pkg;
       copy.last_jump_cycle = last_jump_cycle;
       copy.last_jump_lag = last_jump_lag;
       copy.last_jump_target = last_jump_target;
+      copy.last_jump_advance = last_jump_advance;
+      copy.last_jump_sample = last_jump_sample;
       copy.last_jump_accepted = last_jump_accepted;
     endfunction
 
