@@ -8,7 +8,9 @@ table keeps each fault, its severity, the fix now in the plan and the
 specification, and the testbench run or flow run that covers it. A run named
 ``top`` is a run of the top-level testbench and ``partition`` one of the
 partition testbench. The status column says whether that run has been seen
-to pass on the current design.
+to pass on the design as of the commit that last changed this table; the
+runs are those of the testbenches in the sign-off command's bench check
+and the run records in runs/.
 
 First review
 ------------
@@ -35,7 +37,7 @@ First review
        most 2, so the latency is at most 31.
      - top ``+test=latency`` (all three input phases, a slip, full rate),
        partition ``+test=latency``
-     - open
+     - passes (top ``FIGURE loop_latency_cycles 31``)
    * - R2
      - At ``D = 0``, or after an odd burst followed by a pause longer than
        ``D``, a replayed valid pops a word whose second sample is not yet in
@@ -46,7 +48,7 @@ First review
        the forming register or the write skid.
      - top ``+test=align`` (``D`` 0 to 8 at full rate and at 983.04 Msps,
        odd bursts with long gaps)
-     - open
+     - passes
    * - R3
      - The delay line allowed 1023 cycles for 512 samples. ``D = 600`` at
        full rate, ``D = 1000`` at 983.04 Msps and a backward jump at
@@ -58,7 +60,7 @@ First review
        and restarts the carrier's alignment state.
      - top ``+test=align`` (767 at 983.04 Msps, 504 and 600 at full rate),
        top and partition ``+test=jump``
-     - open
+     - passes
    * - R4
      - ``D`` written from 300 to 200 on a running carrier skips 67 valids,
        and every later sample is 67 samples older than its slot. The same
@@ -68,7 +70,7 @@ First review
        depth, layer offset, ``D``) are taken only at its rising edge, which
        clears the pointers, the accumulators and the alignment state.
      - top ``+test=settings``, partition ``+test=enable``
-     - open
+     - passes
    * - R5
      - Choosing ``LANES`` as the value nearest 70,000 cells picks 1 when
        synthesis comes out 1.3 times the estimate (the carrier then
@@ -80,7 +82,7 @@ First review
        never 3.
      - first synthesis record in runs/, top ``+test=virus``
        (``FIGURE carrier_msps``, at least 1966.08)
-     - open
+     - passes (60,001 cells; ``FIGURE carrier_msps 2946.17``)
    * - R6
      - BIST started from the register during traffic takes all 16 macros
        while ingress and the valid line run on. About 1,700 samples a layer
@@ -91,7 +93,7 @@ First review
        leaves them cleared.
      - top ``+test=bist`` (from the register and from ``mbist_start``,
        mid-traffic, then re-enable)
-     - open
+     - passes
    * - R7
      - With 34 bumps and about 3.5 W/mm2 under the virus, scaling the
        measured ASAP7 figure gives about 2.8% at the top against a 1.7%
@@ -103,7 +105,7 @@ First review
        M9 reinforced over the end columns.
      - IR on the first top placement with virus activity; sign-off ``ir``
        at both levels, worst drop and location per rail recorded in runs/
-     - open
+     - open: partition estimate only, top not yet routed
    * - R8
      - Both SRAM Liberty files already carry about 4.1 mW at 1474.56 MHz.
        Adding the full 9 mW and 5 mW counts 66 mW too much over 16 macros.
@@ -111,7 +113,7 @@ First review
      - Sign-off adds 4.9 mW per 64x256 and 0.9 mW per 256x64, so each
        totals the estimate at full access.
      - virus power report: 9 mW and 5 mW per instance within 5%
-     - open
+     - open: no sign-off power run yet
    * - R9
      - The synchronized reset crosses the partition boundary unregistered
        and must reach about 14,000 flops of P0 from the north centre in one
@@ -122,7 +124,7 @@ First review
        reset length counts these stages.
      - reset-path timing in every mode; top and partition ``+test=reset``
        at the minimum length
-     - open
+     - partition passes; top not yet routed
    * - R10
      - A partition tree within its 60 ps bound can clock the ingress
        registers at the outer edge 60 ps from the egress and pilot
@@ -133,7 +135,7 @@ First review
        every corner, balanced as one group by the clock-tree scripts.
      - the project's skew script at every corner and mode; sign-off
        ``clocks`` at both levels
-     - open
+     - partition passes (within 8.7 ps); top not yet clocked
 
 Second review
 -------------
@@ -141,7 +143,6 @@ Second review
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 16 8
-
    * - id
      - failing case
      - severity
@@ -159,7 +160,7 @@ Second review
        these stages.
      - sign-off ``crossings``; top ``+test=reset`` (APB reset at each cycle
        of an access)
-     - open
+     - bench passes; top crossings open (pending list)
    * - S2
      - A window jump at 983.04 Msps needs about 5 cycles of macro access
        before the target samples are in the window, while 3 or 4 ticks fall
@@ -171,7 +172,7 @@ Second review
        tick 12 or more cycles after the command).
      - partition ``+test=jump`` (ticks continue without a gap across the
        switch), top ``+test=jump``
-     - open
+     - passes
    * - S3
      - The core finishes a read and acknowledges it, then ``rst_n`` falls.
        The core reset clears the held read data before the bridge takes it,
@@ -181,7 +182,7 @@ Second review
        changes only when a new read is accepted, so an acknowledged access
        completes with its data.
      - top ``+test=reset`` (core reset in each cycle of an APB read)
-     - open
+     - passes
    * - S4
      - A carrier that settled with a large loop integral is disabled and
        enabled again for another carrier. The integral survives, so the new
@@ -192,4 +193,4 @@ Second review
        updates are ignored while the carrier is disabled.
      - partition ``+test=enable`` (second enable after the loop settled),
        top ``+test=settings``
-     - open
+     - passes
