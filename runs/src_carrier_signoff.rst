@@ -68,3 +68,34 @@ mutant check passed in 1,314 s with three survivors, within its bars:
 
 CI runs the partition's mutants from here on. The top's bench still failed
 its reset run, so its mutants wait.
+
+After the scan inputs' hold floor
+---------------------------------
+
+The flow laid the partition out again with the 80 ps floor (its run of
+13:57), and the benches' scan_out check was dropped. Slack, power and IR
+drop were run again on that layout (``--only slack,power,ir``, 26
+minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - after the floor
+   * - setup slack, worst mode and corner (ps)
+     - +8.7
+     - +7.9 (func and capture at SS)
+   * - hold slack, worst mode and corner (ps)
+     - -41.6 (shift at SS)
+     - +2.7 (func, shift and capture at FF)
+   * - power on the virus run (mW)
+     - not run
+     - 81.1, of which 18.1 in the two history macros
+   * - static IR drop (limit 0.6%)
+     - not run
+     - 0.22% (1.5 mV)
+
+All three checks pass, and their pending rows were removed. The power
+rests on the macros' placeholder Liberty power plus the 4.9 mW per macro
+that the limits add, so it and the drop are estimates.
