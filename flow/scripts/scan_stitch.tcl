@@ -1,4 +1,4 @@
-# Scan chains, stitched by location after the first global placement
+# Scan chains, stitched by location after global placement
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -64,6 +64,20 @@ proc drive_port {name net} {
         remove_dangling $tied
     }
     $port connect $net
+}
+
+# The net ahead of a port buffer that drives this net, or NULL. The top's
+# scan inputs reach the partitions through the buffers that placement puts
+# at its ports.
+proc buffer_input {net} {
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set input [[$pin getInst] findITerm A]
+        if {[string match BUF* [[[$pin getInst] getMaster] getName]] && $input ne "NULL"} {
+            return [$input getNet]
+        }
+    }
+    return NULL
 }
 
 proc centre {inst} {
@@ -142,10 +156,12 @@ foreach inst $blocks {
     foreach pin [$inst getITerms] {
         if {![regexp {^scan_in\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} continue
         set index ""
-        if {[$pin getNet] ne "NULL"} {
-            foreach port [[$pin getNet] getBTerms] {
+        set net [$pin getNet]
+        while {$net ne "NULL" && $index eq ""} {
+            foreach port [$net getBTerms] {
                 regexp {^scan_in\[(\d+)\]$} [$port getName] -> index
             }
+            set net [buffer_input $net]
         }
         if {$index eq ""} {
             utl::error FLW 926 "[$inst getName]/scan_in\[$bit\] comes from no scan_in port"

@@ -89,3 +89,4 @@ export CLOCK_BUFFER_PADDING   = 20
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_slvt.tcl
+export ROUTE_SLVT_REACH       = 50
