@@ -72,7 +72,33 @@ export LINK_SKIP     = clk scan_* test_mode
 export PORT_REGISTER_PORTS = ddc* pilot* fft_*
 
 # Clock tree
-export HOLD_SLACK_MARGIN = 6
+# The tree builder clocks the top's registers and SRAMs from the port. The
+# partitions' clock pins wait for a trunk of placed buffers along the north
+# channel (top_clock_trunk.tcl), whose delay stages line each partition's
+# registers up with the top's.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_SKEW) 60
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
+export CLOCK_TRUNK_BLOCKS     = $(CARRIER)
+export CLOCK_TRUNK_TCL        = $(PROJECT_DIR)/flow/scripts/top_clock_trunk.tcl
+export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING    = 100
+export CLOCK_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export PORT_SKEW_LIMIT        = 25
+export PORT_SKEW_SKIP         = clk apb_clk scan_* test_mode rst_n apb_rst_n mbist_start
+export PORT_SKEW_DELAY_CELL   = BUFx2_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_finish.tcl
+export HOLD_SLACK_MARGIN      = 6
+export SETUP_SLACK_MARGIN     = 0
+export VT_RECOVERY_TCL        = $(PROJECT_DIR)/flow/scripts/vt_recovery.tcl
+export VT_RECOVERY_SLACK      = 20
+export VT_RECOVERY_MARGIN     = 0
+export VT_RECOVERY_BATCH      = 100
+export CLOCK_BUFFER_PADDING   = 20
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_slvt.tcl
+export ROUTE_SLVT_REACH       = 50
 
 # Finishing
 export ADDITIONAL_GDS       = $(BUILD_DIR)/src_carrier/views/src_carrier.gds
