@@ -50,6 +50,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 export ALIGN_BANK_CHANNEL  = 20
+export ALIGN_STACK_GAP     = 0.54
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
@@ -65,11 +66,13 @@ export BUMP_SIZE           = 16
 # Placement
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-export SCAN_CHAINS   = clk 32 4 apb_clk 36 1
+# The chains are stitched after the link stages and port registers have
+# moved (top_links.tcl), so that they follow those registers' places.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_links.tcl
 export LINK_SKIP     = clk scan_* test_mode
 export PORT_REGISTER_PORTS = ddc* pilot* fft_*
+export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS   = clk 32 4 apb_clk 36 1
 
 # Clock tree
 # The tree builder clocks the top's registers and SRAMs from the port. The

@@ -180,3 +180,17 @@ foreach port [$block getBTerms] {
     incr moved
 }
 utl::info FLW 971 "$moved registers moved beside their ports"
+
+# Channel blockages
+# They steer global placement only (top_macros.tcl). The placement check
+# takes the taps under them for misplaced cells, and the link stages stand
+# under them now, so they go before the cells are legalized.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Scan chains
+# Stitched after the first global placement, as in the partition, the
+# chains ran from each moved link register back to its old neighbours, and
+# their long scan wires took a good part of the north channel over P1.
+source $::env(SCAN_STITCH_TCL)

@@ -80,8 +80,12 @@ set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 set channel $::env(ALIGN_BANK_CHANNEL)
 set bank [expr {2 * $sram_width + $channel}]
-set lower [expr {$height / 2 - $sram_height}]
-set upper [expr {$height / 2}]
+# The two rows of a bank stand ALIGN_STACK_GAP apart: abutted, the router
+# could not keep M4 spacing between a pin at the upper macro's lower corner
+# and the lower macro's obstruction.
+set stack_gap $::env(ALIGN_STACK_GAP)
+set lower [expr {$height / 2 - $sram_height - $stack_gap / 2}]
+set upper [expr {$height / 2 + $stack_gap / 2}]
 set west [expr {$centre_left + $channel}]
 set east [expr {$centre_right - $channel - $bank}]
 set rows [list $lower $lower $upper $upper $upper $upper $lower $lower]
@@ -91,4 +95,21 @@ set xs [list $west [expr {$west + $sram_width + $channel}] \
     $east [expr {$east + $sram_width + $channel}]]
 foreach inst $srams x $xs y $rows orientation {MY R0 MY R0 MY R0 MY R0} {
     place $inst [format %.3f $x] [format %.3f $y] $orientation
+}
+
+# Channel blockages
+# The channels beside the partitions carry the links of P0 and P3 and the
+# west edge's APB and test ports to the centre, on M2, M4 and M6 alone. With
+# cells allowed up to 30% there, global placement still spread centre logic
+# (85 valid-delay entries of u_align0 among it) into the north channel over
+# P1, and global routing overflowed there by up to 40%. So global placement
+# keeps out of these channels altogether. The link stages and port
+# registers go there after it (top_links.tcl, which also lifts these
+# blockages), and the repairs' buffers may use them.
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    create_blockage -region [list $left [microns [$die yMin]] $right [microns [$box yMin]]]
+    create_blockage -region [list $left [microns [$box yMax]] $right [microns [$die yMax]]]
 }

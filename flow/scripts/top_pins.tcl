@@ -18,17 +18,24 @@ proc constrain {ports region} {
 set ::constrained_ports {}
 
 # North edge
-# Each carrier's DDC samples land above its own partition, and the core
-# clock and reset at the middle.
+# Each carrier's DDC samples land above its own partition's DDC pins, which
+# take the outer half of its north edge, and the core clock and reset at the
+# middle. Spread over the whole partition, a quarter of the DDC ports of P1
+# ran along the north channel to reach those pins.
 set partitions [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(CARRIER)} continue
         set inst
     }]]
 foreach inst $partitions carrier {0 1 2 3} {
-    set box [$inst getBBox]
+    set xs {}
+    foreach pin [$inst getITerms] {
+        if {![string match ddc_* [[$pin getMTerm] getName]]} continue
+        lassign [$pin getAvgXY] ok x y
+        lappend xs [microns $x]
+    }
     constrain "ddc${carrier}_*" [format "top:%.3f-%.3f" \
-        [expr {[microns [$box xMin]] + 2}] [expr {[microns [$box xMax]] - 2}]]
+        [expr {[tcl::mathfunc::min {*}$xs] - 2}] [expr {[tcl::mathfunc::max {*}$xs] + 2}]]
 }
 constrain {clk rst_n} [format "top:%.3f-%.3f" [expr {$width / 2 - 2}] [expr {$width / 2 + 2}]]
 
