@@ -1,10 +1,9 @@
-# Bumps and their feed points
+# Bumps, their feed points and the mesh over the end columns
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
-set width [expr {[$die dx] / double($dbu)}]
-set height [expr {[$die dy] / double($dbu)}]
 set pitch $::env(BUMP_PITCH)
 set size $::env(BUMP_SIZE)
 
@@ -13,32 +12,84 @@ set size $::env(BUMP_SIZE)
 set columns $::bump_columns
 set rows $::bump_rows
 
-# Each pad lands on the M9 straps beneath it, and those of its own net are
-# its feed points.
-set straps {}
+# End columns
+# Each end column has one bump of one rail (VSS at the west end, VDD at the
+# east), and the history macros of P0 and P3 stand in it. Over the outer
+# bump column at each end, out to halfway to the next, every M8 and M9
+# strap is widened to MESH_END_WIDTH. pdngen draws a strap at one width
+# from edge to edge, so the wider pieces are added here over the straps
+# already drawn. At 2 um the gap between neighbouring straps is 1.12 um,
+# above the 1 um that wide M8 and M9 need; the V7 and V8 arrays stay as
+# pdngen cut them.
+set reach [expr {round(([lindex $columns 0] + $pitch / 2.0) * $dbu)}]
+set half [expr {round($::env(MESH_END_WIDTH) * $dbu / 2)}]
+set ends [list [$die xMin] [expr {[$die xMin] + $reach}] [expr {[$die xMax] - $reach}] [$die xMax]]
 foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    foreach swire [$net getSWires] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set straps {}
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            dict lappend straps $net_name [list \
-                [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+            if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+                lappend straps [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach strap $straps {
+            lassign $strap layer x0 y0 x1 y1
+            if {$layer eq "M8"} {
+                set middle [expr {($y0 + $y1) / 2}]
+                foreach {low high} $ends {
+                    odb::dbSBox_create $swire [$tech findLayer M8] $low \
+                        [expr {max($middle - $half, [$die yMin])}] $high \
+                        [expr {min($middle + $half, [$die yMax])}] STRIPE
+                }
+            } else {
+                set middle [expr {($x0 + $x1) / 2}]
+                if {$middle < [lindex $ends 1] || $middle > [lindex $ends 2]} {
+                    odb::dbSBox_create $swire [$tech findLayer M9] \
+                        [expr {max($middle - $half, [$die xMin])}] $y0 \
+                        [expr {min($middle + $half, [$die xMax])}] $y1 STRIPE
+                }
+            }
         }
     }
 }
 
+# Feed points
+# A pad lands on the M9 straps beneath it over its whole height, so each
+# strap of its own net that lies wholly under the pad gets a row of points
+# from the pad's lower edge to its upper edge, one strap width apart. Straps
+# widened above are counted once, at their full width.
+set straps {}
+foreach net_name {VDD VSS} {
+    set found {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {![dict exists $found $middle] || [dict get $found $middle] < [$box xMax] - [$box xMin]} {
+                dict set found $middle [expr {[$box xMax] - [$box xMin]}]
+            }
+        }
+    }
+    dict for {middle strap_width} $found {
+        dict lappend straps $net_name [list [expr {$middle / double($dbu)}] [expr {$strap_width / double($dbu)}]]
+    }
+}
+
 set feeds {}
-set half [expr {$size / 2.0}]
+set pad_half [expr {$size / 2.0}]
 foreach x $columns i [lsearch -all $columns *] {
     foreach y $rows j [lsearch -all $rows *] {
         set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
         set found 0
         foreach strap [dict get $straps $net_name] {
-            lassign $strap low high
-            if {$low >= $x - $half && $high <= $x + $half} {
-                dict lappend feeds $net_name [list [expr {($low + $high) / 2}] $y]
-                incr found
+            lassign $strap middle strap_width
+            if {$middle - $strap_width / 2 < $x - $pad_half || $middle + $strap_width / 2 > $x + $pad_half} continue
+            set count [expr {int($size / $strap_width)}]
+            set step [expr {($size - $strap_width) / ($count - 1)}]
+            for {set k 0} {$k < $count} {incr k} {
+                dict lappend feeds $net_name [list $middle [expr {$y - $pad_half + $strap_width / 2 + $k * $step}]]
             }
+            incr found
         }
         if {$found < 2} {
             utl::error FLW 960 [format "bump at %.1f %.1f lies over %d %s straps" $x $y $found $net_name]

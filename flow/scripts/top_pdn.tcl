@@ -46,17 +46,20 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -exten
     -offset [mesh_offset [lindex $::bump_rows 0] [expr {[$core yMin] / double($dbu)}] $mesh_pitch]
 
 # M7 straps run over the whole die, partitions included, and land on the
-# partitions' M6 pins. Over the die's end columns, where each rail has
-# fewer bumps and the history macros of P0 and P3 draw their current, M7
-# gets twice the straps, a quarter pitch from the others.
+# partitions' M6 pins. Over each partition M7 has twice the straps, a
+# quarter pitch from the others: the virus drop peaked at the partitions,
+# and M7 with its vias down to M6 was the largest share of it below the
+# mesh. Over a partition M7 carries few signals, since top wires cross a
+# partition only from one channel to the other.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.7 -extend_to_boundary
-set end_straps [expr {2 * int($::env(BUMP_PITCH) / 5.4)}]
-set width [expr {[$core dx] / double($dbu)}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 1.35 \
-    -number_of_straps $end_straps -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 \
-    -offset [expr {(floor($width / 5.4) - $end_straps / 2) * 5.4 + 1.35}] \
-    -number_of_straps $end_straps -extend_to_boundary
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CARRIER)} continue
+    set box [$inst getBBox]
+    set first [expr {ceil(([$box xMin] - [$core xMin]) / double($dbu) / 5.4) * 5.4 + 1.35}]
+    set count [expr {2 * int([$box dx] / double($dbu) / 5.4) - 2}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset $first \
+        -number_of_straps $count -extend_to_boundary
+}
 
 # Vias
 # Cut pitches keep the V6 and V8 arrays within the kit's spacing rules.
