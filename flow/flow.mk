@@ -69,6 +69,21 @@ IMAGE_WIDTH_gemshorn_src := 1400
 IMAGE_GRID_src_carrier   := 2
 IMAGE_GRID_gemshorn_src  := 4
 
+# Supply drop
+# A first estimate before sign-off's virus run: every input and register
+# output toggles IR_ACTIVITY times a cycle at the typical corner (0.7 V).
+# The SRAMs get the rest of the specification's figure at full access on
+# top of their views' placeholder power (9 mW a 64x256, 5 mW a 256x64), and
+# each partition copy at the top draws the partition's own estimate.
+IR_STAGE    ?= 6_final
+IR_ACTIVITY := 0.5
+IR_SUPPLY   := 0.7
+IR_SETTINGS_src_carrier  := IR_MACRO_POWER="fakeram7_64x256 4.9e-3"
+IR_SETTINGS_gemshorn_src := IR_MACRO_POWER="fakeram_256x64 0.9e-3" \
+	IR_BLOCK_POWER="src_carrier $(call flow_out,src_carrier)/reports/ir_power_6_final.tsv" \
+	IR_SOURCES=$(call flow_results,gemshorn_src)/power_sources.toml IR_SOURCE_SIZE=1.6 \
+	IR_LAYER_RC=$(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
+
 define flow_level
 $(eval $(call flow_stage,$(1),synth,1_synth,\
 	,# Floorplan,do-yosys do-1_synth))
@@ -96,12 +111,30 @@ report-$(1):
 		> $(call flow_out,$(1))/$$(STAGE).report
 	@grep -A2 "^== setup\|^== hold\|^Design area" $(call flow_out,$(1))/$$(STAGE).report
 
+# Static drop of a stage at the typical corner: make ir-LEVEL IR_STAGE=6_final
+.PHONY: ir-$(1)
+ir-$(1): $(call flow_results,$(1))/$$(IR_STAGE).odb
+	$(call orfs_run,$(1),ir_power.tcl,ir_power_$$(IR_STAGE),\
+		CORNERS=typ STAGE_STEM=$$(IR_STAGE) IR_ACTIVITY=$(IR_ACTIVITY) \
+		IR_POWER_FILE=$(call flow_out,$(1))/reports/ir_power_$$(IR_STAGE).tsv $(IR_SETTINGS_$(1)))
+	$(call orfs,$(1)) OPENROAD_EXE=$$$$(command -v openroad) STAGE_STEM=$$(IR_STAGE) \
+		IR_SUPPLY=$(IR_SUPPLY) IR_POWER_FILE=$(call flow_out,$(1))/reports/ir_power_$$(IR_STAGE).tsv \
+		IR_REPORT=$(call flow_out,$(1))/reports/ir_drop_$$(IR_STAGE).txt $(IR_SETTINGS_$(1)) run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop_$$(IR_STAGE)
+
 .PHONY: image-$(1)
 image-$(1): $(call flow_results,$(1))/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) OPENROAD_EXE=$$$$(command -v openroad) \
 		STAGE_STEM=3_place IMAGE_FILE=$(call flow_out,$(1))/$(1)_placed.png \
 		IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) IMAGE_GRID=$$(IMAGE_GRID_$(1)) run \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=3_place_image
+
+.PHONY: routed-image-$(1)
+routed-image-$(1): $(call flow_results,$(1))/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) OPENROAD_EXE=$$$$(command -v openroad) \
+		STAGE_STEM=6_final IMAGE_FILE=$(call flow_out,$(1))/$(1)_routed.png \
+		IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_routed_image.tcl RUN_LOG_NAME_STEM=6_final_image
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

@@ -19,6 +19,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                          $(BUILD_DIR)/src_carrier/views/src_carrier_fast.lib \
                          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
+# The typical corner only for the supply drop estimate
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(BUILD_DIR)/src_carrier/views/src_carrier_typ.lib \
+                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
 # As in the partition: no flop without a scan twin, RVT only as the ports'
 # driver in the constraints, and SLVT only in the repair after placement
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
