@@ -40,3 +40,6 @@ EQUIV          = eqcheck
 EQUIV_TEMPLATE = tools/equiv.yaml.in
 EQUIV_PREPARE  = tools/equiv_prepare.py
 EQUIV_WALL_S  ?= 3000
+
+# The commands above, for a check that they are installed
+TOOL_COMMANDS = $(SYNTH) $(PNR_EXE) $(firstword $(SIM)) $(EQUIV)
