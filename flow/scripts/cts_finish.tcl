@@ -82,12 +82,17 @@ proc balance_port_registers {registers} {
         set register_means [register_means]
         if {[port_skew_report $registers $arrivals $register_means] <= $aim} break
 
-        set corners [dict keys $arrivals]
-        set means [lmap corner $corners { dict get $register_means $corner }]
+        # Offsets from both means at each corner
+        set references {}
+        dict for {corner times} $arrivals {
+            set own [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+            lappend references [list $corner [dict get $register_means $corner]] [list $corner $own]
+        }
         set delayed 0
         set raised 0
         foreach inst $registers {
-            set offsets [lmap corner $corners mean $means {
+            set offsets [lmap reference $references {
+                lassign $reference corner mean
                 expr {[dict get $arrivals $corner $inst] - $mean}
             }]
             set clock_pin [$inst findITerm CLK]
@@ -100,7 +105,8 @@ proc balance_port_registers {registers} {
                 if {$leaf eq "" || [liberty_kind [$leaf getInst]] ne "is_buffer"} continue
                 set upper_input [cell_input [$leaf getInst]]
                 set fits 1
-                foreach corner $corners offset $offsets {
+                foreach reference $references offset $offsets {
+                    set corner [lindex $reference 0]
                     set gain [expr {[pin_arrival $corner $clock_pin] - [pin_arrival $corner $upper_input]}]
                     if {$offset - $gain < -$aim} {
                         set fits 0
@@ -164,16 +170,22 @@ proc register_means {} {
     return $means
 }
 
+# The port registers' offsets at each corner from the mean arrival at all
+# registers, which the port budgets count from, and from their own mean,
+# which the project's clock check counts from
 proc port_skew_report {registers arrivals means} {
     set worst 0.0
     dict for {corner times} $arrivals {
         set values [dict values $times]
         set mean [dict get $means $corner]
+        set own [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         set low [expr {[tcl::mathfunc::min {*}$values] - $mean}]
         set high [expr {[tcl::mathfunc::max {*}$values] - $mean}]
-        set worst [expr {max($worst, -$low, $high)}]
-        utl::info FLW 943 [format "%s: %d port registers from %+.1f to %+.1f ps of the mean arrival %.1f ps" \
-            $corner [llength $registers] $low $high $mean]
+        set own_low [expr {[tcl::mathfunc::min {*}$values] - $own}]
+        set own_high [expr {[tcl::mathfunc::max {*}$values] - $own}]
+        set worst [expr {max($worst, -$low, $high, -$own_low, $own_high)}]
+        utl::info FLW 943 [format "%s: %d port registers from %+.1f to %+.1f ps of the mean arrival %.1f ps, %+.1f to %+.1f of their own %.1f ps" \
+            $corner [llength $registers] $low $high $mean $own_low $own_high $own]
     }
     return $worst
 }
@@ -231,10 +243,13 @@ estimate_parasitics -placement
 # The registers beside the data ports (ingress at the outer and north
 # edges, egress and pilot at the inner edge) must arrive within
 # PORT_SKEW_LIMIT of the mean arrival at all registers, at every corner,
-# because the port budgets count from that mean. An early register gets a
-# buffer on its clock pin, and a late one moves up to the input of its leaf
-# buffer where that does not overshoot. The constraints are read again
-# against the balanced tree.
+# because the port budgets count from that mean, and within it of their own
+# mean, which the project's clock check takes. At the top the port
+# registers' mean lay about 9 ps before the other, and ten late DDC
+# registers that kept the first window missed the second by up to 1 ps
+# after routing. An early register gets a buffer on its clock pin, and a
+# late one moves up to the input of its leaf buffer where that does not
+# overshoot. The constraints are read again against the balanced tree.
 set registers [port_registers]
 balance_port_registers $registers
 read_sdc $::env(FLOW_SDC_FILE)
