@@ -68,6 +68,8 @@ IMAGE_WIDTH_src_carrier  := 700
 IMAGE_WIDTH_gemshorn_src := 1400
 IMAGE_GRID_src_carrier   := 2
 IMAGE_GRID_gemshorn_src  := 4
+ROUTED_IMAGE_WIDTH_src_carrier  := 520
+ROUTED_IMAGE_WIDTH_gemshorn_src := 1400
 
 # Supply drop
 # A first estimate before sign-off's virus run: every input and register
@@ -133,7 +135,7 @@ image-$(1): $(call flow_results,$(1))/3_place.odb
 routed-image-$(1): $(call flow_results,$(1))/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) OPENROAD_EXE=$$$$(command -v openroad) \
 		STAGE_STEM=6_final IMAGE_FILE=$(call flow_out,$(1))/$(1)_routed.png \
-		IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) run \
+		IMAGE_WIDTH=$$(ROUTED_IMAGE_WIDTH_$(1)) run \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/save_routed_image.tcl RUN_LOG_NAME_STEM=6_final_image
 endef
 
