@@ -38,3 +38,10 @@ The top's mutants were then run on their own (lock, design, bench and
 mutants, 11 minutes): all 11 bench runs passed and the mutants passed with
 four survivors. They run in CI from here on, beside the partition's, so
 they do not lengthen it.
+
+A second clean-checkout run, on commit 07e773a with both levels' mutants,
+also passed 14 of 14, in 58 minutes on four cores of a machine that other
+flows were loading. The partition's bench and mutants took 3,054 s and the
+top's 983 s; the synthesis, flow, early, equivalence and floorplan steps
+took 20 minutes together. CI is therefore about twice its 30-minute aim,
+and the partition bench's build is where time can be won.
