@@ -196,7 +196,7 @@ check-floorplan-gemshorn_src:
 CI_SIGNOFF_src_carrier = lock,design,bench,mutants
 CI_SIGNOFF_gemshorn_src = lock,design,bench,mutants
 CI_FLOW_src_carrier = route-src_carrier views-src_carrier
-CI_FLOW_gemshorn_src = route-gemshorn_src
+CI_FLOW_gemshorn_src = place-gemshorn_src
 CI_PLACED_LEVELS = src_carrier gemshorn_src
 
 .PHONY: ci
