@@ -165,6 +165,76 @@ repair added about 7,200 buffers (6,089 after the tree and 1,082 at
 global route), most of them on the shift paths from a flop's QN to the
 next SI.
 
+Rebuild with the scan inputs' hold floor
+----------------------------------------
+
+.. image:: src_carrier_routed.png
+
+The constraints now put an 80 ps floor on the scan inputs outside shift,
+so that the flow repairs the hold that shift mode checks. The flow's stage
+records did not follow that change, because a flow SDC sources the
+constraints from ``constraints/`` and only the SDC files beside it were
+hashed. They now also hash the constraint files that a flow SDC sources, so
+the partition was rebuilt from its netlist, with two other changes:
+
+- Every buffer and inverter of the clock tree keeps 20 sites free on either
+  side when it is legalized after the tree, to spread the clump of gated
+  roots over which the estimated supply drop peaked (``ir_drop.rst``).
+- The rebuilt partition ended 1.6 ps short on four lane paths (TNS -2.9
+  ps). Of six cells on the worst path that placement had made SLVT, four
+  were LVT again after the tree's repair and recovery and the global
+  route's repair, and those repairs, barred from SLVT, could not win the
+  slack back. Letting the global route's repair take
+  SLVT fixed the slack but took the share to 35%, and 29% after running
+  the recovery again. Instead, after the global route's repair, each LVT
+  cell on the worst path of an endpoint that is short by less than 50 ps
+  now goes to its SLVT twin (``route_slvt.tcl``): 25 cells in two rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - hold (ps)
+     - SLVT share
+     - DRC
+     - area (um2)
+   * - I (as before)
+     - +4.7
+     - +5.7
+     - 24.2%
+     - 0
+     - 14,170
+   * - I placement, clock buffers padded by 20 sites
+     - +4.3
+     - +4.3 (a DDC port)
+     - 24.2%
+     - 0
+     - 14,168
+   * - rebuilt, no SLVT after placement
+     - -1.6
+     - +6.2
+     - 22.4%
+     - 0
+     - 14,057
+   * - rebuilt, SLVT free in the global route's repair
+     - +10.3
+     - 
+     - 34.8%
+     - 0
+     - 14,057
+   * - rebuilt, SLVT on the short paths after global routing (last)
+     - +1.7
+     - +5.8
+     - 22.5%
+     - 0
+     - 14,092
+
+The last run's clock skew is 35.0 ps at the slow corner and 21.0 ps at the
+fast one, in every mode (limit 60), with the 243 port registers within
++11.0 and +7.4 ps of their mean (limit 25). Its latency record behind the
+clock pin is 220.8 to 255.8 ps (slow) and 128.5 to 149.5 ps (fast).
+
 Open points
 -----------
 

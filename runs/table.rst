@@ -112,3 +112,57 @@ Runs
      - 
      - 0 judged
      - 11,000 cells in a 20,295 um2 core
+   * - partition rebuilt with the scan inputs' hold floor and spread clock buffers, no SLVT after placement (src_carrier_layout.rst)
+     - src_carrier
+     - detailed route
+     - -1.6
+     - -2.9
+     - +6.2
+     - 0
+     - 0
+     - 14,057 (69%), 22.4% SLVT
+   * - the same, SLVT on the short paths after global routing (src_carrier_layout.rst)
+     - src_carrier
+     - detailed route
+     - +1.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 14,092 (69%), 22.5% SLVT
+   * - top with clock trunk, placement record's floorplan (gemshorn_src_layout.rst)
+     - gemshorn_src
+     - detailed route, stopped
+     - not timed
+     - 
+     - 
+     - 20,903
+     - 6,424 after 6 passes
+     - 
+   * - top, channels blocked in global placement, chains after the link moves, DDC ports over their pins (gemshorn_src_layout.rst)
+     - gemshorn_src
+     - GDS
+     - -15.0
+     - -148.7
+     - +7.2
+     - 16,424
+     - 0
+     - 96,442 (79%, partitions and SRAMs counted), 0.2% SLVT
+   * - the same with port registers balanced to 15 ps (gemshorn_src_layout.rst)
+     - gemshorn_src
+     - GDS
+     - +7.0
+     - 0
+     - 
+     - 17,137
+     - 0
+     - 
+   * - P0's output links south, FFT and pilot ports under the centre (gemshorn_src_layout.rst)
+     - gemshorn_src
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 52,975
+     - 
+     - 

@@ -1,0 +1,249 @@
+gemshorn_src: clock tree to GDS
+===============================
+
+The top was taken from its netlist to a merged GDS with ``make
+final-gemshorn_src``, on the views of the rebuilt partition (the partition's
+layout record, last run). A run from the netlist takes about five minutes
+on 6 threads, half of it in detailed routing. The top's netlist was
+synthesized anew twice on the way, as the RTL and the constraints changed;
+the last one has 24,046 cells and 8,885 flops besides the 8 SRAMs and the 4
+partition copies.
+
+.. image:: gemshorn_src_routed.png
+
+Clock tree
+----------
+
+The top's ``clk`` pin sits at the middle of the north edge. The tree
+builder clocks the top's own registers and SRAMs from it, with a 60 ps
+skew bound. The partitions' clock pins are taken off the net before the
+tree is built (``cts_prepare.tcl``), and afterwards a trunk of placed
+``BUFx16f`` buffers feeds them (``top_clock_trunk.tcl``): one root buffer
+beside the port, a run of two repeaters to a split halfway between P0 and
+P1 (and between P2 and P3), and a leaf above each partition pin, all along
+the middle of the north channel. Each pin sees the same five stages over
+about 385 um of wire, and the four pins arrive within 7.4 ps of each other
+at the slow corner.
+
+A partition's registers lie behind its pin by its own tree, which its
+timing view gives as clock tree paths. Midway between their earliest and
+latest register that is 232 ps at the slow corner and 137 ps at the fast
+one. The tree builder gave the top's registers 356 to 386 ps (slow), so
+the partitions' registers came 97 ps (slow) and 59 ps (fast) after the
+top's. The trunk step therefore puts delay stages (``BUFx4f``) between the
+port and the centre tree, one at a time, for as long as one more would
+shrink the gap at the worse corner. Five stages were taken, which left the
+top's registers 8.3 ps before the partitions' at both corners. The port
+registers are then balanced to within 25 ps of the mean arrival at all
+registers and of their own mean.
+
+.. list-table:: Trunk and tree at the end of the clock tree step (estimated wires)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - partition pins
+     - 216 ps
+     - 139 ps
+   * - partitions' registers, midway
+     - 448 ps
+     - 277 ps
+   * - top's registers, mean
+     - 440 ps
+     - 268 ps
+   * - port registers from the mean of all registers
+     - -13.1 to +3.7 ps
+     - -12.1 to +0.7 ps
+   * - port registers from their own mean
+     - -8.1 to +8.7 ps
+     - -7.3 to +5.6 ps
+
+The project's clock check (``scripts/clock_skew.sh``) was run on the
+routed and extracted top at every mode and corner, with the partition's
+latency record of its last run. The three modes give the same figures.
+
+.. list-table:: Clock check of the routed top (func, shift and capture alike)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - partition pins
+     - 206.9 to 210.4 ps
+     - 133.6 to 136.6 ps
+   * - top's registers and the four copies' registers
+     - 420.4 to 477.8 ps
+     - 250.7 to 288.6 ps
+   * - skew through the hierarchy (limit 120)
+     - 57.4 ps
+     - 37.9 ps
+   * - 622 port registers on ``clk``, worst from their mean (limit 25)
+     - +23.9 ps
+     - +15.3 ps
+   * - 74 port registers on ``apb_clk`` (limit 25)
+     - +9.8 ps
+     - +11.3 ps
+
+The check passes at every mode and corner, but with little room on the
+DDC input registers of carrier 1, which stand in the north channel over
+P1. Routing there makes them about 16 ps later against their mean than
+the tree step estimates. An earlier routing of the same netlist, with the
+same final slack, read them at +25.3 to +26.0 ps at the slow corner and
+failed on ten of them. Two attempts to win room did worse:
+
+- Balancing to 15 ps in place of 25 delayed 148 early port registers by a
+  buffer each. Setup then met (+7.0 ps), but the DDC registers of carrier
+  1 came out up to +50.4 ps from the mean after routing.
+- Moving P0's output, pilot and status pins to the lower half of its inner
+  edge and the FFT and pilot ports under the centre, so that the north
+  channel over P1 would carry only settings (the plan's channel
+  assignment), left the north channel clean but overflowed the south
+  channels over P1 and P2 by 53,000 tracks (188% at the tightest spot).
+
+Sign-off holds port registers to 30 ps of the mean.
+
+Routing congestion
+------------------
+
+The first global route, on the placement record's floorplan with the new
+tree, left 20,900 tracks of overflow, 98% of it on M2, M4 and M6 in the
+north channel over P1 and the south channel next to the centre. Detailed
+routing still had 6,400 violations after six passes and was stopped. The
+channels carry every horizontal wire from the west edge and from P0 to
+the centre, since M1 to M6 are blocked over the partitions and M7 runs
+north to south. Counting the nets that crossed x = 300 um in the north
+channel (386 of them) by the register that starts them showed three
+causes besides P0's settings:
+
+- Global placement had spread centre logic into that channel, such as 85
+  of the 768 valid-delay entries of ``u_align0``. A partial blockage (30%)
+  over the channels still let them in; the channels beside the partitions
+  are now fully blocked during global placement and opened again before
+  legalization, once the link stages and port registers have moved there
+  (``top_macros.tcl``, ``top_links.tcl``). An attempt to hold the centre's
+  modules to a region instead put 1,126 endpoints into violation and 46%
+  of the die over capacity, and was dropped.
+- The scan chains were stitched after the first global placement, before
+  the link registers moved out to the partition pins, so about 2,000
+  moved registers kept scan wires back to their old neighbours. The top now
+  stitches after the moves.
+- The DDC ports of a carrier were spread over the whole width of its
+  partition, while the partition's DDC pins take only its outer half, so a
+  quarter of them ran along the channel. They now stand over the pins.
+
+A path from ``apb_rst_n`` to the APB outputs at -4.6 ns also took the
+repairs' effort from the start: the flow's constraints left ``test_mode``
+free, which opens the reset bypass, and there the asynchronous inputs'
+bound of one core period meets the outputs' 5 ns budget. The flow now
+holds ``test_mode`` at 0 and frees only ``scan_en``. Capture mode has the
+same path with ``test_mode`` at 1; sign-off judges it there.
+
+Four markers were left at the SRAM banks, where the upper macro of a
+column abutted the lower one and a wire to the upper macro's lowest pin
+could not keep its M4 spacing to the lower macro's obstruction. The two
+rows of a bank now stand 0.54 um apart.
+
+.. list-table:: Global and detailed routing
+   :header-rows: 1
+
+   * - run
+     - global route overflow (tracks)
+     - detailed route
+   * - first, placement record's floorplan
+     - 20,903
+     - 6,424 violations after 6 passes, stopped
+   * - channels at 30% density, ``test_mode`` free
+     - 2,113
+     - 4 violations (SRAM corners)
+   * - ``test_mode`` at 0
+     - 25,157 (total congestion)
+     - 4,140 after 6 passes, stopped
+   * - centre modules in a region
+     - 46% of the die over capacity
+     - not run
+   * - channels blocked, chains after the moves, DDC ports over their pins
+     - 16,424, 1.3% of the die over 100%
+     - 0 violations after 10 passes (last)
+   * - the same, port registers balanced to 15 ps
+     - 17,137
+     - 0 violations
+   * - P0's output links south, FFT and pilot ports under the centre
+     - 52,975, 2.4% of the die over 100%
+     - not run
+
+The 30% run came out low only because the reset-bypass path dominated its
+timing-driven placement; with that path gone the same floorplan overflowed
+again. The overflow left at global routing sits in the north channel over
+P1 (123% at the tightest spot), and detailed routing clears it.
+
+Timing
+------
+
+Slack is the flow's final report, from extraction at both corners. The
+top has 48,802 cells after routing, 0.2% of them SLVT (19.3% over the
+design, with the partition counted four times), and 7,359 hold buffers,
+3,846 from the tree step and 3,513 from the global route's repair.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -15.03
+   tns max -148.71
+   worst slack min 7.15
+   Design area 96442 um^2 79% utilization.
+
+All 15 failing endpoints run from ``pilot1_slope`` to the pilot input
+registers of carrier 1, at -0.1 to -15.0 ps. Each path is the port's
+input buffer and a chain of about twelve ``BUFx2`` hold buffers (250 ps at
+the slow corner) into a register that stands beside the port. At the fast
+corner these paths keep up to 55 ps more hold slack than the 6 ps margin,
+so the padding that the tree step and the global route's repair inserted
+on estimated wires turned out about twice what the extracted paths need.
+The flow has no step that takes hold buffers out again after routing.
+
+The other misses of earlier runs are met in the last one: the BIST status
+outputs (-130 and -153 ps) and the valid-delay read of ``u_align1`` (-173
+ps), both seen on the first routed floorplan, and the reset-bypass path
+(above).
+
+Supply drop on the routed top
+-----------------------------
+
+``make ir-gemshorn_src`` on the routed top, with the partition's
+estimate, gives 637 mW and these worst nodes (``ir_drop.rst`` has the
+method and the fixes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst, a partition copy
+     - worst cell
+   * - VDD
+     - 15.37 mV, 2.20%, ``u_carrier2``
+     - 11.13 mV, 1.59%, ``clock_trunk_split`` (772.4, 123.9)
+   * - VSS
+     - 14.41 mV, 2.06%, ``u_carrier1``
+     - 10.98 mV, 1.57%, ``clkbuf_0__09910_`` (411.7, 10.3)
+
+The clock buffer padding took the worst VSS cell from 12.00 to 10.98 mV
+against the clocked database of the grid trials; the worst VDD cell is
+now a trunk split buffer in the north channel.
+
+Not done or not checked
+-----------------------
+
+- Sign-off was not run on the routed top by us.
+- Global routing still reports 16,424 tracks of overflow in the north
+  channel over P1 (1.3% of the die over 100%), which detailed routing
+  clears. No channel assignment tried removed it without moving it.
+- Setup misses by up to 15 ps on 15 pilot input endpoints, and the DDC
+  registers of carrier 1 keep about 1 ps of room in the clock check.
+- Capture mode keeps the reset-bypass path from ``apb_rst_n`` to the APB
+  outputs under the asynchronous inputs' bound; the constraints' owner has
+  to give it an exception or a budget.
+- The top's own views (LEF, Liberty) are not written; nothing reads them
+  yet.
+- Flat timing across the hierarchy and the scan shift check were not run
+  on this routed top.
