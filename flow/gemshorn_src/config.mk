@@ -70,7 +70,7 @@ export BUMP_SIZE           = 16
 export MESH_END_WIDTH      = 2.0
 
 # Placement
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_repair.tcl
 export PLACE_DENSITY = 0.60
 # The chains are stitched after the link stages and port registers have
 # moved (top_links.tcl), so that they follow those registers' places.
