@@ -5,8 +5,8 @@ The top was taken from its netlist to a merged GDS with ``make
 final-gemshorn_src``, on the views of the rebuilt partition (the partition's
 layout record, last run). A run from the netlist takes about five minutes
 on 6 threads, half of it in detailed routing. The top's netlist was
-synthesized anew twice on the way, as the RTL and the constraints changed;
-the last one has 24,046 cells and 8,885 flops besides the 8 SRAMs and the 4
+synthesized anew on the way, as the RTL and the constraints changed; the
+last netlist has 24,017 cells and 8,884 flops besides the 8 SRAMs and the 4
 partition copies.
 
 .. image:: gemshorn_src_routed.png
@@ -28,14 +28,15 @@ at the slow corner.
 A partition's registers lie behind its pin by its own tree, which its
 timing view gives as clock tree paths. Midway between their earliest and
 latest register that is 232 ps at the slow corner and 137 ps at the fast
-one. The tree builder gave the top's registers 356 to 386 ps (slow), so
-the partitions' registers came 97 ps (slow) and 59 ps (fast) after the
-top's. The trunk step therefore puts delay stages (``BUFx4f``) between the
-port and the centre tree, one at a time, for as long as one more would
-shrink the gap at the worse corner. Five stages were taken, which left the
-top's registers 8.3 ps before the partitions' at both corners. The port
-registers are then balanced to within 25 ps of the mean arrival at all
-registers and of their own mean.
+one. In the last run the tree builder gave the top's registers 307 to 339
+ps (slow), so the partitions' registers came 141 ps (slow) and 93 ps
+(fast) after the top's. The trunk step therefore puts delay stages
+(``BUFx4f``) between the port and the centre tree, one at a time, for as
+long as one more would shrink the gap at the worse corner. Eight stages
+were taken, which left the top's registers 4.6 ps (slow) and 16.0 ps
+(fast) before the partitions'. Earlier runs took five. The port registers
+are then balanced to within 25 ps of the mean arrival at all registers and
+of their own mean.
 
 .. list-table:: Trunk and tree at the end of the clock tree step (estimated wires)
    :header-rows: 1
@@ -50,14 +51,14 @@ registers and of their own mean.
      - 448 ps
      - 277 ps
    * - top's registers, mean
-     - 440 ps
-     - 268 ps
+     - 444 ps
+     - 261 ps
    * - port registers from the mean of all registers
-     - -13.1 to +3.7 ps
-     - -12.1 to +0.7 ps
+     - -13.9 to +5.2 ps
+     - -8.3 to +10.1 ps
    * - port registers from their own mean
-     - -8.1 to +8.7 ps
-     - -7.3 to +5.6 ps
+     - -7.9 to +11.2 ps
+     - -8.1 to +10.3 ps
 
 The project's clock check (``scripts/clock_skew.sh``) was run on the
 routed and extracted top at every mode and corner, with the partition's
@@ -70,27 +71,27 @@ latency record of its last run. The three modes give the same figures.
      - slow
      - fast
    * - partition pins
-     - 206.9 to 210.4 ps
-     - 133.6 to 136.6 ps
+     - 208.0 to 217.2 ps
+     - 133.7 to 142.3 ps
    * - top's registers and the four copies' registers
-     - 420.4 to 477.8 ps
-     - 250.7 to 288.6 ps
+     - 420.9 to 473.0 ps
+     - 241.8 to 291.8 ps
    * - skew through the hierarchy (limit 120)
-     - 57.4 ps
-     - 37.9 ps
+     - 52.1 ps
+     - 50.1 ps
    * - 622 port registers on ``clk``, worst from their mean (limit 25)
-     - +23.9 ps
-     - +15.3 ps
+     - +19.1 ps
+     - +21.1 ps
    * - 74 port registers on ``apb_clk`` (limit 25)
-     - +9.8 ps
-     - +11.3 ps
+     - +6.8 ps
+     - -6.8 ps
 
-The check passes at every mode and corner, but with little room on the
+The check passes at every mode and corner. The room is smallest on the
 DDC input registers of carrier 1, which stand in the north channel over
-P1. Routing there makes them about 16 ps later against their mean than
-the tree step estimates. An earlier routing of the same netlist, with the
-same final slack, read them at +25.3 to +26.0 ps at the slow corner and
-failed on ten of them. Two attempts to win room did worse:
+P1: routing there makes them about 16 ps later against their mean than
+the tree step estimates. Two earlier layouts read them at +23.9 ps and at
++26.0 ps at the slow corner, the second failing on ten of them. Two
+attempts to win room did worse:
 
 - Balancing to 15 ps in place of 25 delayed 148 early port registers by a
   buffer each. Setup then met (+7.0 ps), but the DDC registers of carrier
@@ -164,7 +165,10 @@ rows of a bank now stand 0.54 um apart.
      - not run
    * - channels blocked, chains after the moves, DDC ports over their pins
      - 16,424, 1.3% of the die over 100%
-     - 0 violations after 10 passes (last)
+     - 0 violations after 10 passes
+   * - the same with the port buffers kept (last)
+     - 15,305, 1.3% of the die over 100%
+     - 0 violations
    * - the same, port registers balanced to 15 ps
      - 17,137
      - 0 violations
@@ -181,26 +185,45 @@ Timing
 ------
 
 Slack is the flow's final report, from extraction at both corners. The
-top has 48,802 cells after routing, 0.2% of them SLVT (19.3% over the
-design, with the partition counted four times), and 7,359 hold buffers,
-3,846 from the tree step and 3,513 from the global route's repair.
+top has 50,265 cells after routing, 0.2% of them SLVT (19.2% over the
+design, with the partition counted four times), and 8,617 hold buffers,
+4,250 from the tree step and 4,367 from the global route's repair.
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 0.
-   worst slack max -15.03
-   tns max -148.71
-   worst slack min 7.15
-   Design area 96442 um^2 79% utilization.
+   worst slack max 1.12
+   tns max 0.00
+   worst slack min 6.99
+   Design area 96566 um^2 79% utilization.
 
-All 15 failing endpoints run from ``pilot1_slope`` to the pilot input
-registers of carrier 1, at -0.1 to -15.0 ps. Each path is the port's
-input buffer and a chain of about twelve ``BUFx2`` hold buffers (250 ps at
-the slow corner) into a register that stands beside the port. At the fast
-corner these paths keep up to 55 ps more hold slack than the 6 ps margin,
-so the padding that the tree step and the global route's repair inserted
-on estimated wires turned out about twice what the extracted paths need.
-The flow has no step that takes hold buffers out again after routing.
+The run before the last one missed setup by up to 15 ps on 15 endpoints,
+all from ``pilot1_slope`` to the pilot input registers of carrier 1. Each
+path was the port's input buffer and about twelve ``BUFx2`` hold buffers
+(250 ps at the slow corner), with up to 55 ps more hold slack at the fast
+corner than the 6 ps margin. Sign-off's electrical check then found that
+the repairs had taken away the input buffer of ``apb_rst_n`` to split its
+fanout, so the buffers that placement puts at the ports are now kept
+(``top_place_repair.tcl``). In the run that followed, the last, setup met
+at +1.1 ps; the pilot paths no longer bind.
+
+Sign-off's slack and electrical groups were run on the last layout
+(``signoff run ... --only slack,electrical``, 2 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 127 s
+   FAIL  slack        50 of 54 items passed, 128 s
+           fail output_setup/capture/SS: -6.0587 ns (at least 0), apb_rst_n to apb_prdata[7]; 34 of 333 endpoints miss
+           fail setup/capture/SS: -0.22351 ns (at least 0), apb_rst_n to u_apb_bridge.state[1]$_DFFE_PP_/D; 3 of 19355 endpoints miss
+
+Setup and hold pass in func and shift at every corner. What fails is the
+reset bypass in capture mode, which the flow cannot mend (above): with
+``test_mode`` at 1, ``apb_rst_n`` reaches the APB outputs and the bridge's
+state register within the asynchronous inputs' bound of one core period.
+The constraints need an exception or a budget for it. Before sign-off took
+the partition's typical view at the typical corner, hold also failed there
+by 18 ps on 82 paths into the copies' DDC pins.
 
 The other misses of earlier runs are met in the last one: the BIST status
 outputs (-130 and -153 ps) and the valid-delay read of ``u_align1`` (-173
@@ -211,8 +234,8 @@ Supply drop on the routed top
 -----------------------------
 
 ``make ir-gemshorn_src`` on the routed top, with the partition's
-estimate, gives 637 mW and these worst nodes (``ir_drop.rst`` has the
-method and the fixes):
+estimate, gives these worst nodes (``ir_drop.rst`` has the method and
+the fixes):
 
 .. list-table::
    :header-rows: 1
@@ -222,24 +245,29 @@ method and the fixes):
      - worst cell
    * - VDD
      - 15.37 mV, 2.20%, ``u_carrier2``
-     - 11.13 mV, 1.59%, ``clock_trunk_split`` (772.4, 123.9)
+     - 11.02 mV, 1.57%, ``clock_trunk_split`` (771.7, 123.4)
    * - VSS
      - 14.41 mV, 2.06%, ``u_carrier1``
-     - 10.98 mV, 1.57%, ``clkbuf_0__09910_`` (411.7, 10.3)
+     - 11.26 mV, 1.61%, ``clkbuf_leaf_144_clk`` (417.9, 2.2)
 
-The clock buffer padding took the worst VSS cell from 12.00 to 10.98 mV
-against the clocked database of the grid trials; the worst VDD cell is
-now a trunk split buffer in the north channel.
+The top's own cells are within the 1.9% at this power, the partition
+copies are not. The worst cells are clock buffers: a trunk split buffer
+in the north channel and a leaf at the south-west corner of the centre,
+where the grid trials had found 12.00 mV before the top's clock buffers
+were padded.
 
 Not done or not checked
 -----------------------
 
-- Sign-off was not run on the routed top by us.
-- Global routing still reports 16,424 tracks of overflow in the north
+- Sign-off was run on the routed top for its slack and electrical groups
+  only.
+- Global routing still reports 15,305 tracks of overflow in the north
   channel over P1 (1.3% of the die over 100%), which detailed routing
   clears. No channel assignment tried removed it without moving it.
-- Setup misses by up to 15 ps on 15 pilot input endpoints, and the DDC
-  registers of carrier 1 keep about 1 ps of room in the clock check.
+- The DDC registers of carrier 1 keep little room in the clock check, and
+  one earlier routing failed it by 1 ps.
+- The partition copies read 2.06 to 2.20% of drop at the top by the
+  vectorless estimate (``ir_drop.rst``).
 - Capture mode keeps the reset-bypass path from ``apb_rst_n`` to the APB
   outputs under the asynchronous inputs' bound; the constraints' owner has
   to give it an exception or a budget.

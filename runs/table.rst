@@ -166,3 +166,12 @@ Runs
      - 52,975
      - 
      - 
+   * - top with the port buffers kept, last (gemshorn_src_layout.rst)
+     - gemshorn_src
+     - GDS
+     - +1.1
+     - 0
+     - +7.0
+     - 15,305
+     - 0
+     - 96,566 (79%, partitions and SRAMs counted), 0.2% SLVT
