@@ -230,8 +230,11 @@ the partition was rebuilt from its netlist, with two other changes:
      - 0
      - 14,092
 
-The last run's clock skew is 35.0 ps at the slow corner and 21.0 ps at the
-fast one, in every mode (limit 60), with the 243 port registers within
+Sign-off's slack and electrical groups pass on the last run (``signoff
+run ... --only slack,electrical``, 3 minutes), shift-mode hold from the
+scan inputs included, which the first sign-off run of the partition had
+failed by 42 ps. The last run's clock skew is 35.0 ps at the slow corner
+and 21.0 ps at the fast one, in every mode (limit 60), with the 243 port registers within
 +11.0 and +7.4 ps of their mean (limit 25). Its latency record behind the
 clock pin is 220.8 to 255.8 ps (slow) and 128.5 to 149.5 ps (fast).
 
