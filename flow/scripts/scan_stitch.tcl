@@ -1,5 +1,6 @@
 # Scan chains, stitched by location after global placement
 
+source $::env(NETLIST_WALK_TCL)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -80,6 +81,22 @@ proc buffer_input {net} {
     return NULL
 }
 
+# Each synchronizer's first stage is followed in its chain by its own
+# second stage, so that its output feeds nothing else: the crossings check
+# refuses a first stage whose output also reaches another flop's scan input.
+proc second_stages_after_first {order} {
+    foreach inst $order {
+        if {![string match $::env(SCAN_SYNC_FIRST) [$inst getName]]} continue
+        set second [registers_ahead [[$inst findITerm QN] getNet] 0]
+        if {[llength $second] != 1} continue
+        set at [lsearch -exact $order [lindex $second 0]]
+        if {$at < 0} continue
+        set order [lreplace $order $at $at]
+        set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] [lindex $second 0]]
+    }
+    return $order
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -116,6 +133,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         set from [expr {$chain * $total / $count}]
         set to [expr {($chain + 1) * $total / $count - 1}]
         set order [order_stripe [lmap entry [lrange $by_x $from $to] { lindex $entry 0 }]]
+        set order [second_stages_after_first $order]
 
         # A chain must not end on a synchronizer's first stage, whose output
         # would then reach a port unsynchronized.
