@@ -108,6 +108,8 @@ export CLOCK_BUFFER_PADDING   = 20
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_slvt.tcl
 export ROUTE_SLVT_REACH       = 50
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_repair.tcl
+export ROUTE_HOLD_MARGIN      = 6
 
 # Finishing
 export ADDITIONAL_GDS       = $(BUILD_DIR)/src_carrier/views/src_carrier.gds
