@@ -90,6 +90,7 @@ proc balance_port_registers {registers} {
         }
         set delayed 0
         set raised 0
+        set moved 0
         foreach inst $registers {
             set offsets [lmap reference $references {
                 lassign $reference corner mean
@@ -112,16 +113,64 @@ proc balance_port_registers {registers} {
                         set fits 0
                     }
                 }
-                if {!$fits} continue
-                $clock_pin disconnect
-                $clock_pin connect [$upper_input getNet]
-                incr raised
+                if {$fits} {
+                    $clock_pin disconnect
+                    $clock_pin connect [$upper_input getNet]
+                    incr raised
+                } elseif {[earlier_leaf $clock_pin $references $offsets $aim]} {
+                    incr moved
+                }
             }
         }
-        utl::info FLW 944 "round $round: $delayed port registers delayed, $raised moved up the tree"
-        if {$delayed + $raised == 0} break
+        utl::info FLW 944 "round $round: $delayed port registers delayed, $raised moved up the tree, $moved to an earlier leaf"
+        if {$delayed + $raised + $moved == 0} break
         estimate_parasitics -placement
     }
+}
+
+# The net at the top of a run of buffers and inverters
+proc tree_root {net} {
+    while {[set driver [net_driver $net]] ne ""
+           && [liberty_kind [$driver getInst]] in {is_buffer is_inverter}} {
+        set net [[cell_input [$driver getInst]] getNet]
+    }
+    return $net
+}
+
+# Moves a late register's clock pin to a neighbouring leaf net of the same
+# ungated tree, where moving up the tree would overshoot: the one within
+# 25 um whose registers' arrival leaves it closest to the mean, if that
+# brings it inside the aim.
+proc earlier_leaf {clock_pin references offsets aim} {
+    set own [$clock_pin getNet]
+    set root [tree_root $own]
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+    set best ""
+    set seen {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq $own || [dict exists $seen [$net getName]]} continue
+        if {[distance $iterm $clock_pin] > 25000} continue
+        dict set seen [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq "" || [liberty_kind [$driver getInst]] ne "is_buffer" || ![below_root $net $root]} continue
+        set shifted [lmap reference $references offset $offsets {
+            set corner [lindex $reference 0]
+            expr {abs($offset + [pin_arrival $corner $iterm] - [pin_arrival $corner $clock_pin])}
+        }]
+        set shift [tcl::mathfunc::max {*}$shifted]
+        if {$shift < $worst && $shift <= $aim} {
+            set worst $shift
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    return 1
 }
 
 proc pin_arrival {corner iterm} {
