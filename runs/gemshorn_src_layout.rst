@@ -28,15 +28,18 @@ at the slow corner.
 A partition's registers lie behind its pin by its own tree, which its
 timing view gives as clock tree paths. Midway between their earliest and
 latest register that is 232 ps at the slow corner and 137 ps at the fast
-one. In the last run the tree builder gave the top's registers 307 to 339
-ps (slow), so the partitions' registers came 141 ps (slow) and 93 ps
+one. In the last run the tree builder gave the top's registers 362 to 399
+ps (slow), so the partitions' registers came 66 ps (slow) and 48 ps
 (fast) after the top's. The trunk step therefore puts delay stages
 (``BUFx4f``) between the port and the centre tree, one at a time, for as
-long as one more would shrink the gap at the worse corner. Eight stages
-were taken, which left the top's registers 4.6 ps (slow) and 16.0 ps
-(fast) before the partitions'. Earlier runs took five. The port registers
-are then balanced to within 25 ps of the mean arrival at all registers and
-of their own mean.
+long as one more would shrink the gap at the worse corner. Four stages
+were taken, which left the top's registers 0.8 ps after the partitions'
+(slow) and 9.7 ps before them (fast); other runs took five or eight, as
+the placement moved the tree's own insertion. The port registers are then
+balanced to within 25 ps of the mean arrival at all registers and of
+their own mean: an early one gets a buffer on its clock pin, a late one
+moves up to its leaf buffer's input or, where that overshoots, to a
+neighbouring leaf.
 
 .. list-table:: Trunk and tree at the end of the clock tree step (estimated wires)
    :header-rows: 1
@@ -51,14 +54,14 @@ of their own mean.
      - 448 ps
      - 277 ps
    * - top's registers, mean
-     - 444 ps
-     - 261 ps
+     - 451 ps
+     - 268 ps
    * - port registers from the mean of all registers
-     - -13.9 to +5.2 ps
-     - -8.3 to +10.1 ps
+     - -14.8 to +4.5 ps
+     - -9.9 to +21.1 ps
    * - port registers from their own mean
-     - -7.9 to +11.2 ps
-     - -8.1 to +10.3 ps
+     - -10.3 to +9.0 ps
+     - -9.8 to +21.2 ps
 
 The project's clock check (``scripts/clock_skew.sh``) was run on the
 routed and extracted top at every mode and corner, with the partition's
@@ -71,27 +74,34 @@ latency record of its last run. The three modes give the same figures.
      - slow
      - fast
    * - partition pins
-     - 208.0 to 217.2 ps
-     - 133.7 to 142.3 ps
+     - 207.7 to 215.2 ps
+     - 133.7 to 140.5 ps
    * - top's registers and the four copies' registers
-     - 420.9 to 473.0 ps
-     - 241.8 to 291.8 ps
+     - 415.9 to 480.0 ps
+     - 242.9 to 301.0 ps
    * - skew through the hierarchy (limit 120)
-     - 52.1 ps
-     - 50.1 ps
+     - 64.1 ps
+     - 58.2 ps
    * - 622 port registers on ``clk``, worst from their mean (limit 25)
-     - +19.1 ps
-     - +21.1 ps
+     - +32.7 ps
+     - +33.6 ps
    * - 74 port registers on ``apb_clk`` (limit 25)
-     - +6.8 ps
-     - -6.8 ps
+     - -3.0 ps
+     - -6.1 ps
 
-The check passes at every mode and corner. The room is smallest on the
-DDC input registers of carrier 1, which stand in the north channel over
-P1: routing there makes them about 16 ps later against their mean than
-the tree step estimates. Two earlier layouts read them at +23.9 ps and at
-+26.0 ps at the slow corner, the second failing on ten of them. Two
-attempts to win room did worse:
+Skew through the hierarchy passes, but the port window fails in the last
+layout, at every mode: ``ddc_valid_in[3]`` arrives +32.7 ps (slow) and
++33.6 ps (fast) from the port registers' mean, and 14 pilot input
+registers of carriers 0 and 1 +25.2 to +28.9 ps (slow). The tree step had
+left ``ddc_valid_in[3]`` at +21 ps on a leaf buffer of its own, which no
+move could pull in without overshooting, and the routed design's repair
+(below) closed the pilot inputs' setup partly by their clock. The layout
+before the last two changes (the chains and the routed repair) passed the
+check at +19.1 and +21.1 ps with 52.1 and 50.1 ps of skew, and one before
+that failed it by 1 ps on ten DDC registers of carrier 1, which stand in
+the north channel over P1, where routing made them about 16 ps later
+against their mean than the tree step estimates. Two attempts to win room
+there did worse:
 
 - Balancing to 15 ps in place of 25 delayed 148 early port registers by a
   buffer each. Setup then met (+7.0 ps), but the DDC registers of carrier
@@ -102,7 +112,8 @@ attempts to win room did worse:
   assignment), left the north channel clean but overflowed the south
   channels over P1 and P2 by 53,000 tracks (188% at the tightest spot).
 
-Sign-off holds port registers to 30 ps of the mean.
+Sign-off holds port registers to 30 ps of the mean of all registers; its
+clock check was not run on this layout.
 
 Routing congestion
 ------------------
@@ -166,8 +177,11 @@ rows of a bank now stand 0.54 um apart.
    * - channels blocked, chains after the moves, DDC ports over their pins
      - 16,424, 1.3% of the die over 100%
      - 0 violations after 10 passes
-   * - the same with the port buffers kept (last)
+   * - the same with the port buffers kept
      - 15,305, 1.3% of the die over 100%
+     - 0 violations
+   * - the same, chains after the moves with synchronizer pairs kept, routed repair (last)
+     - 14,585, 1.3% of the die over 100%
      - 0 violations
    * - the same, port registers balanced to 15 ps
      - 17,137
@@ -185,37 +199,43 @@ Timing
 ------
 
 Slack is the flow's final report, from extraction at both corners. The
-top has 50,265 cells after routing, 0.2% of them SLVT (19.2% over the
-design, with the partition counted four times), and 8,617 hold buffers,
-4,250 from the tree step and 4,367 from the global route's repair.
+top has 53,437 cells after routing, 0.2% of them SLVT (19.0% over the
+design, with the partition counted four times), and 10,853 hold buffers,
+4,757 from the tree step and 6,096 from the global route's repair.
 
 .. code-block:: text
 
+   [INFO RCX-0911] Round 2 kept: setup slack 0.358, total 0.000, hold slack 8.416, pins at or over limits 29.
    [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 1.12
+   worst slack max 0.34
    tns max 0.00
-   worst slack min 6.99
-   Design area 96566 um^2 79% utilization.
+   worst slack min 8.42
+   Design area 96803 um^2 79% utilization.
 
-The run before the last one missed setup by up to 15 ps on 15 endpoints,
-all from ``pilot1_slope`` to the pilot input registers of carrier 1. Each
-path was the port's input buffer and about twelve ``BUFx2`` hold buffers
-(250 ps at the slow corner), with up to 55 ps more hold slack at the fast
-corner than the 6 ps margin. Sign-off's electrical check then found that
-the repairs had taken away the input buffer of ``apb_rst_n`` to split its
-fanout, so the buffers that placement puts at the ports are now kept
-(``top_place_repair.tcl``). In the run that followed, the last, setup met
-at +1.1 ps; the pilot paths no longer bind.
+The pilot inputs bound the top through the last runs. Each path is the
+port's input buffer and about twelve ``BUFx2`` hold buffers (250 ps at the
+slow corner) into a register that stands beside the port, and at the fast
+corner these paths kept up to 55 ps more hold slack than the 6 ps margin:
+the tree step and the global route's repair size their padding on
+estimated wires. Depending on the placement they missed setup by 15 ps
+(15 endpoints), met it (+1.1 ps), or missed it by 45 ps (TNS -1.08 ns,
+after the chains were stitched the new way). The routed design is now
+repaired once more on extracted parasitics (``route_repair.tcl``), which
+in two rounds took -44.6 ps to +0.36 ps.
+
+Sign-off's electrical check found that the repairs had taken away the
+input buffer of ``apb_rst_n`` to split its fanout, so the buffers that
+placement puts at the ports are now kept (``top_place_repair.tcl``).
 
 Sign-off's slack and electrical groups were run on the last layout
 (``signoff run ... --only slack,electrical``, 2 minutes):
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed, 127 s
-   FAIL  slack        50 of 54 items passed, 128 s
-           fail output_setup/capture/SS: -6.0587 ns (at least 0), apb_rst_n to apb_prdata[7]; 34 of 333 endpoints miss
-           fail setup/capture/SS: -0.22351 ns (at least 0), apb_rst_n to u_apb_bridge.state[1]$_DFFE_PP_/D; 3 of 19355 endpoints miss
+   PASS  electrical   19 of 19 items passed, 123 s
+   FAIL  slack        50 of 54 items passed, 123 s
+           fail output_setup/capture/SS: -6.1183 ns (at least 0), apb_rst_n to apb_prdata[28]; 34 of 333 endpoints miss
+           fail setup/capture/SS: -0.21019 ns (at least 0), apb_rst_n to u_apb_bridge.state[1]$_DFFE_PP_/D; 3 of 19355 endpoints miss
 
 Setup and hold pass in func and shift at every corner. What fails is the
 reset bypass in capture mode, which the flow cannot mend (above): with
@@ -225,10 +245,14 @@ The constraints need an exception or a budget for it. Before sign-off took
 the partition's typical view at the typical corner, hold also failed there
 by 18 ps on 82 paths into the copies' DDC pins.
 
-The other misses of earlier runs are met in the last one: the BIST status
-outputs (-130 and -153 ps) and the valid-delay read of ``u_align1`` (-173
-ps), both seen on the first routed floorplan, and the reset-bypass path
-(above).
+Scan chains
+-----------
+
+The floorplan and scan check (``make check-floorplan-gemshorn_src``)
+passes all 31 items on the last layout. Before, chains 32 and 36 ran from
+a synchronizer's first stage into another flop's scan input, which sign-off's
+crossings check refuses; the stitching now puts each synchronizer's second
+stage right after its first.
 
 Supply drop on the routed top
 -----------------------------
@@ -244,28 +268,29 @@ the fixes):
      - worst, a partition copy
      - worst cell
    * - VDD
-     - 15.37 mV, 2.20%, ``u_carrier2``
-     - 11.02 mV, 1.57%, ``clock_trunk_split`` (771.7, 123.4)
+     - 15.39 mV, 2.20%, ``u_carrier2``
+     - 11.12 mV, 1.59%, ``clock_trunk_split`` (772.6, 122.8)
    * - VSS
-     - 14.41 mV, 2.06%, ``u_carrier1``
-     - 11.26 mV, 1.61%, ``clkbuf_leaf_144_clk`` (417.9, 2.2)
+     - 14.45 mV, 2.06%, ``u_carrier1``
+     - 11.54 mV, 1.65%, ``clkbuf_0__09910_`` (411.8, 10.3)
 
 The top's own cells are within the 1.9% at this power, the partition
 copies are not. The worst cells are clock buffers: a trunk split buffer
-in the north channel and a leaf at the south-west corner of the centre,
-where the grid trials had found 12.00 mV before the top's clock buffers
-were padded.
+in the north channel and a gated root at the south-west corner of the
+centre, where the grid trials had found 12.00 mV before the top's clock
+buffers were padded.
 
 Not done or not checked
 -----------------------
 
 - Sign-off was run on the routed top for its slack and electrical groups
   only.
-- Global routing still reports 15,305 tracks of overflow in the north
+- Global routing still reports 14,585 tracks of overflow in the north
   channel over P1 (1.3% of the die over 100%), which detailed routing
   clears. No channel assignment tried removed it without moving it.
-- The DDC registers of carrier 1 keep little room in the clock check, and
-  one earlier routing failed it by 1 ps.
+- The project's clock check fails on the port window in the last layout
+  (``ddc_valid_in[3]`` at +33.6 ps, 14 pilot registers up to +28.9 ps),
+  while an earlier layout passed it; skew through the hierarchy passes.
 - The partition copies read 2.06 to 2.20% of drop at the top by the
   vectorless estimate (``ir_drop.rst``).
 - Capture mode keeps the reset-bypass path from ``apb_rst_n`` to the APB

@@ -175,3 +175,12 @@ Runs
      - 15,305
      - 0
      - 96,566 (79%, partitions and SRAMs counted), 0.2% SLVT
+   * - top, synchronizer pairs kept in the chains, routed repair, last (gemshorn_src_layout.rst)
+     - gemshorn_src
+     - GDS
+     - +0.3
+     - 0
+     - +8.4
+     - 14,585
+     - 0
+     - 96,803 (79%, partitions and SRAMs counted), 0.2% SLVT
