@@ -55,6 +55,11 @@ Partition
      - 2.38 mV, 0.34%, ``clkbuf_leaf_0__011579_`` (51.2, 13.8)
      - 2.94 mV, 0.42%, ``clkbuf_leaf_1__011583_`` (53.1, 36.7)
 
+Sign-off's own power and drop checks on the last layout (the partition's
+sign-off record, run of 13:57) read 81.1 mW on the virus run and 0.22% of
+drop, against this estimate's 128.1 mW and 0.42%: the vectorless activity
+of 0.5 overstates the virus by about 1.6 times.
+
 The partition's drop peaked over a clump of eight root buffers of gated
 branches and their leaves, within 3 um of (66, 22.5), next to the gates of
 one lane. Padding each buffer and inverter of the tree by 5 sites on
@@ -183,16 +188,36 @@ Clock buffers at the top. The worst VSS cell is a leaf clock buffer at the
 south-west corner of the centre (402.8, 5.4). The top's tree now gets the
 same 20-site padding as the partition's.
 
-What is still over
-------------------
+Routed top
+----------
 
-With the flow's grid, the top's own cells are within the limit at this
-power (1.50% and 1.71%), but the partition nodes read up to 2.19% on VDD
-and 2.07% on VSS. These figures rest on a vectorless power 1.7 times the
-plan's first estimate. The sign-off run on the virus workload decides
-whether they stand; at the plan's power they would read about 1.3%. If
-they stand, wider M8 and M9 over the copies whose rail starves (VDD over P2
-and P3, VSS over P0 and P1) is the next local fix, at about 2 mV by the
-uniform 2 um case tried here.
+On the last routed top the estimate reads much as on the grid trials. With
+each copy at the 81.1 mW that sign-off measured on the partition's virus
+run in place of the vectorless 128.1 mW (the top's own cells still
+vectorless), every node is within the limit:
 
-The figures on the routed top are in the layout record of the top.
+.. list-table:: Worst drop on the routed top (limit 1.9%)
+   :header-rows: 1
+
+   * - partition power
+     - VDD worst
+     - VDD cell
+     - VSS worst
+     - VSS cell
+   * - vectorless, 128.1 mW a copy (637 mW in all)
+     - 15.39 mV, 2.20%, ``u_carrier2``
+     - 11.12 mV, 1.59%, (772.6, 122.8)
+     - 14.45 mV, 2.06%, ``u_carrier1``
+     - 11.54 mV, 1.65%, (411.8, 10.3)
+   * - sign-off's virus figure, 81.1 mW a copy (457 mW in all)
+     - 10.14 mV, 1.45%, ``u_carrier2``
+     - 8.28 mV, 1.18%, (772.6, 122.8)
+     - 9.66 mV, 1.38%, ``u_carrier1``
+     - 9.56 mV, 1.37%, (411.8, 10.3)
+
+With the partition's own 0.22% the two levels add to about 1.7% at the
+virus, against the 2.5% that 3% at 1.2 times the virus leaves. Sign-off's
+drop at the top, on its own virus power for the top's cells, was not run.
+Should it read over 1.9% at the partition nodes, wider M8 and M9 over the
+copies whose rail starves (VDD over P2 and P3, VSS over P0 and P1) is the
+next local fix, at about 2 mV by the uniform 2 um case tried here.
