@@ -292,7 +292,8 @@ Not done or not checked
   (``ddc_valid_in[3]`` at +33.6 ps, 14 pilot registers up to +28.9 ps),
   while an earlier layout passed it; skew through the hierarchy passes.
 - The partition copies read 2.06 to 2.20% of drop at the top by the
-  vectorless estimate (``ir_drop.rst``).
+  vectorless estimate, and 1.38 to 1.45% with sign-off's partition power
+  (``ir_drop.rst``). Sign-off's drop at the top was not run.
 - Capture mode keeps the reset-bypass path from ``apb_rst_n`` to the APB
   outputs under the asynchronous inputs' bound; the constraints' owner has
   to give it an exception or a budget.
