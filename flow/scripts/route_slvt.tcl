@@ -4,7 +4,8 @@
 # specification's 25%; allowed them, it took the partition from 22% to 35%
 # SLVT. Where it leaves an endpoint short by less than ROUTE_SLVT_REACH,
 # each LVT cell on the endpoint's worst path goes to its SLVT twin instead,
-# a few paths at a time; the clock tree keeps its cells. A path short by
+# a few paths at a time; the clock tree and cells held by set_dont_touch
+# keep theirs. A path short by
 # more is no matter of threshold voltage. The twins have the same
 # footprint, so placement and global routes stand.
 source $::env(NETLIST_WALK_TCL)
@@ -18,7 +19,7 @@ for {set round 1} {$round <= 5} {incr round} {
     foreach end $ends {
         foreach point [$end points] {
             set inst [sta::sta_to_db_inst [[$point pin] instance]]
-            if {$inst eq "NULL"} continue
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
             set output [cell_output $inst]
             if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
             set name [[$inst getMaster] getName]
