@@ -9,7 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-MODELS = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram7_64x256.sv",
+MODELS = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/INVx1_ASAP7_75t_L.sv",
+          "tb/models/AO22x1_ASAP7_75t_L.sv", "tb/models/fakeram7_64x256.sv",
           "tb/models/fakeram_256x64.sv"]
 
 

@@ -26,6 +26,8 @@ rtl/gs_align_stream.sv
 rtl/gs_align.sv
 rtl/gemshorn_src.sv
 tb/models/ICGx1_ASAP7_75t_L.sv
+tb/models/INVx1_ASAP7_75t_L.sv
+tb/models/AO22x1_ASAP7_75t_L.sv
 tb/models/fakeram7_64x256.sv
 tb/models/fakeram_256x64.sv
 tb/src_model_pkg.sv
