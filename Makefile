@@ -193,8 +193,8 @@ check-floorplan-gemshorn_src:
 # count of passed and failed steps. CI runs the flow of each level as far
 # as that level reaches today, and holds each placed level to the
 # floorplan and scan targets.
-CI_SIGNOFF_src_carrier = lock,design,bench,mutants
-CI_SIGNOFF_gemshorn_src = lock,design,bench,mutants
+CI_SIGNOFF_src_carrier = lock,design,bench,mutants,coverage
+CI_SIGNOFF_gemshorn_src = lock,design,bench,mutants,coverage
 CI_FLOW_src_carrier = route-src_carrier views-src_carrier
 CI_FLOW_gemshorn_src = place-gemshorn_src
 CI_PLACED_LEVELS = src_carrier gemshorn_src
