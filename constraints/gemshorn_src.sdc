@@ -28,7 +28,11 @@ set_case_analysis [expr {$sdc_mode ne "func"}] [get_ports test_mode]
 set_case_analysis $shift [get_ports scan_en]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without the drivers, which it would count into
+# every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derates
