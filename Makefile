@@ -6,7 +6,7 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
@@ -54,7 +54,7 @@ endef
 FORCE:
 
 help:
-	@echo "make synth-LEVEL | bench | equiv-LEVEL | early-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff"
+	@echo "make [all] | synth-LEVEL | final-LEVEL | views-LEVEL | bench | equiv-LEVEL | early-LEVEL | routed-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff"
 
 # Synthesis
 define synth_rules
@@ -178,6 +178,21 @@ early-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
+# Routed sign-off checks
+# The sign-off command's macro, supply, routing, constraint and slack checks
+# on a routed level, as CI runs them after the flow. Misses that
+# signoff/pending lists leave the verdict open.
+ROUTED_CHECKS = macros,grid,routing,constrained,sdc,slack
+SIGNOFF_CORES = 4
+
+define routed_rules
+.PHONY: routed-$(1)
+routed-$(1):
+	@test -f $(BUILD)/$(1)/flow/results/6_final.def || { echo "$(1): no routed DEF"; exit 1; }
+	signoff run signoff/$(1).toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1).routed
+endef
+$(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
+
 # Floorplan and scan targets on the placed level
 .PHONY: check-floorplan-src_carrier check-floorplan-gemshorn_src
 check-floorplan-src_carrier:
@@ -192,12 +207,14 @@ check-floorplan-gemshorn_src:
 # Each step runs to its end; scripts/ci.sh prints a line for each and the
 # count of passed and failed steps. CI runs the flow of each level as far
 # as that level reaches today, and holds each placed level to the
-# floorplan and scan targets.
+# floorplan and scan targets. Both levels are routed to GDS and held to
+# the routed sign-off checks.
 CI_SIGNOFF_src_carrier = lock,design,bench,mutants,coverage
 CI_SIGNOFF_gemshorn_src = lock,design,bench,mutants,coverage
-CI_FLOW_src_carrier = route-src_carrier views-src_carrier
-CI_FLOW_gemshorn_src = place-gemshorn_src
+CI_FLOW_src_carrier = final-src_carrier views-src_carrier
+CI_FLOW_gemshorn_src = final-gemshorn_src
 CI_PLACED_LEVELS = src_carrier gemshorn_src
+CI_ROUTED_LEVELS = src_carrier gemshorn_src
 
 .PHONY: ci
 ci:
@@ -222,10 +239,18 @@ bump-sources: $(BUMP_SOURCES)
 # that may stand is listed in signoff/pending.
 SIGNOFF_CHECKS = check-floorplan-src_carrier check-floorplan-gemshorn_src own-checks
 
-.PHONY: signoff
-signoff:
+# Hand-off views
+# Both levels to GDS, with LEF, one Liberty a corner, netlist, parasitics
+# and constraints in build/LEVEL/views.
+.PHONY: all
+all:
 	$(MAKE) synth-src_carrier final-src_carrier views-src_carrier
-	$(MAKE) synth-gemshorn_src final-gemshorn_src
-	signoff run signoff/src_carrier.toml
-	signoff run signoff/gemshorn_src.toml
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	$(MAKE) synth-gemshorn_src final-gemshorn_src views-gemshorn_src
+
+.PHONY: signoff
+signoff: all
+	status=0; \
+	signoff run signoff/src_carrier.toml || status=1; \
+	signoff run signoff/gemshorn_src.toml || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status

@@ -167,10 +167,38 @@ $(CARRIER_VIEWS)/src_carrier.lef: $(BUILD_DIR)/src_carrier/flow/views.inputs
 		CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE_STEM=$(CARRIER_VIEW_STAGE) \
 		VIEW_DIR=$(CARRIER_VIEWS)) &&) true
 	$(if $(filter 6_final,$(CARRIER_VIEW_STAGE)),\
-		cp $(call flow_results,src_carrier)/6_final.gds $(CARRIER_VIEWS)/src_carrier.gds)
+		cp $(call flow_results,src_carrier)/6_final.gds $(CARRIER_VIEWS)/src_carrier.gds && \
+		cp $(call flow_results,src_carrier)/6_final.spef $(CARRIER_VIEWS)/src_carrier.spef && \
+		cp $(call flow_results,src_carrier)/6_final.sdc $(CARRIER_VIEWS)/src_carrier.sdc)
 
 .PHONY: views-src_carrier
 views-src_carrier: $(CARRIER_VIEWS)/src_carrier.lef
+
+# Hand-off views of the top
+# As the partition's, with the routed GDS, the flow's parasitics and the
+# constraints beside them.
+TOP_VIEWS := $(BUILD_DIR)/gemshorn_src/views
+
+$(BUILD_DIR)/gemshorn_src/flow/views.inputs: \
+		$(call flow_results,gemshorn_src)/6_final.odb FORCE | flow-tools-check
+	@mkdir -p $(dir $@)
+	@$(stage_inputs) $(call flow_config,gemshorn_src) '' $@ \
+		$(PROJECT_DIR) $(BUILD_DIR) \
+		$(call flow_results,gemshorn_src)/6_final.odb \
+		$(PROJECT_DIR)/flow/scripts/write_views.tcl
+
+$(TOP_VIEWS)/gemshorn_src.lef: $(BUILD_DIR)/gemshorn_src/flow/views.inputs
+	@mkdir -p $(TOP_VIEWS)
+	$(foreach corner,$(VIEW_CORNERS),\
+		$(call orfs_run,gemshorn_src,write_views.tcl,views_$(corner),\
+		CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE_STEM=6_final \
+		VIEW_DIR=$(TOP_VIEWS)) &&) true
+	cp $(call flow_results,gemshorn_src)/6_final.gds $(TOP_VIEWS)/gemshorn_src.gds
+	cp $(call flow_results,gemshorn_src)/6_final.spef $(TOP_VIEWS)/gemshorn_src.spef
+	cp $(call flow_results,gemshorn_src)/6_final.sdc $(TOP_VIEWS)/gemshorn_src.sdc
+
+.PHONY: views-gemshorn_src
+views-gemshorn_src: $(TOP_VIEWS)/gemshorn_src.lef
 
 # The top's synthesis stage reads the partition views.
 $(BUILD_DIR)/gemshorn_src/flow/synth.inputs: $(CARRIER_VIEWS)/src_carrier.lef
