@@ -1,10 +1,12 @@
 CI in a clean checkout
 ======================
 
-``.ci/run`` was run in a fresh clone of commit 77f028b, with the locked
-limits beside it, an empty home folder and four cores. It passed, 14
-steps of 14, in 45 minutes. One step stood open on its pending row (the
-top's chains that leave a synchronizer's first stage).
+``.ci/run`` was run in a fresh clone of commit 2226373, with the locked
+limits beside it, an empty home folder and no ``build/`` folder, while a
+whole sign-off run of the partition loaded the same machine. It passed, 16
+steps of 16 (setup included), in 41.7 minutes. Both levels are now routed
+to GDS in CI and held to sign-off's routed checks, and coverage runs
+beside the benches and mutants. Nothing stood open on a pending row.
 
 .. list-table::
    :header-rows: 1
@@ -12,36 +14,35 @@ top's chains that leave a synchronizer's first stage).
    * - step
      - seconds
    * - synthesis of the partition
-     - 108
-   * - partition flow to detailed route, then its views (final stage)
-     - 223
+     - 88
+   * - partition flow to GDS, then its views
+     - 197, 12
    * - synthesis of the top, with the partition's views
-     - 15
-   * - top flow to placement
-     - 52
-   * - early sign-off, partition (placed DEF) and top (placed DEF)
-     - 259, 183
-   * - equivalence, partition (routed netlist) and top (synthesized netlist)
-     - 35, 6
+     - 13
+   * - top flow to GDS
+     - 159
+   * - early sign-off, partition and top (placed DEF)
+     - 97, 70
+   * - equivalence, partition and top (routed netlists)
+     - 24, 5
+   * - sign-off's macro, supply, routing, constraint and slack checks on
+       the routed partition and top
+     - 1,025, 803
    * - floorplan and scan checks, partition and top
-     - 5, 2
-   * - partition bench and mutants, beside the rest
-     - 2,285
-   * - top bench, beside the rest
-     - 57
+     - 4, 2
+   * - partition lock, design, bench, mutants and coverage, beside the rest
+     - 1,460
+   * - top lock, design, bench, mutants and coverage, beside the rest
+     - 371
 
-The partition's bench and mutants set the length: building the partition
-bench takes about a quarter of an hour, and the mutants build it again.
-The rest finishes in 18 minutes.
+The routed checks set the length now: the flow and the checks before them
+take about 11 minutes, the two routed checks 30, and the benches finish
+within that time beside them.
 
-The top's mutants were then run on their own (lock, design, bench and
-mutants, 11 minutes): all 11 bench runs passed and the mutants passed with
-four survivors. They run in CI from here on, beside the partition's, so
-they do not lengthen it.
+Earlier runs
+------------
 
-A second clean-checkout run, on commit 07e773a with both levels' mutants,
-also passed 14 of 14, in 58 minutes on four cores of a machine that other
-flows were loading. The partition's bench and mutants took 3,054 s and the
-top's 983 s; the synthesis, flow, early, equivalence and floorplan steps
-took 20 minutes together. CI is therefore about twice its 30-minute aim,
-and the partition bench's build is where time can be won.
+On commit 77f028b CI placed the top without routing it and passed 14
+steps of 14 in 45 minutes, most of it the partition bench and mutants
+(2,285 s). A second run on 07e773a, with the top's mutants added, passed
+14 of 14 in 58 minutes on a loaded machine.

@@ -4,7 +4,7 @@ Coverage of both benches
 Sign-off's coverage check (``signoff help function``, section coverage)
 holds all bench runs of a level together to 90% of the RTL's lines and
 90% of its branches (both arms of each ``if`` and ``?:``, each case item).
-CI did not run it.
+CI runs it at both levels from commit f946376 on.
 
 Measurement
 -----------
@@ -89,20 +89,15 @@ CI
 Commit f946376 adds ``coverage`` to ``CI_SIGNOFF_src_carrier`` and
 ``CI_SIGNOFF_gemshorn_src`` in the Makefile, so that CI's sign-off step at
 each level is now ``lock,design,bench,mutants,coverage``. The coverage
-check builds a bench of its own in Verilator, with line coverage. At the
-top that costs about two minutes. At the partition it is one more build
-of a quarter of an hour or more: coverage alone took 1,273 s on three
-cores, and bench and coverage together 2,293 s (the bench alone was not
-timed here). The partition's sign-off step already sets CI's length
-(2,285 s and 3,054 s in the two clean-checkout runs of ci.rst), so CI is
-expected to grow by about that build, to well over an hour on four
-cores, until the partition bench builds faster.
+check builds a bench of its own with line coverage. The first
+clean-checkout CI run with it (commit 2226373, ``ci.rst``) took 1,460 s
+for the partition's lock, design, bench, mutants and coverage together,
+and 41.7 minutes in all.
 
 Not run, not written
 --------------------
 
 - Mutants, at either level: no bench, model or RTL file was changed.
-- The lock and design checks, and CI as a whole from a clean checkout with
-  the new list; CI's first run will show the step's real length.
+- The lock and design checks in this measurement (CI runs them).
 - No row in table.rst: its rows are flow and layout runs (timing, overflow,
   DRC, area), and a coverage run has none of those figures.
