@@ -43,6 +43,16 @@ gds = "build/src_carrier/views/src_carrier.gds"
 # 82 paths into the copies' DDC pins.
 lib = { slow = "build/src_carrier/views/src_carrier_slow.lib", typical = "build/src_carrier/views/src_carrier_typ.lib", fast = "build/src_carrier/views/src_carrier_fast.lib" }
 
+# APB inputs that no register reads
+# Registers are word-aligned, the widest field is 25 bits, and the bridge
+# starts each access in the setup phase and raises apb_pready only in the
+# access phase, so it needs no apb_penable.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[25]", "apb_pwdata[26]",
+         "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte-offset address bits, data bits above the widest register field, and the access-phase strobe, which the bridge does not need"
+
 # Crossings
 [[crossing]]
 scheme = "other"
