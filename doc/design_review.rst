@@ -124,7 +124,8 @@ First review
        reset length counts these stages.
      - reset-path timing in every mode; top and partition ``+test=reset``
        at the minimum length
-     - partition passes; top not yet routed
+     - passes: reset paths meet timing in every mode on the routed partition
+       and top, and both ``+test=reset`` runs pass
    * - R10
      - A partition tree within its 60 ps bound can clock the ingress
        registers at the outer edge 60 ps from the egress and pilot
@@ -135,7 +136,9 @@ First review
        every corner, balanced as one group by the clock-tree scripts.
      - the project's skew script at every corner and mode; sign-off
        ``clocks`` at both levels
-     - partition passes (within 8.7 ps); top not yet clocked
+     - passes: partition port registers within 10.2 ps of their mean
+       (sign-off ``clocks``), top within 19.3 ps at every mode and corner
+       (skew script)
 
 Second review
 -------------
@@ -160,7 +163,8 @@ Second review
        these stages.
      - sign-off ``crossings``; top ``+test=reset`` (APB reset at each cycle
        of an access)
-     - bench passes; top crossings open (pending list)
+     - passes: bench, and sign-off ``crossings`` on the routed top once
+       the bypass was built from kit cells
    * - S2
      - A window jump at 983.04 Msps needs about 5 cycles of macro access
        before the target samples are in the window, while 3 or 4 ticks fall

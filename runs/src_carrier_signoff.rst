@@ -99,3 +99,58 @@ minutes).
 All three checks pass, and their pending rows were removed. The power
 rests on the macros' placeholder Liberty power plus the 4.9 mW per macro
 that the limits add, so it and the drop are estimates.
+
+Whole run
+---------
+
+The routed partition (flow run of 17:53 on 25 December, unchanged since
+6d6529d) went through one whole sign-off run, ``signoff run
+signoff/src_carrier.toml -j 4``, on commit 2226373. It took 131 minutes on
+four cores, while CI and a coverage run loaded the same machine; the bench
+build alone took most of 100 minutes. Every check but one passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for src_carrier: run once with --record, and commit it
+   SIGNOFF FAIL src_carrier (not signed off): 27 passed; failed: record
+
+The record check needs a committed row of the run's main figures, which
+only a run with ``--record`` writes. The run was started again with
+``--record`` at 20:55; its result follows below when it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst (func and capture, SS)
+     - +7.9 ps, ``g_lane[1].u_lane.g_mu[3].mu[4]`` into the lane's Horner step
+   * - hold slack, worst (every mode, FF)
+     - +2.7 ps
+   * - clock skew, port registers (func, SS)
+     - 20.4 ps; port registers within 10.2 ps of their mean (limit 33.9)
+   * - clock-pin slew at TT
+     - 30.4 ps (limit 60)
+   * - power on the virus run (TT)
+     - 81.1 mW, 18.1 mW of it in the two history macros
+   * - static IR drop, VDD
+     - 0.219% (1.53 mV) at ``clkbuf_1_0__f_clk`` (98.1, 62.4)
+   * - static IR drop, VSS
+     - 0.213% (1.49 mV) at layer 1's history macro (17.7, 82.8)
+   * - cells (synthesis), cell area, core
+     - 61,938; 10,922 um2 in a 20,295 um2 core
+
+The project's SRAM power check read this run's instance table: 9.04 and
+9.03 mW for the two history macros, each within 5% of 9 mW (pass). The
+power and the drop rest on the macros' placeholder Liberty power plus the
+4.9 mW per macro that the limits add, so both are estimates.
