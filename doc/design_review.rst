@@ -105,7 +105,9 @@ First review
        M9 reinforced over the end columns.
      - IR on the first top placement with virus activity; sign-off ``ir``
        at both levels, worst drop and location per rail recorded in runs/
-     - open: partition estimate only, top not yet routed
+     - passes: sign-off's drop under the virus is 0.22% in the partition
+       and 1.50% (VDD) and 1.39% (VSS) at the top, estimates on the
+       SRAMs' placeholder power
    * - R8
      - Both SRAM Liberty files already carry about 4.1 mW at 1474.56 MHz.
        Adding the full 9 mW and 5 mW counts 66 mW too much over 16 macros.
@@ -113,7 +115,8 @@ First review
      - Sign-off adds 4.9 mW per 64x256 and 0.9 mW per 256x64, so each
        totals the estimate at full access.
      - virus power report: 9 mW and 5 mW per instance within 5%
-     - open: no sign-off power run yet
+     - passes: 9.04 and 9.03 mW per 64x256, 5.02 mW per 256x64 in
+       sign-off's virus runs (SRAM power script)
    * - R9
      - The synchronized reset crosses the partition boundary unregistered
        and must reach about 14,000 flops of P0 from the north centre in one

@@ -301,3 +301,6 @@ Not done or not checked
   yet.
 - Flat timing across the hierarchy and the scan shift check were not run
   on this routed top.
+
+All of these but the global-route overflow were taken up on the next
+layout, in ``gemshorn_src_signoff.rst``.

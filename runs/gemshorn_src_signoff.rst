@@ -95,3 +95,67 @@ one:
   sign-off takes a hardened block's power from it. The top's own cells
   drew 66.3 mW and dropped 0.72% at the worst. These figures leave out
   the partitions and do not stand; the whole run's figures follow.
+
+Whole run
+---------
+
+Once the partition's whole run had passed, the top went through one whole
+run, ``signoff run signoff/gemshorn_src.toml -j 8 --record``, on commit
+85fd7a3 (32 minutes, beside a CI run). The top is signed off:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  power        4 of 4 items passed
+           note: each src_carrier counts with the 81.12 mW of its own run
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 255 of the die's 1274 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gemshorn_src: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, hold (every mode and corner)
+     - +19.3 ps, +7.6 ps
+   * - power on the virus run (TT)
+     - 390.7 mW, the four copies at 81.12 mW each
+   * - static drop, VDD
+     - 1.50% (10.49 mV) at ``u_carrier2``'s supply pins; top cells 1.07%
+   * - static drop, VSS
+     - 1.39% (9.71 mV) at ``u_carrier0``'s supply pins; top cells 1.03%
+   * - alignment macros (SRAM power script)
+     - 5.02 mW each (target 5 mW)
+   * - ``FIGURE carrier_msps``, ``FIGURE loop_latency_cycles``
+     - 2946.2, 31
+   * - coverage, lines and branches
+     - 99.78%, 99.36%
+   * - mutants
+     - 26 of 30 (bar 26), 19 of 20 in control logic (bar 14)
+
+Power and drop rest on the SRAMs' placeholder power plus the limits'
+additions, and are estimates. The drop is detailed in ``ir_drop.rst``.
+
+The mutant count fell from 27 to 26 of 30, at the bar. The survivors,
+from ``mutants/mutants.csv``:
+
+- ``u_carrier2.u_phase.low_below[0]`` stuck at 0 (``src_phase.sv``);
+- bit 3 of the BIST controller's ``failed`` stuck at 0 in ``|failed``,
+  which needs a failing macro;
+- the history wrapper's ``macro_we`` stuck at 0 in its ``read_last`` term;
+- ``test_mode`` stuck at 1 on the first pair of the APB reset
+  synchronizer's bypass cell, which is new with that cell;
+- in the control draw, bit 3 of the descending March address inverted.
+
+The new one releases the bridge from reset as ``apb_rst_n`` rises instead
+of two edges later, and no bench run starts an access within two
+``apb_clk`` edges of that release. A run that does would catch it; it is
+not yet written.

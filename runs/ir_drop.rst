@@ -221,3 +221,54 @@ drop at the top, on its own virus power for the top's cells, was not run.
 Should it read over 1.9% at the partition nodes, wider M8 and M9 over the
 copies whose rail starves (VDD over P2 and P3, VSS over P0 and P1) is the
 next local fix, at about 2 mV by the uniform 2 um case tried here.
+
+Sign-off's drop at both levels
+------------------------------
+
+Sign-off's ``power`` and ``ir`` checks then ran in the whole runs of both
+levels: the partition on its own bench's virus run, the top on the top
+bench's virus run with each copy drawing the 81.12 mW of the partition's
+run (391 mW in all at TT). The top is fed at the 588 feed points of the
+bumps, a partition over its supply pins.
+
+.. list-table:: Sign-off's worst static drop under the virus (0.7 V)
+   :header-rows: 1
+
+   * - level
+     - rail
+     - worst
+     - where
+     - limit
+   * - ``src_carrier``
+     - VDD
+     - 1.53 mV, 0.219%
+     - ``clkbuf_1_0__f_clk`` (98.1, 62.4)
+     - 0.6%
+   * - ``src_carrier``
+     - VSS
+     - 1.49 mV, 0.213%
+     - layer 1's history macro (17.7, 82.8)
+     - 0.6%
+   * - ``gemshorn_src``
+     - VDD
+     - 10.49 mV, 1.498%
+     - ``u_carrier2``'s supply pins (672.9, 63.7); worst top cell
+       ``clkbuf_5_7__f_clk`` (667.1, 7.8) at 7.52 mV, 1.07%
+     - 1.9%
+   * - ``gemshorn_src``
+     - VSS
+     - 9.71 mV, 1.388%
+     - ``u_carrier0``'s supply pins (102.2, 63.5); worst top cell
+       ``clkbuf_leaf_77_clk`` (404.6, 1.6) at 7.24 mV, 1.03%
+     - 1.9%
+
+Both levels pass, and the two add to 1.72% on VDD and 1.60% on VSS
+against the 2.5% of the specification at the virus. The top's figures are
+within 0.4 mV of the estimate above with the same partition power. VDD's
+worst sits over the same copy (``u_carrier2``), VSS's over ``u_carrier0``
+where the estimate had ``u_carrier1``. These figures rest on the
+SRAMs' placeholder power plus the limits' additions, and are estimates.
+They are the reference for later grid changes.
+
+The drop map for the sustained workload was not made: sign-off's drop
+runs on the virus only, and the flow's own estimate is vectorless.

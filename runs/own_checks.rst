@@ -231,21 +231,59 @@ left without parasitics. In a test with hand-written parasitics on one net
 that crosses the boundary (``rst_n`` of ``u_carrier0``), the net took its
 top part and its partition part together, in either order of reading.
 
+Runs on both routed levels
+--------------------------
+
+Every check was run again once both levels were routed and signed off by
+group or whole: the partition's layout of 6d6529d with its whole sign-off
+run (SIGNOFF PASS, ``src_carrier_signoff.rst``), and the top's layout of
+2c6bb01 with the top's whole sign-off run (``gemshorn_src_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+   * - reset in four states
+     - both
+     - pass, no unknown output after reset (the top on the new bypass)
+   * - scan shift
+     - ``src_carrier``
+     - pass, 8 chains of up to 1,372 flops
+   * - scan shift
+     - ``gemshorn_src``
+     - pass, 37 chains through the routed top and the copies
+   * - Vt share
+     - both
+     - pass: partition 22.5% (16,340 of 72,712 cells), top 0.1% (43 of
+       53,429), design 19.0% (65,403 of 344,277)
+   * - clock skew
+     - ``src_carrier``
+     - pass at every mode and corner
+   * - clock skew
+     - ``gemshorn_src``
+     - pass at every mode and corner: 52.5 ps through the hierarchy at
+       SS (limit 120), port registers within 19.3 ps of their mean (limit
+       25), ``apb_clk`` 9.7 ps
+   * - SRAM power
+     - ``src_carrier``
+     - pass, 9.04 and 9.03 mW (target 9 mW within 5%)
+   * - SRAM power
+     - ``gemshorn_src``
+     - pass, 5.02 mW for each of the eight alignment macros (target 5 mW)
+   * - flat timing
+     - both, sign-off's netlists and SS and FF parasitics
+     - pass in every mode: setup +7.7 ps at SS, hold +0.4 ps at FF (the
+       top's ``fft_data[154]`` output), 42 s for the six sessions
+
+The worst flat hold of the core clock is the top's ``fft_data[154]``
+output, so no path inside a copy is worse than +0.4 ps at FF. The report
+lists only the worst paths, so how much the copies' own paths lost
+against the partition alone (+2.7 ps at FF) is not known from this run.
+
 Not yet run
 -----------
 
-- The top's scan shift and Vt share on its routed database. Both ran on
-  the placed top only.
-- The top's clock skew through the hierarchy on the top's own tree. To
-  try the way it adds the partition's latency record to the arrival at
-  each copy's pin, we built a stock tree on the placed top in a scratch
-  session. With the true record it passed in func at 75.1 ps (slow) and
-  52.5 ps (fast), the copies' registers at 387.9 to 452.2 ps against the
-  top's up to 463.1 ps at the slow corner. That tree is not the flow's, so
-  these figures judge nothing.
-- SRAM power, which needs sign-off's power table of the virus run at both
-  levels. Its format was taken from the sign-off command's own source,
-  since no run had written one.
-- Flat timing with real inputs, which needs both levels routed. It takes
-  sign-off's netlists and SS and FF parasitics where sign-off has run on a
-  level, and the flow's ``6_final.v`` and ``6_final.spef`` before that.
+- The drop map for the sustained workload. Sign-off's drop runs on the
+  virus alone, and the flow's estimate is vectorless.

@@ -105,7 +105,7 @@ Whole run
 
 The routed partition (flow run of 17:53 on 25 December, unchanged since
 6d6529d) went through one whole sign-off run, ``signoff run
-signoff/src_carrier.toml -j 4``, on commit 2226373. It took 131 minutes on
+signoff/src_carrier.toml -j 4``, on commit 6d6529d. It took 131 minutes on
 four cores, while CI and a coverage run loaded the same machine; the bench
 build alone took most of 100 minutes. Every check but one passed:
 
@@ -127,7 +127,8 @@ build alone took most of 100 minutes. Every check but one passed:
 The record check needs a committed row of the run's main figures, which
 only a run with ``--record`` writes. The whole run was made again on the
 same layout with ``signoff run signoff/src_carrier.toml -j 8 --record``
-(commit a72b140, 68 minutes beside other runs), which wrote the row to
+(commit 4f7b10c, whose partition files are those of 6d6529d; 68 minutes
+beside other runs), which wrote the row to
 ``runs/signoff.csv`` and ended with the partition signed off:
 
 .. code-block:: text

@@ -184,3 +184,21 @@ Runs
      - 14,585
      - 0
      - 96,803 (79%, partitions and SRAMs counted), 0.2% SLVT
+   * - top, reset bypass from kit cells, APB reset bounded by its own period (gemshorn_src_signoff.rst)
+     - gemshorn_src
+     - GDS, sign-off's routed checks
+     - +14.5 (flow), +19.3 (sign-off)
+     - 0
+     - +7.8 (flow), +7.6 (sign-off)
+     - 12,157
+     - 0
+     - 96,812 (79%, partitions and SRAMs counted), 0.1% SLVT
+   * - whole sign-off run of the routed partition, then again with --record: SIGNOFF PASS (src_carrier_signoff.rst)
+     - src_carrier
+     - sign-off
+     - +7.9
+     - 0
+     - +2.7
+     - 
+     - 0 (44 of 220 windows)
+     - 10,922 um2 of cells in a 20,295 um2 core
