@@ -193,6 +193,25 @@ routed-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
 
+# Drop maps
+# Pictures of a sign-off run's node voltages on both rails, the worst node
+# in each square. IR_MAP_RUN is the folder that holds the runs by level,
+# and IR_MAP_SCALE_MV sets the drop of the top colour, for maps that are
+# compared.
+IR_MAP_RUN ?= $(BUILD)/signoff
+IR_MAP_BIN_src_carrier = 1.0
+IR_MAP_BIN_gemshorn_src = 1.5
+
+define ir_map_rules
+.PHONY: ir-map-$(1)
+ir-map-$(1):
+	python3 scripts/ir_map.py --csv $$(IR_MAP_RUN)/$(1)/ir/VDD.voltage.csv \
+	    --csv $$(IR_MAP_RUN)/$(1)/ir/VSS.voltage.csv --block u_carrier \
+	    --bin $$(IR_MAP_BIN_$(1)) $$(if $$(IR_MAP_SCALE_MV),--scale-mv $$(IR_MAP_SCALE_MV)) \
+	    --out $$(IR_MAP_RUN)/$(1)/ir_map.png
+endef
+$(foreach level,$(LEVELS),$(eval $(call ir_map_rules,$(level))))
+
 # Floorplan and scan targets on the placed level
 .PHONY: check-floorplan-src_carrier check-floorplan-gemshorn_src
 check-floorplan-src_carrier:
