@@ -270,5 +270,47 @@ where the estimate had ``u_carrier1``. These figures rest on the
 SRAMs' placeholder power plus the limits' additions, and are estimates.
 They are the reference for later grid changes.
 
-The drop map for the sustained workload was not made: sign-off's drop
-runs on the virus only, and the flow's own estimate is vectorless.
+.. image:: gemshorn_src_ir_virus.png
+
+.. image:: src_carrier_ir_virus.png
+
+The maps above (``make ir-map-LEVEL``, ``scripts/ir_map.py``) give the
+worst node in each 1.5 um square of the top and each 1 um square of the
+partition, VDD above VSS, blue at no drop and red at the level's worst
+(10.49 mV and 1.53 mV). A partition copy draws its current at one node,
+drawn as a square. The top's grid drops most in the north and south
+channels between the bump rows, and least under the bumps.
+
+Sustained workload
+------------------
+
+Sign-off's limits run power on the virus. For the drop on the sustained
+workload, ``signoff/src_carrier.workload.toml`` and
+``signoff/gemshorn_src.workload.toml`` restate each level's configuration
+with the bench's ``+test=workload`` run as the workload, and were run with
+``--only power,ir``. The partition draws 61.51 mW on its workload run
+(81.12 on the virus), and each copy at the top was given that figure. The
+SRAMs keep the addition for full access, so their share is the virus's.
+
+.. list-table:: Static drop on the sustained workload (0.7 V)
+   :header-rows: 1
+
+   * - level
+     - power
+     - VDD worst
+     - VSS worst
+   * - ``src_carrier``
+     - 61.5 mW
+     - 1.44 mV, 0.205% at (37.8, 106.1)
+     - 1.49 mV, 0.213% at layer 1's history macro (17.7, 82.8)
+   * - ``gemshorn_src``
+     - 311.6 mW
+     - 8.04 mV, 1.149% at ``u_carrier2``'s supply pins; top cells 0.91%
+     - 7.41 mV, 1.058% at ``u_carrier1``'s supply pins; top cells 0.88%
+
+.. image:: gemshorn_src_ir_workload.png
+
+.. image:: src_carrier_ir_workload.png
+
+Both maps use the virus's colour scale. The partition's VSS peak is the
+history macro's, whose fixed full-access power is the same in both runs.

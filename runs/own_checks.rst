@@ -282,8 +282,9 @@ output, so no path inside a copy is worse than +0.4 ps at FF. The report
 lists only the worst paths, so how much the copies' own paths lost
 against the partition alone (+2.7 ps at FF) is not known from this run.
 
-Not yet run
------------
+Drop maps
+---------
 
-- The drop map for the sustained workload. Sign-off's drop runs on the
-  virus alone, and the flow's estimate is vectorless.
+The drop maps of both levels, on the virus and on the sustained workload,
+are pictures made by ``scripts/ir_map.py`` from sign-off's node voltages
+and are given in ``ir_drop.rst``. The script judges nothing.
