@@ -394,7 +394,10 @@ Every flop is a scan flop. Chains stay in one clock domain, so no lock-up
 latches are needed: each partition has 8 chains, and the top has 4 core
 chains and 1 APB chain, 37 chains at the top ports. Clock gates are kit ICG
 cells behind a wrapper, with their test enable on ``scan_en``. Synchronizers
-are two flops behind a wrapper and never end a chain. Memory BIST runs a
+are two flops behind a wrapper and never end a chain. In ``test_mode`` each
+reset synchronizer is bypassed by an AND-OR cell of the kit, instantiated
+as written, because synthesis mapped a plain mux with a consensus term
+that kept the raw reset on the output in functional mode. Memory BIST runs a
 March C- test on each macro at the core clock. The top's controller starts
 its own eight macros and the four partitions' controllers in parallel, from
 a register bit or from ``mbist_start``, and reports on ``mbist_done``,
