@@ -39,6 +39,15 @@ The routed checks set the length now: the flow and the checks before them
 take about 11 minutes, the two routed checks 30, and the benches finish
 within that time beside them.
 
+Later runs
+----------
+
+The same command passed 16 of 16 on 85fd7a3 (42.0 minutes, beside the
+top's whole sign-off run) and on 5cc077c (42.6 minutes), whose routed
+checks took 1,041 s at the partition and 880 s at the top. The rebuild of
+85fd7a3 gave the same routed DEF and netlist at both levels, byte for
+byte, as the builds that sign-off passed.
+
 Earlier runs
 ------------
 
