@@ -89,3 +89,11 @@ min = 1966.08
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 32
+
+# Outline, fixed at RTL freeze: four partitions at 64% starting utilization
+# in a row with the centre, channels of at most 10 um and a ratio of about
+# 7.5:1 gave a die of 124,472 um2; 1% is left for changes that a report or
+# review calls for.
+[[goal]]
+figure = "die_area_um2"
+max = 125700

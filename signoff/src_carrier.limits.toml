@@ -31,3 +31,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline, fixed at RTL freeze: the core starts at 64% utilization of the
+# scan netlist and its macros, which gave a die of 20,981 um2; 1% is left
+# for changes that a report or review calls for.
+[[goal]]
+figure = "die_area_um2"
+max = 21200
