@@ -367,7 +367,71 @@ exceeds 480, so a lag over 480 keeps a tick due in every cycle until the
 apply. Between the arm and the apply the lag therefore falls by at most 26
 samples (13 ticks of 2, the apply tick included, with no input) and rises by
 at most 13, and with the depth at 56 or more the lag after a re-centre stays
-within 30 to 461.
+within 30 to 461. The same holds for a re-centre armed by a refused jump,
+whichever end refused it, because its apply tick also needs the lag above
+the target.
+
+Highest lag
+~~~~~~~~~~~
+
+The lag exceeds 480 only while a jump or re-centre is pending. In the cycle
+in which it first reaches 481 with nothing pending, either the overflow is
+found or a jump command registered in that cycle is taken, and after every
+apply the lag is 480 or less. A refused jump arms its re-centre only in the
+cycle after the refusing tick, so the lag can rise for 25 cycles in all. In
+every enabled cycle ``lag(c) <= 506``. The largest lag of a tick that
+interpolates at positions not moved in the same cycle is 505, because the
+apply tick of a re-centre reads the moved positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - largest lag at the arm or refusal
+     - largest lag at the apply tick
+   * - overflow found with nothing pending
+     - 481 (arm)
+     - 493
+   * - jump taken at a lag of 480 or less, refused at its first eligible
+       tick
+     - 492
+     - 505
+   * - jump taken in the cycle that would have found the overflow (lag
+       481), refused at its first eligible tick
+     - 493
+     - 506
+   * - jump refused at a later tick (no tick in ``c + 12``)
+     - 481
+     - 494
+
+Every sample that a tick reads is intact up to a lag of 540. Each layer's
+macro holds 64 words of eight samples, and word ``w`` (samples ``8w`` to
+``8w + 7``) is overwritten by word ``w + 64`` at the end of the first cycle
+with ``S = 8w + 520``, the cycle after that word's last sample arrives. The
+window keeps the four words from the one holding ``pos0``, reads each of
+them once, and never reads the macro in a cycle in which a word is written.
+When a tick moves ``pos0`` into word ``w``, word ``w + 3`` is requested in
+the next cycle, or one later if a word is written then, and read at the
+edge after the request, so ``S`` has grown by at most 2 since the cycle
+after the tick. Word ``w + 3`` is therefore read intact while the lag after
+the tick is 540 or less (the worst case is ``pos0 = 8w + 1`` with
+``S = 8w + 541``), and the other three words were read earlier. The window
+of a pending jump is loaded from the fourth cycle after the command, at
+most 8 ticks before its new lag is checked against 480, so at a lag of 498
+or less. The window of a re-centre is loaded at a lag of at most
+``depth + 12``. The reachable 506 thus leaves a margin of 34 samples, and
+no reachable lag loses a sample.
+
+For example, take a depth of 448, a step of 0 and a sample in every cycle.
+The lag rises by one a cycle, and from a lag of 449 a tick is issued in
+every cycle with an advance of 0 (a slip). A jump of 0 is registered in
+cycle ``c`` with ``lag(c) = 481``, so no overflow is found in ``c``. The
+tick in ``c + 12`` sees a lag of 493 and a new lag ``L = 494``, the jump is
+refused and ``sts_overflow`` pulses in ``c + 13``. The re-centre is armed in
+``c + 13`` with ``R = 494 - 448 = 46`` and applies at the tick in
+``c + 25``, which sees ``lag(c + 25) = 506`` and interpolates at the moved
+positions. In ``c + 26`` the lag is 461 and the target 448, and the next
+overflow is found in ``c + 46``.
 
 Status pulses
 ~~~~~~~~~~~~~
@@ -384,6 +448,34 @@ At the end ``mbist_done`` rises, with ``mbist_fail`` set if any read
 differed. The top disables the carrier for the whole run, so no traffic
 reaches the macros meanwhile. The test overwrites the history, so ticks
 before the next start cycle are not defined.
+
+Each BIST unit runs the six March C- elements (up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0, up r0) with solid words, one operation a cycle, so
+a macro of ``N`` words takes ``10N`` operations. The request register, the
+two-cycle read and the two compare stages add 5 cycles, so a unit's done
+rises ``10N + 5`` cycles after its start pulse is registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - words
+     - operations
+     - start pulse to unit done
+   * - history, 64x256
+     - 64
+     - 640
+     - 645
+   * - alignment, 256x64
+     - 256
+     - 2560
+     - 2565
+
+At the partition ports, an ``mbist_start`` pulse sampled at the end of
+cycle ``c`` makes ``mbist_done`` and ``mbist_fail`` 0 from cycle ``c + 2``,
+and ``mbist_done`` is 1, with ``mbist_fail`` valid, from cycle ``c + 647``:
+the input register, the 645 cycles of the history units, and the output
+register.
 
 Top-level behaviour
 -------------------
@@ -426,6 +518,47 @@ While carrier N's enable bit is 0 in the register file, its alignment state
 is held clear and ``fft_valid[N]`` is 0. The alignment delay ``D`` is taken
 when the bit rises. The enable reaches the partition three cycles after the
 register file (two link stages and the partition input register).
+
+BIST at the top
+~~~~~~~~~~~~~~~
+
+A run is started by a rising edge of ``mbist_start`` or by a ``CONTROL``
+write with ``bist_start`` set. It begins in cycle ``b``. In ``b + 1`` one
+start pulse goes to the four alignment units and, through two link stages,
+to the four partitions. The run ends when every unit has reported done, and
+the alignment macros, the longest, set its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - ``b``
+     - the run begins: 3 cycles after a rising edge of ``mbist_start`` is
+       sampled (two synchronizer stages and the edge detector), or 1 cycle
+       after the register file takes the ``CONTROL`` write
+   * - ``b + 1``
+     - ``busy`` reads 1, ``done`` and ``fail`` read 0, every ``enable``
+       bit is 0, ``mbist_done`` and ``mbist_fail`` are 0
+   * - ``b + 3``
+     - the start pulse is at the partitions' ``mbist_start``
+   * - ``b + 652``
+     - the partitions' done reaches the top controller (``mbist_done`` of
+       the partitions at ``b + 650``, then two link stages)
+   * - ``b + 2567``
+     - the alignment units report done (2565 cycles from the pulse in
+       ``b + 1``, and the unit's result register)
+   * - ``b + 2569``
+     - ``mbist_done`` and ``done`` are 1, ``mbist_fail`` and ``fail``
+       valid, ``busy`` 0
+
+So ``mbist_done`` rises 2572 cycles after a rising edge of ``mbist_start``
+is sampled at the end of a cycle, and 2570 cycles after the cycle in which
+the register file takes a ``CONTROL`` write that starts the run. Because
+``mbist_start`` is asynchronous, the edge is counted from the first
+``clk`` edge at which the synchronizer sees it high. A unit counts as
+finished at the first rising edge of its done after the start, so a done
+left high by an earlier run is not taken.
 
 Register map
 ------------
