@@ -726,6 +726,32 @@ acknowledged it, in which case it completes normally with its data. After
 request to fall before it accepts the next access. A write in flight when
 ``apb_rst_n`` asserts may or may not land in the register file.
 
+Outputs are defined only once their domain's reset has been asserted. At
+power-up, before that, a four-state simulation of the netlist can show x on
+every output. The reset pipelines, the data registers and the bridge's
+request and read registers have no reset, and where such a register selects
+an output the cells pass x even when both inputs of the choice agree, while
+a simulation of the RTL shows the common value (``apb_prdata`` is the
+example that synthesis names). Once the reset has reached the output
+registers, no output is x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - hold their reset values after
+   * - ``fft_valid``, ``fft_data``, ``mbist_done``, ``mbist_fail``
+     - the fourth ``clk`` edge after ``rst_n`` falls
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - the second ``apb_clk`` edge after ``apb_rst_n`` falls
+
+The RTL holds no other x that can reach a port. Where an ``if`` chain in a
+register update leaves a case unassigned (the bridge's ``req``, each
+alignment buffer's held count and each stream's ``stored_any``), the
+elaborated design carries an x arm. That arm is selected only in cycles in
+which none of the conditions holds, and in those cycles the register keeps
+its value, so the x never reaches a register.
+
 APB timing
 ----------
 
