@@ -374,10 +374,10 @@ the target.
 Highest lag
 ~~~~~~~~~~~
 
-The lag exceeds 480 only while a jump or re-centre is pending. In the cycle
-in which it first reaches 481 with nothing pending, either the overflow is
-found or a jump command registered in that cycle is taken, and after every
-apply the lag is 480 or less. A refused jump arms its re-centre only in the
+Apart from the cycle in which it first reaches 481, the lag exceeds 480
+only while a jump or re-centre is pending. In that cycle either the
+overflow is found or a jump command registered in the same cycle is taken,
+and after every apply the lag is 480 or less. A refused jump arms its re-centre only in the
 cycle after the refusing tick, so the lag can rise for 25 cycles in all. In
 every enabled cycle ``lag(c) <= 506``. The largest lag of a tick that
 interpolates at positions not moved in the same cycle is 505, because the
@@ -452,8 +452,8 @@ before the next start cycle are not defined.
 Each BIST unit runs the six March C- elements (up w0, up r0 w1, up r1 w0,
 down r0 w1, down r1 w0, up r0) with solid words, one operation a cycle, so
 a macro of ``N`` words takes ``10N`` operations. The request register, the
-two-cycle read and the two compare stages add 5 cycles, so a unit's done
-rises ``10N + 5`` cycles after its start pulse is registered.
+two-cycle read and the two compare stages add 5 cycles, so a unit whose
+start pulse is high in cycle ``s`` shows done from cycle ``s + 10N + 5``.
 
 .. list-table::
    :header-rows: 1
