@@ -377,9 +377,9 @@ Highest lag
 Apart from the cycle in which it first reaches 481, the lag exceeds 480
 only while a jump or re-centre is pending. In that cycle either the
 overflow is found or a jump command registered in the same cycle is taken,
-and after every apply the lag is 480 or less. A refused jump arms its re-centre only in the
-cycle after the refusing tick, so the lag can rise for 25 cycles in all. In
-every enabled cycle ``lag(c) <= 506``. The largest lag of a tick that
+and after every apply the lag is 480 or less. A refused jump arms its
+re-centre only in the cycle after the refusing tick, so the lag can rise
+for 25 cycles in all. In every enabled cycle ``lag(c) <= 506``. The largest lag of a tick that
 interpolates at positions not moved in the same cycle is 505, because the
 apply tick of a re-centre reads the moved positions.
 
@@ -731,15 +731,14 @@ power-up, before that, a four-state simulation of the netlist can show x on
 every output. The reset pipelines, the data registers and the bridge's
 request and read registers have no reset, and where such a register selects
 an output the cells pass x even when both inputs of the choice agree, while
-a simulation of the RTL shows the common value (``apb_prdata`` is the
-example that synthesis names). Once the reset has reached the output
-registers, no output is x:
+a simulation of the RTL shows the common value. Once the reset has reached
+the output registers, no output is x again:
 
 .. list-table::
    :header-rows: 1
 
    * - outputs
-     - hold their reset values after
+     - reset values, and never x, from the end of
    * - ``fft_valid``, ``fft_data``, ``mbist_done``, ``mbist_fail``
      - the fourth ``clk`` edge after ``rst_n`` falls
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
