@@ -738,7 +738,7 @@ the output registers, no output is x again:
    :header-rows: 1
 
    * - outputs
-     - reset values, and never x, from the end of
+     - at their reset values, and not x from then on, after
    * - ``fft_valid``, ``fft_data``, ``mbist_done``, ``mbist_fail``
      - the fourth ``clk`` edge after ``rst_n`` falls
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
