@@ -79,6 +79,9 @@ export LINK_SKIP     = clk scan_* test_mode
 export PORT_REGISTER_PORTS = ddc* pilot* fft_*
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 32 4 apb_clk 36 1
+# Each chain takes its flops gate by gate and runs east and west in turn
+# through bands of ten rows, so that it crosses a channel once a band.
+export SCAN_BAND_ROWS = 10
 
 # Clock tree
 # The tree builder clocks the top's registers and SRAMs from the port. The

@@ -113,6 +113,54 @@ proc order_stripe {flops} {
     lmap entry [concat $west $east] { lindex $entry 0 }
 }
 
+# Where the flops stand in thin strips, as the top's link registers do in
+# the channels, the stripe order above sorts a whole strip by y and sends
+# each chain back and forth along it. With SCAN_BAND_ROWS set, a chain
+# instead runs east and west in turn through bands of that many rows, from
+# the south edge up, so a channel is crossed once a band.
+proc band_order {items rows} {
+    set block [ord::get_db_block]
+    set band [expr {$rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set bands {}
+    foreach item $items {
+        lassign $item key x y
+        dict lappend bands [expr {$y / $band}] [list $key $x]
+    }
+    set order {}
+    set eastward 1
+    foreach index [lsort -integer [dict keys $bands]] {
+        set line [lsort -integer -index 1 [dict get $bands $index]]
+        if {!$eastward} {
+            set line [lreverse $line]
+        }
+        lappend order {*}[lmap entry $line { lindex $entry 0 }]
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# The flops behind one clock gate follow each other, and the gates' groups
+# follow the bands by their centres. A chain that stepped from one gate's
+# flops to another's met the skew between the gated branches at each step,
+# and nearly every scan input's hold buffer at the top sat on such a step.
+proc order_bands {flops rows} {
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres [lmap {name members} $groups {
+        set xs [lmap inst $members { lindex [centre $inst] 0 }]
+        set ys [lmap inst $members { lindex [centre $inst] 1 }]
+        list $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }]
+    set order {}
+    foreach name [band_order $centres $rows] {
+        set members [lmap inst [dict get $groups $name] { list $inst {*}[centre $inst] }]
+        lappend order {*}[band_order $members $rows]
+    }
+    return $order
+}
+
 set chained {}
 foreach {clock first count} $::env(SCAN_CHAINS) {
     set flops {}
@@ -132,7 +180,12 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     for {set chain 0} {$chain < $count} {incr chain} {
         set from [expr {$chain * $total / $count}]
         set to [expr {($chain + 1) * $total / $count - 1}]
-        set order [order_stripe [lmap entry [lrange $by_x $from $to] { lindex $entry 0 }]]
+        set stripe [lmap entry [lrange $by_x $from $to] { lindex $entry 0 }]
+        if {[info exists ::env(SCAN_BAND_ROWS)]} {
+            set order [order_bands $stripe $::env(SCAN_BAND_ROWS)]
+        } else {
+            set order [order_stripe $stripe]
+        }
         set order [second_stages_after_first $order]
 
         # A chain must not end on a synchronizer's first stage, whose output
