@@ -96,6 +96,9 @@ export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING    = 100
 export CLOCK_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export PORT_SKEW_LIMIT        = 25
+# Input port registers are balanced into the early part of the window and
+# output port registers into the late part, 8 ps either side of the mean.
+export PORT_SKEW_BIAS         = 8
 export PORT_SKEW_SKIP         = clk apb_clk scan_* test_mode rst_n apb_rst_n mbist_start
 export PORT_SKEW_DELAY_CELL   = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

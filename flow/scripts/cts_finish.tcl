@@ -50,7 +50,10 @@ proc port_registers {} {
                     if {![$iterm isInputSignal]} continue
                     set inst [$iterm getInst]
                     switch [liberty_kind $inst] {
-                        is_sequential { dict set found [$inst getName] $inst }
+                        is_sequential {
+                            dict set found [$inst getName] $inst
+                            dict set ::port_register_side [$inst getName] input
+                        }
                         is_buffer - is_inverter {
                             foreach out [$inst getITerms] {
                                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -65,7 +68,10 @@ proc port_registers {} {
                 if {$driver eq ""} continue
                 set inst [$driver getInst]
                 switch [liberty_kind $inst] {
-                    is_sequential { dict set found [$inst getName] $inst }
+                    is_sequential {
+                        dict set found [$inst getName] $inst
+                        dict set ::port_register_side [$inst getName] output
+                    }
                     is_buffer - is_inverter { lappend nets [[cell_input $inst] getNet] }
                 }
             }
@@ -74,19 +80,41 @@ proc port_registers {} {
     dict values $found
 }
 
+# The window of a port register against each reference, as {low high}.
+# With PORT_SKEW_BIAS set, input registers keep to the early part of the
+# window around the mean of all registers and output registers to the late
+# part. Port budgets have a minimum delay of 0 from that mean, so a late
+# input register or an early output register needs hold padding for the
+# whole offset on top of the clock derates, which share no path with the
+# register that stands for the mean.
+proc port_windows {inst references aim} {
+    set bias [expr {[info exists ::env(PORT_SKEW_BIAS)] ? $::env(PORT_SKEW_BIAS) : 0.0}]
+    set side [dict get $::port_register_side [$inst getName]]
+    lmap reference $references {
+        if {[lindex $reference 2] ne "all"} {
+            list [expr {-$aim}] $aim
+        } elseif {$side eq "input"} {
+            list [expr {-$aim}] [expr {$aim - 2 * $bias}]
+        } else {
+            list [expr {-$aim + 2 * $bias}] $aim
+        }
+    }
+}
+
 proc balance_port_registers {registers} {
     set aim [expr {$::env(PORT_SKEW_LIMIT) - 5.0}]
     set delay_cell [lindex $::env(PORT_SKEW_DELAY_CELL) 0]
     for {set round 1} {$round <= 4} {incr round} {
         set arrivals [clock_arrivals $registers]
         set register_means [register_means]
-        if {[port_skew_report $registers $arrivals $register_means] <= $aim} break
+        set bias [expr {[info exists ::env(PORT_SKEW_BIAS)] ? $::env(PORT_SKEW_BIAS) : 0.0}]
+        if {[port_skew_report $registers $arrivals $register_means] <= $aim - 2 * $bias} break
 
         # Offsets from both means at each corner
         set references {}
         dict for {corner times} $arrivals {
             set own [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
-            lappend references [list $corner [dict get $register_means $corner]] [list $corner $own]
+            lappend references [list $corner [dict get $register_means $corner] all] [list $corner $own own]
         }
         set delayed 0
         set raised 0
@@ -96,20 +124,32 @@ proc balance_port_registers {registers} {
                 lassign $reference corner mean
                 expr {[dict get $arrivals $corner $inst] - $mean}
             }]
+            set windows [port_windows $inst $references $aim]
+            set early 0
+            set late 0
+            foreach offset $offsets window $windows {
+                lassign $window low high
+                if {$offset < $low} {
+                    set early 1
+                }
+                if {$offset > $high} {
+                    set late 1
+                }
+            }
             set clock_pin [$inst findITerm CLK]
-            if {[tcl::mathfunc::min {*}$offsets] < -$aim} {
+            if {$early} {
                 insert_buffer -buffer_cell $delay_cell -load_pins [sta::db_to_sta_pin $clock_pin] \
                     -buffer_name port_clock_delay -net_name port_clock_delay
                 incr delayed
-            } elseif {[tcl::mathfunc::max {*}$offsets] > $aim} {
+            } elseif {$late} {
                 set leaf [net_driver [$clock_pin getNet]]
                 if {$leaf eq "" || [liberty_kind [$leaf getInst]] ne "is_buffer"} continue
                 set upper_input [cell_input [$leaf getInst]]
                 set fits 1
-                foreach reference $references offset $offsets {
+                foreach reference $references offset $offsets window $windows {
                     set corner [lindex $reference 0]
                     set gain [expr {[pin_arrival $corner $clock_pin] - [pin_arrival $corner $upper_input]}]
-                    if {$offset - $gain < -$aim} {
+                    if {$offset - $gain < [lindex $window 0]} {
                         set fits 0
                     }
                 }
@@ -117,7 +157,7 @@ proc balance_port_registers {registers} {
                     $clock_pin disconnect
                     $clock_pin connect [$upper_input getNet]
                     incr raised
-                } elseif {[earlier_leaf $clock_pin $references $offsets $aim]} {
+                } elseif {[earlier_leaf $clock_pin $references $offsets $windows]} {
                     incr moved
                 }
             }
@@ -139,12 +179,14 @@ proc tree_root {net} {
 
 # Moves a late register's clock pin to a neighbouring leaf net of the same
 # ungated tree, where moving up the tree would overshoot: the one within
-# 25 um whose registers' arrival leaves it closest to the mean, if that
-# brings it inside the aim.
-proc earlier_leaf {clock_pin references offsets aim} {
+# 25 um whose registers' arrival leaves it closest to the middle of its
+# windows, if that brings it inside them.
+proc earlier_leaf {clock_pin references offsets windows} {
     set own [$clock_pin getNet]
     set root [tree_root $own]
-    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+    set middles [lmap window $windows { expr {([lindex $window 0] + [lindex $window 1]) / 2.0} }]
+    set halves [lmap window $windows { expr {([lindex $window 1] - [lindex $window 0]) / 2.0} }]
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets middle $middles { expr {abs($offset - $middle)} }]]
     set best ""
     set seen {}
     foreach pin [all_registers -clock_pins] {
@@ -155,12 +197,17 @@ proc earlier_leaf {clock_pin references offsets aim} {
         dict set seen [$net getName] 1
         set driver [net_driver $net]
         if {$driver eq "" || [liberty_kind [$driver getInst]] ne "is_buffer" || ![below_root $net $root]} continue
-        set shifted [lmap reference $references offset $offsets {
+        set fits 1
+        set shifted [lmap reference $references offset $offsets middle $middles half $halves {
             set corner [lindex $reference 0]
-            expr {abs($offset + [pin_arrival $corner $iterm] - [pin_arrival $corner $clock_pin])}
+            set deviation [expr {abs($offset + [pin_arrival $corner $iterm] - [pin_arrival $corner $clock_pin] - $middle)}]
+            if {$deviation > $half} {
+                set fits 0
+            }
+            set deviation
         }]
         set shift [tcl::mathfunc::max {*}$shifted]
-        if {$shift < $worst && $shift <= $aim} {
+        if {$shift < $worst && $fits} {
             set worst $shift
             set best $net
         }
