@@ -202,3 +202,57 @@ Runs
      - 
      - 0 (44 of 220 windows)
      - 10,922 um2 of cells in a 20,295 um2 core
+   * - top, chains in bands of ten rows (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS
+     - +16.6
+     - 0
+     - +7.4
+     - 1
+     - 0
+     - 95,923 (79%, partitions and SRAMs counted)
+   * - top, the same with port registers biased 8 ps and hold first repaired at the global route, dropped (gemshorn_src_hold.rst)
+     - gemshorn_src
+     - GDS
+     - +0.5
+     - 0
+     - +9.5
+     - 1
+     - 0
+     - 96,130 (79%), 9,649 hold buffers
+   * - top, bands and port registers biased 8 ps (gemshorn_src_hold.rst)
+     - gemshorn_src
+     - GDS
+     - +0.5
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 96,043 (79%), 9,050 hold buffers
+   * - top, chains by clock gate in bands, port registers biased 8 ps, last (gemshorn_src_channel.rst, gemshorn_src_hold.rst)
+     - gemshorn_src
+     - GDS, sign-off's routed checks
+     - +6.2 (flow), +18.6 (sign-off)
+     - 0
+     - +6.5 (flow), +6.0 (sign-off)
+     - 3
+     - 0
+     - 95,753 (78%), 5,277 hold buffers, 0.2% SLVT
+   * - top, P0's and P3's inner link stages at the gap's mouth, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS
+     - not kept
+     - 
+     - not kept
+     - 7
+     - 0
+     - 
+   * - top, those link stages over their own partition, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS
+     - +1.0
+     - 0
+     - +8.9
+     - 2
+     - 0
+     - 95,665 (78%), 4,937 hold buffers; flat hold -0.3 ps

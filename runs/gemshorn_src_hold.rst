@@ -1,0 +1,252 @@
+gemshorn_src: hold padding at the top
+=====================================
+
+Hold is checked at FF with 8 ps of uncertainty and 5% derates on clock and
+data, and the flow repairs it to a 6 ps margin at placement, after the
+clock tree, after global routing and once more on the routed design. On the
+signed-off top (85fd7a3) these repairs left 11,335 hold buffers among the
+top's cells. The layout record's 10,853 were counted on the layout before
+it. Each one costs setup at SS, where a ``BUFx2`` takes about 21 ps against
+9.5 ps at FF, so the pilot inputs, with about twelve in series, bound the
+top's setup in earlier runs.
+
+Where the padding sat
+---------------------
+
+We counted the instances that the repairs name ``hold`` in ``6_final`` and
+followed each through buffers to the register, port or macro pin that it
+feeds and back to the one that drives it.
+
+.. list-table:: Hold buffers by interface
+   :header-rows: 1
+
+   * - interface
+     - signed-off top (85fd7a3)
+     - this record (706b4f7)
+   * - scan inputs (chain steps)
+     - 3,977
+     - 419
+   * - alignment macros and the registers around them
+     - 2,584
+     - 1,784
+   * - DDC inputs to their port registers
+     - 1,850
+     - 1,119
+   * - copies' outputs into the top's link stages
+     - 1,010
+     - 572
+   * - pilot inputs to their port registers
+     - 767
+     - 485
+   * - the top's link stages into the copies' pins
+     - 51
+     - 175
+   * - other
+     - 1,096
+     - 723
+   * - all
+     - 11,335
+     - 5,277
+
+.. list-table:: Hold buffers by the step that inserted them
+   :header-rows: 1
+
+   * - step
+     - signed-off top
+     - this record
+   * - repair after placement
+     - 310
+     - 473
+   * - clock tree step
+     - 5,112
+     - 3,111
+   * - global route
+     - 4,851
+     - 1,693
+   * - repair on the routed design
+     - 1,062
+     - 0 (its rounds were taken back)
+
+Causes
+------
+
+Chain order. Of the 3,907 buffers on scan inputs that come from a register,
+3,692 sat on a chain step from a flop behind one clock gate to a flop behind
+another, and none on a step between flops of the same clock net. A gated
+branch adds the gate and one or two levels of buffers, so neighbouring flops
+of two gates differ by up to about 40 ps. The stripe order of the chains
+took no notice of the gates.
+
+Padding sized on estimated wires. Each repair pads to its own estimate and
+none takes padding back. The DDC bit below collected 13 buffers from the
+clock tree step, the global route and the routed repair, and ended with
+73 ps of hold slack against the 6 ps margin. Global routing read its
+register's clock 61 ps after the reference register (derated), against 30
+ps on the placed tree and 43 ps routed. That branch runs to the north
+channel over P1, which global routing had overflowed
+(``gemshorn_src_channel.rst``).
+
+.. code-block:: text
+
+   signed-off top, FF, ddc1_data[11] to ddc_data_in[75]
+     250.8  250.8   clock network delay (propagated)
+       3.2  254.0 v ddc1_data[11] (in)
+      11.1  265.1 v hold15639/Y (BUFx3_ASAP7_75t_L)
+      ...   (12 more buffers)
+       9.2  381.5 v hold33421/Y (BUFx3_ASAP7_75t_L)
+     293.8  293.8   clock network delay (propagated)
+      73.3   slack (MET)
+
+   this record
+     236.3 ^ fft_data[180]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      12.1  253.0 v input147/Y (BUFx2_ASAP7_75t_L)
+      13.4  266.4 v hold11691/Y (BUFx4_ASAP7_75t_L)
+      ...   (4 more buffers)
+       9.8  323.4 v hold21129/Y (BUFx2_ASAP7_75t_L)
+     268.5 ^ ddc_data_in[75]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      41.4   slack (MET)
+
+Port registers against the mean. DDC and pilot inputs have a minimum
+input delay of 0 from the mean clock arrival, which the constraints take
+from the register nearest the mean. That register shares only the root
+with a port register, so the 5% derates on about 260 ps of clock cost about
+26 ps at FF before any offset. A port register balanced to the late side of
+the 25 ps window then needs its offset on top. The FFT outputs are the
+mirror case: in flat timing, where the copies' registers set the mean, the
+output registers came about 20 ps early and their hold fell to -3.3 ps
+once the chains were changed.
+
+The copies' internal clock arrival. The links into the top's stage-A
+registers are launched by the copies' egress registers, which the copies'
+timing view puts about 18 ps before the top's link registers behind their
+clock gates. After routing these paths keep a median of 66 ps of hold
+slack, so most of their padding came from the estimates as well. We left
+them to the fixes above and did not change the partition.
+
+Fixes
+-----
+
+- Stitching (``scan_stitch.tcl``, ``SCAN_BAND_ROWS``): the top's chains take
+  the flops of one clock net in a row, gate by gate, in bands of ten rows.
+- Placement: the same band order took the scan wires out of the north
+  channel over P1, so the global route no longer detours the clock branch
+  and the data wires there.
+- Clock tree (``cts_finish.tcl``, ``PORT_SKEW_BIAS`` = 8): input port
+  registers are balanced into the window from 20 ps before to 4 ps after
+  the mean of all registers, output port registers into the window from 4
+  ps before to 20 ps after it. The window against the port registers' own
+  mean stays 20 ps either side. The partition sets no bias, and its layout
+  is unchanged.
+
+Skipping hold repair at the clock tree step, so that hold is padded first
+on global routes, was tried and dropped: the global route's repair then put
+in 8,084 buffers and the total rose to 9,649.
+
+The partition's hold margin was not changed. Flat timing's three worst
+hold endpoints are FFT outputs of the top, before and after.
+
+Results
+-------
+
+Setup and hold are the flow's extracted figures at the end of the run,
+flat timing is the project's check on the flow's parasitics of both levels
+(both layouts were run the same way), and the power is the top's own cells
+at the slow corner by the flow's power report with its default activity.
+Skew and the port-register window are the project's clock check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signed-off top (85fd7a3)
+     - this record (706b4f7)
+   * - hold buffers
+     - 11,335
+     - 5,277
+   * - hold buffers ahead of a pilot register
+     - about 12
+     - 6
+   * - setup, flow
+     - +14.5 ps
+     - +6.1 ps
+   * - hold, flow
+     - +7.8 ps
+     - +6.5 ps
+   * - setup, sign-off's slack check (SS)
+     - +19.3 ps
+     - +18.6 ps
+   * - hold, sign-off's slack check (FF)
+     - +7.6 ps
+     - +6.0 ps
+   * - flat timing, setup (SS)
+     - +1.7 ps (inside each copy)
+     - +1.7 ps (inside each copy)
+   * - flat timing, hold (FF)
+     - +4.8 ps (``fft_data[154]``)
+     - +2.8 ps (``fft_data[202]``)
+   * - power of the top's cells, SS, flow estimate
+     - 74.8 mW
+     - 70.3 mW
+   * - skew through the hierarchy, SS
+     - 52.5 ps
+     - 52.3 ps
+   * - port registers on ``clk`` from their mean, worst
+     - 19.3 ps
+     - 20.6 ps (SS)
+   * - port registers from the mean of all registers, sign-off (limit 33.9)
+     - 16.7 ps
+     - 19.8 ps (``fft_data[28]``, SS)
+   * - cells of the top, SLVT share of the design
+     - 53,437, 19.0%
+     - 40,962, 19.7%
+   * - DDC port registers, hold slack at FF (median)
+     - 51.9 ps
+     - 35.2 ps
+   * - pilot port registers, setup slack at SS (median)
+     - 38.7 ps
+     - 127.3 ps
+   * - design area
+     - 96,812 um2
+     - 95,753 um2
+
+The flow's setup fell because the top's worst path is now the alignment
+buffer's ``u_align0.held`` registers at +6.1 ps, which the placement moved.
+Sign-off reads that path at +18.6 ps. The pilot and DDC inputs, which bound
+setup before, now keep 22.6 ps and 97.3 ps at the worst.
+
+Sign-off
+--------
+
+``signoff run signoff/gemshorn_src.toml --only
+macros,grid,routing,constrained,sdc,slack,clocks,electrical,corners,parasitics
+-j 4 --out build/signoff/phys_top`` on the layout of 706b4f7 (12 minutes):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 53 s
+   PASS  macros       11 of 11 items passed, 263 s
+   PASS  parasitics   3 of 3 items passed, 290 s
+   PASS  slack        54 of 54 items passed, 290 s
+   PASS  electrical   19 of 19 items passed, 290 s
+   PASS  corners      14 of 14 items passed, 290 s
+   PASS  routing      6 of 6 items passed, 354 s
+   PASS  clocks       24 of 24 items passed, 699 s
+   PASS  constrained  26 of 26 items passed, 699 s
+   PASS  sdc          30 of 30 items passed, 700 s
+
+The worst setup is ``u_align0.held[1]`` to ``u_align0.held[8]`` at SS, and
+the worst hold a chain step in ``g_lane[0].u_settings_link2`` at FF. The own
+checks that read the routed top also pass: the clock check in every mode
+and corner, flat timing, the scan shift through all 37 chains, the Vt share
+and the floorplan and scan check (31 of 31).
+
+Not done
+--------
+
+- Flat timing's hold of +2.8 ps on the FFT outputs is thin. The trunk step
+  leaves the top's registers 7.7 ps (SS) and 11.6 ps (FF) before the
+  copies', and its ``BUFx4f`` stages are too coarse to close both corners.
+- The alignment macros' paths still hold 1,784 buffers, and the links from
+  the copies 572. Neither was traced to its cause.
+- The skew figures of the signed-off top come from the own checks record
+  (2c6bb01), not from a run of the check on this build.
