@@ -138,9 +138,18 @@ Fixes
   mean stays 20 ps either side. The partition sets no bias, and its layout
   is unchanged.
 
-Skipping hold repair at the clock tree step, so that hold is padded first
-on global routes, was tried and dropped: the global route's repair then put
-in 8,084 buffers and the total rose to 9,649.
+Two more changes were tried and dropped:
+
+- Skipping hold repair at the clock tree step, so that hold is padded first
+  on global routes: the global route's repair then put in 8,084 buffers and
+  the total rose to 9,649.
+- A ``BUFx12f`` for the alignment SRAMs' own clock buffers in place of their
+  neighbouring leaf's cell. The paths into the SRAMs start from registers
+  clocked about 15 ps before the macro, which also asks for 50 ps of hold.
+  The buffers on the SRAM paths fell from 1,784 to 1,213 and the flow's
+  setup rose to +21.4 ps, but the rest of the padding moved with the new
+  placement, the total came to 5,166 and the global route's overflow to 5
+  tracks (8 after the repairs).
 
 The partition's hold margin was not changed. Flat timing's three worst
 hold endpoints are FFT outputs of the top, before and after.
@@ -246,7 +255,9 @@ Not done
 - Flat timing's hold of +2.8 ps on the FFT outputs is thin. The trunk step
   leaves the top's registers 7.7 ps (SS) and 11.6 ps (FF) before the
   copies', and its ``BUFx4f`` stages are too coarse to close both corners.
-- The alignment macros' paths still hold 1,784 buffers, and the links from
-  the copies 572. Neither was traced to its cause.
+- The alignment macros' paths still hold 1,784 buffers, most of them for
+  the macros' 50 ps of hold (above), and the links from the copies 572.
+- The counts move by a few hundred buffers a group from one placement to
+  the next, and each change was judged on one run.
 - The skew figures of the signed-off top come from the own checks record
   (2c6bb01), not from a run of the check on this build.

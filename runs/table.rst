@@ -256,3 +256,12 @@ Runs
      - 2
      - 0
      - 95,665 (78%), 4,937 hold buffers; flat hold -0.3 ps
+   * - top, last with a BUFx12f on each alignment SRAM's clock pin, dropped (gemshorn_src_hold.rst)
+     - gemshorn_src
+     - GDS
+     - +21.4
+     - 0
+     - +10.9
+     - 5
+     - 0
+     - 5,166 hold buffers
