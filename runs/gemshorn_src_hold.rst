@@ -128,9 +128,9 @@ Fixes
 
 - Stitching (``scan_stitch.tcl``, ``SCAN_BAND_ROWS``): the top's chains take
   the flops of one clock net in a row, gate by gate, in bands of ten rows.
-- Placement: the same band order took the scan wires out of the north
-  channel over P1, so the global route no longer detours the clock branch
-  and the data wires there.
+- Channel: the same band order took the scan wires out of the north
+  channel over P1, so global routing's estimates of the clock branch and
+  the data wires there no longer carry detours round an overflow.
 - Clock tree (``cts_finish.tcl``, ``PORT_SKEW_BIAS`` = 8): input port
   registers are balanced into the window from 20 ps before to 4 ps after
   the mean of all registers, output port registers into the window from 4
@@ -205,8 +205,8 @@ Skew and the port-register window are the project's clock check.
    * - port registers from the mean of all registers, sign-off (limit 33.9)
      - 16.7 ps
      - 19.8 ps (``fft_data[28]``, SS)
-   * - cells of the top, SLVT share of the design
-     - 53,437, 19.0%
+   * - cells of the top, SLVT share of the design (own Vt check)
+     - 53,429, 19.0%
      - 40,962, 19.7%
    * - DDC port registers, hold slack at FF (median)
      - 51.9 ps
