@@ -145,7 +145,10 @@ Two changes to the link stages were tried and dropped:
   registers of P0's and P3's inner edges are placed two gaps out, over the
   neighbour, and legalized into the channel beside the gap's mouth. Testing
   where the register would go, so that they stand at the mouth as the
-  comment says, raised the overflow to 7 tracks (18 after the repairs).
+  comment says, left 3 tracks at the end of the passes, but the repairs
+  then buffered the crowd at the mouth up to 560 tracks (the flow's setup
+  rose to +41.1 ps). Set back 10 um over their own partition, they left 7
+  tracks (18 after the repairs).
 - Spreading those registers back over their own partition by their pin's
   distance from the channel gave 2 tracks (4 after the repairs), but flat
   timing's hold on the FFT outputs fell to -0.3 ps and the DDC inputs' setup

@@ -241,6 +241,15 @@ Runs
    * - top, P0's and P3's inner link stages at the gap's mouth, dropped (gemshorn_src_channel.rst)
      - gemshorn_src
      - GDS
+     - +41.1
+     - 0
+     - +7.6
+     - 3 (560 after the repairs)
+     - 0
+     - 5,809 hold buffers
+   * - top, the same set back 10 um over their own partition, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS
      - not kept
      - 
      - not kept
