@@ -78,7 +78,7 @@ flops follow the same band order. A chain now crosses a channel once per
 band. The partition sets no band height and keeps its stripe order, and its
 layout came out byte for byte as before.
 
-The grouping by gate came from the hold record (``gemshorn_src_hold.rst``).
+The grouping by clock gate is there for hold (``gemshorn_src_hold.rst``).
 
 Results
 -------
