@@ -79,6 +79,9 @@ export LINK_SKIP     = clk scan_* test_mode
 export PORT_REGISTER_PORTS = ddc* pilot* fft_*
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 32 4 apb_clk 36 1
+# Each chain takes its flops gate by gate and runs east and west in turn
+# through bands of ten rows, so that it crosses a channel once a band.
+export SCAN_BAND_ROWS = 10
 
 # Clock tree
 # The tree builder clocks the top's registers and SRAMs from the port. The
@@ -93,6 +96,9 @@ export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING    = 100
 export CLOCK_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export PORT_SKEW_LIMIT        = 25
+# Input port registers are balanced into the early part of the window and
+# output port registers into the late part, 8 ps either side of the mean.
+export PORT_SKEW_BIAS         = 8
 export PORT_SKEW_SKIP         = clk apb_clk scan_* test_mode rst_n apb_rst_n mbist_start
 export PORT_SKEW_DELAY_CELL   = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
