@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a static drop map from sign-off's node voltages."""
+"""Picture and table of a static drop map from sign-off's node voltages."""
 
 import argparse
 import csv
@@ -12,17 +12,35 @@ import numpy as np
 
 
 def read_nodes(path, supply, ground, blocks):
-    xs, ys, drops, marks = [], [], [], []
+    xs, ys, drops, marks, volts, names = [], [], [], [], [], []
     with open(path, newline="") as stream:
         for row in csv.DictReader(stream):
-            volts = float(row["Voltage"])
+            volt = float(row["Voltage"])
             xs.append(float(row["X location"]))
             ys.append(float(row["Y location"]))
-            drops.append(volts if ground else supply - volts)
+            drops.append(volt if ground else supply - volt)
             marks.append(any(row["Instance"].startswith(b) for b in blocks))
+            volts.append(volt)
+            names.append((row["Instance"], row["Layer"]))
     if not drops:
         raise ValueError(f"{path} holds no nodes")
-    return np.array(xs), np.array(ys), np.array(drops), np.array(marks)
+    return np.array(xs), np.array(ys), np.array(drops), np.array(marks), np.array(volts), names
+
+
+def write_table(path, rails, supply, count):
+    # Each hardened block's node first, then the worst other nodes
+    with open(path, "w", newline="") as stream:
+        table = csv.writer(stream)
+        table.writerow(["rail", "rank", "instance", "layer", "x_um", "y_um", "voltage_v", "drop_mv", "drop_pct"])
+        for name, xs, ys, drops, marks, volts, names in rails:
+            order = np.argsort(-drops, kind="stable")
+            chosen = [index for index in order if marks[index]]
+            chosen += [index for index in order if not marks[index]][:count]
+            for rank, index in enumerate(chosen, 1):
+                instance, layer = names[index]
+                table.writerow([name, rank, instance, layer, f"{xs[index]:.3f}", f"{ys[index]:.3f}",
+                                f"{volts[index]:.6f}", f"{drops[index] * 1000:.3f}",
+                                f"{drops[index] / supply * 100:.4f}"])
 
 
 def colour(fraction):
@@ -56,6 +74,8 @@ def main():
     parser.add_argument("--block", action="append", default=[],
                         help="instance prefix of a hardened block, whose supply node is drawn large")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--table", help="CSV of the worst nodes of each rail")
+    parser.add_argument("--rows", type=int, default=25, help="nodes a rail in the table, besides the blocks'")
     args = parser.parse_args()
 
     rails = []
@@ -69,7 +89,7 @@ def main():
     worst = max(r[3].max() for r in rails)
     scale = (args.scale_mv / 1000.0) if args.scale_mv else worst
     panels = []
-    for name, xs, ys, drops, marks in rails:
+    for name, xs, ys, drops, marks, _, _ in rails:
         grid = np.full((height, width), np.nan)
         columns = (xs / args.bin).astype(int)
         rows = height - 1 - (ys / args.bin).astype(int)
@@ -90,6 +110,9 @@ def main():
     image = np.concatenate([p for panel in panels for p in (panel, gap)][:-1])
     write_png(args.out, image)
     print(f"{args.out}: {image.shape[1]} x {image.shape[0]}, top colour at {scale * 1000:.2f} mV")
+    if args.table:
+        write_table(args.table, rails, args.supply, args.rows)
+        print(f"{args.table}: worst nodes of {len(rails)} rails")
     return 0
 
 
