@@ -146,59 +146,45 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(foreach level,$(FLOW_LEVELS),$(eval \
 	$(call flow_out,$(level))/synth.inputs: build/$(level)/synth/$(level).v))
 
-# Partition views
-# Liberty is written one corner a session, because with both corners
-# loaded the fast view takes the slow clock-to-output and hides hold at
-# the top.
+# Hand-off views
+# One session a corner writes that corner's Liberty and parasitics, the
+# first also the abstract and the netlist. Liberty is written one corner a
+# session, because with both corners loaded the fast view takes the slow
+# clock-to-output and hides hold at the top. One session a mode writes the
+# mode's constraints against the built tree. The partition's views are
+# also the top's inputs.
+VIEW_MODES := func shift capture
+VIEW_STAGE_src_carrier  := $(CARRIER_VIEW_STAGE)
+VIEW_STAGE_gemshorn_src := 6_final
 CARRIER_VIEWS := $(BUILD_DIR)/src_carrier/views
 
-$(BUILD_DIR)/src_carrier/flow/views.inputs: \
-		$(call flow_results,src_carrier)/$(CARRIER_VIEW_STAGE).odb FORCE | flow-tools-check
-	@mkdir -p $(dir $@)
-	@$(stage_inputs) $(call flow_config,src_carrier) '' $@ \
+define view_rules
+$(BUILD_DIR)/$(1)/flow/views.inputs: \
+		$(call flow_results,$(1))/$(VIEW_STAGE_$(1)).odb FORCE | flow-tools-check
+	@mkdir -p $$(dir $$@)
+	@$(stage_inputs) $(call flow_config,$(1)) '' $$@ \
 		$(PROJECT_DIR) $(BUILD_DIR) \
-		$(call flow_results,src_carrier)/$(CARRIER_VIEW_STAGE).odb \
+		$(call flow_results,$(1))/$(VIEW_STAGE_$(1)).odb \
 		$(PROJECT_DIR)/flow/scripts/write_views.tcl
 
-$(CARRIER_VIEWS)/src_carrier.lef: $(BUILD_DIR)/src_carrier/flow/views.inputs
-	@mkdir -p $(CARRIER_VIEWS)
+$(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/flow/views.inputs
+	@mkdir -p $(BUILD_DIR)/$(1)/views
+	rm -f $(BUILD_DIR)/$(1)/views/$(1).spef $(BUILD_DIR)/$(1)/views/$(1).sdc
 	$(foreach corner,$(VIEW_CORNERS),\
-		$(call orfs_run,src_carrier,write_views.tcl,views_$(corner),\
-		CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE_STEM=$(CARRIER_VIEW_STAGE) \
-		VIEW_DIR=$(CARRIER_VIEWS)) &&) true
-	$(if $(filter 6_final,$(CARRIER_VIEW_STAGE)),\
-		cp $(call flow_results,src_carrier)/6_final.gds $(CARRIER_VIEWS)/src_carrier.gds && \
-		cp $(call flow_results,src_carrier)/6_final.spef $(CARRIER_VIEWS)/src_carrier.spef && \
-		cp $(call flow_results,src_carrier)/6_final.sdc $(CARRIER_VIEWS)/src_carrier.sdc)
+		$(call orfs_run,$(1),write_views.tcl,views_$(corner),\
+		CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE_STEM=$(VIEW_STAGE_$(1)) \
+		VIEW_DIR=$(BUILD_DIR)/$(1)/views) &&) true
+	$(foreach mode,$(VIEW_MODES),\
+		$(call orfs_run,$(1),write_views.tcl,views_$(mode),\
+		CORNERS=$(firstword $(VIEW_CORNERS)) VIEW_MODE=$(mode) STAGE_STEM=$(VIEW_STAGE_$(1)) \
+		VIEW_DIR=$(BUILD_DIR)/$(1)/views) &&) true
+	$(if $(filter 6_final,$(VIEW_STAGE_$(1))),\
+		cp $(call flow_results,$(1))/6_final.gds $(BUILD_DIR)/$(1)/views/$(1).gds)
 
-.PHONY: views-src_carrier
-views-src_carrier: $(CARRIER_VIEWS)/src_carrier.lef
-
-# Hand-off views of the top
-# As the partition's, with the routed GDS, the flow's parasitics and the
-# constraints beside them.
-TOP_VIEWS := $(BUILD_DIR)/gemshorn_src/views
-
-$(BUILD_DIR)/gemshorn_src/flow/views.inputs: \
-		$(call flow_results,gemshorn_src)/6_final.odb FORCE | flow-tools-check
-	@mkdir -p $(dir $@)
-	@$(stage_inputs) $(call flow_config,gemshorn_src) '' $@ \
-		$(PROJECT_DIR) $(BUILD_DIR) \
-		$(call flow_results,gemshorn_src)/6_final.odb \
-		$(PROJECT_DIR)/flow/scripts/write_views.tcl
-
-$(TOP_VIEWS)/gemshorn_src.lef: $(BUILD_DIR)/gemshorn_src/flow/views.inputs
-	@mkdir -p $(TOP_VIEWS)
-	$(foreach corner,$(VIEW_CORNERS),\
-		$(call orfs_run,gemshorn_src,write_views.tcl,views_$(corner),\
-		CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE_STEM=6_final \
-		VIEW_DIR=$(TOP_VIEWS)) &&) true
-	cp $(call flow_results,gemshorn_src)/6_final.gds $(TOP_VIEWS)/gemshorn_src.gds
-	cp $(call flow_results,gemshorn_src)/6_final.spef $(TOP_VIEWS)/gemshorn_src.spef
-	cp $(call flow_results,gemshorn_src)/6_final.sdc $(TOP_VIEWS)/gemshorn_src.sdc
-
-.PHONY: views-gemshorn_src
-views-gemshorn_src: $(TOP_VIEWS)/gemshorn_src.lef
+.PHONY: views-$(1)
+views-$(1): $(BUILD_DIR)/$(1)/views/$(1).lef
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call view_rules,$(level))))
 
 # The top's synthesis stage reads the partition views.
 $(BUILD_DIR)/gemshorn_src/flow/synth.inputs: $(CARRIER_VIEWS)/src_carrier.lef
