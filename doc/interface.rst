@@ -430,108 +430,172 @@ register file (two link stages and the partition input register).
 Register map
 ------------
 
-Addresses are byte offsets. Reads of unmapped addresses return 0 with no
-error; writes there are ignored. Fields not listed read 0.
+Addresses are byte offsets on ``apb_paddr``. Bits 1:0 are ignored, so every
+register is one 32-bit word. Reads of unmapped addresses return 0 with no
+error, and writes there are ignored, as are writes to read-only fields.
+Fields not listed read 0 and ignore writes. Carrier ``N`` (0 to 3) has its
+own block of eight registers at ``0x100 + 0x20 N``, so carrier 2's ``DEPTH``
+is at 0x144.
 
 .. list-table::
    :header-rows: 1
 
    * - address
-     - name
+     - register
      - bits
+     - field
      - access
      - reset
-     - description
+     - behaviour
    * - 0x000
      - ``ID``
      - 31:0
+     - 
      - RO
      - 0x47530002
      - identification
    * - 0x004
      - ``CONTROL``
      - 3:0
+     - ``enable``
      - RW
      - 0
-     - ``enable[N]``: carrier N enabled
+     - Bit ``N`` enables carrier ``N``. A rising bit starts the carrier with
+       its ``STEP``, ``DEPTH``, ``OFFSET`` and ``ALIGN`` and clears its
+       ``SLIPS``. Writes are ignored while ``BIST.busy`` is 1, and every bit
+       is cleared when a BIST run starts.
    * - 
      - 
      - 8
-     - W1
+     - ``bist_start``
+     - W, reads 0
      - 0
-     - ``bist_start``: writing 1 starts memory BIST; reads 0
+     - Writing 1 starts memory BIST of all 16 macros and clears every
+       ``enable`` bit, whatever the same write gives them. Written during a
+       run, it starts the run again.
    * - 0x008
      - ``BIST``
      - 0
+     - ``busy``
      - RO
      - 0
-     - ``busy``: BIST running
+     - a BIST run is in progress
    * - 
      - 
      - 1
+     - ``done``
      - RO
      - 0
-     - ``done``: the last BIST run has finished
+     - the last run has finished; cleared when a run starts
    * - 
      - 
      - 2
+     - ``fail``
      - RO
      - 0
-     - ``fail``: the last BIST run found a fault
+     - the last run found a fault; valid with ``done``
    * - 0x100 + 0x20 N
      - ``STEP``
      - 24:0
+     - 
      - RW
      - 0x1000000
-     - nominal step (1.24 unsigned)
+     - nominal step, unsigned with 24 fraction bits; taken when the carrier
+       starts
    * - 0x104 + 0x20 N
      - ``DEPTH``
      - 8:0
+     - 
      - RW
      - 64
-     - history depth, used clamped to 56 to 448
+     - history depth in samples, used clamped to 56 to 448; taken when the
+       carrier starts
    * - 0x108 + 0x20 N
      - ``OFFSET``
      - 23:0
+     - 
      - RW
      - 0
-     - layer 1 phase offset
+     - layer 1 phase offset, a fraction of a sample in 24 bits; taken when
+       the carrier starts
    * - 0x10C + 0x20 N
      - ``ALIGN``
      - 9:0
+     - 
      - RW
      - 0
-     - alignment delay ``D`` in cycles, used clamped to 767
+     - alignment delay ``D`` in cycles, used clamped to 767; taken when the
+       carrier starts
    * - 0x110 + 0x20 N
      - ``GAIN``
-     - 4:0, 12:8
+     - 4:0
+     - ``kp``
      - RW
-     - 8, 16
-     - ``kp``, ``ki`` (right shifts)
+     - 8
+     - proportional gain as a right shift, used live
+   * - 
+     - 
+     - 12:8
+     - ``ki``
+     - RW
+     - 16
+     - integral gain as a right shift, used live
    * - 0x114 + 0x20 N
      - ``JUMP``
      - 9:0
-     - W, RO
+     - 
+     - RW
      - 0
-     - a write issues a jump of the signed value; reads the last value written
+     - A write issues a window jump of the signed value, which a disabled
+       carrier ignores. A read returns the last value written.
    * - 0x118 + 0x20 N
      - ``FLAGS``
-     - 4:0
+     - 0
+     - history overflow
      - W1C
      - 0
-     - sticky: 0 history overflow, 1 underflow, 2 jump dropped, 3 alignment
-       overflow, 4 slip seen
+     - Sticky event flags. Writing 1 clears a flag. They are not cleared
+       when the carrier starts.
+   * - 
+     - 
+     - 1
+     - underflow
+     - W1C
+     - 0
+     - 
+   * - 
+     - 
+     - 2
+     - jump dropped
+     - W1C
+     - 0
+     - 
+   * - 
+     - 
+     - 3
+     - alignment overflow
+     - W1C
+     - 0
+     - 
+   * - 
+     - 
+     - 4
+     - slip seen
+     - W1C
+     - 0
+     - 
    * - 0x11C + 0x20 N
      - ``SLIPS``
      - 15:0
+     - 
      - RO
      - 0
-     - slips since the last start, wrapping
+     - slips since the carrier last started, wrapping from 65535 to 0
 
-Settings are taken by the partition at the enable's rising edge (``STEP``,
-``DEPTH``, ``OFFSET``, ``ALIGN``), or live (``GAIN``, ``JUMP``). Writing a
-start-time setting while the carrier runs has no effect until the carrier is
-next enabled.
+Every register is cleared by ``rst_n`` and none by ``apb_rst_n``. A setting
+that is taken when the carrier starts can be written at any time, but a
+write while the carrier runs has no effect until the carrier is next
+enabled.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -539,12 +603,14 @@ Where requests meet
 - A ``FLAGS`` write of 1 and a flag event in the same cycle: the flag is set
   afterwards (the event wins).
 - ``SLIPS`` read and a slip in the same cycle: the read returns the count
-  before that slip. A start clears the count; a slip in the start cycle
+  before that slip. A start clears the count, and a slip in the start cycle
   cannot happen.
 - ``CONTROL`` write and a BIST start: writing ``bist_start`` clears every
   ``enable`` bit in the same write, whatever the written enable bits are.
-  While ``busy``, writes to ``enable`` are ignored. After BIST the carriers
-  stay disabled.
+  A rising edge on ``mbist_start`` clears them too. While ``busy``, writes
+  to ``enable`` are ignored. After BIST the carriers stay disabled.
+- A BIST start while a run is busy, from the register or the port, starts
+  every macro's test again and clears ``done`` and ``fail``.
 - A jump command while a jump or re-centre is pending is ignored and sets
   flag 2. An overflow found while a jump is pending waits until the jump
   has applied or been refused.
