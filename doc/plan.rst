@@ -23,14 +23,20 @@ Levels and size
      - module
      - instances
      - macros
+     - synthesized cells, first plan
+     - synthesized cells, signed off
    * - ``src_carrier``
      - ``src_carrier``
      - ``u_carrier0`` to ``u_carrier3``, copies 2 and 3 mirrored about the y axis
      - 2 x ``fakeram7_64x256`` (history, one per layer)
+     - 70,000
+     - 61,938
    * - ``gemshorn_src``
      - ``gemshorn_src``
      - top
      - 8 x ``fakeram_256x64`` (alignment, one per stream), 4 x ``src_carrier``
+     - 25,000
+     - 24,048
 
 A lane computes one output sample of one layer per cycle, and a tick is one
 output sample of both layers. ``LANES`` is a parameter of ``src_carrier``
@@ -40,7 +46,9 @@ layers at 983.04 Msps need. A third lane adds no throughput, because the
 output slot carries one tick a cycle. We keep ``LANES`` at 2 and correct the
 planned cell count from the first synthesis instead. Only a partition over
 the sign-off capacity of about 110,000 synthesized cells would take it to 1.
-The RTL implements ``LANES`` = 2.
+The RTL implements ``LANES`` = 2. The signed-off cell counts are those of
+the whole sign-off runs (the partition on 4f7b10c, the top on 85fd7a3), so
+the partition uses 56% of that capacity.
 
 Clocks, modes and resets
 ------------------------
@@ -269,8 +277,11 @@ flag and restarts its alignment state instead of sending stale samples.
 Floorplan
 ---------
 
-The first sizes use 0.12 um2 per synthesized cell and are recomputed from
-each synthesis in runs/.
+The first plan assumed 70,000 cells of 0.12 um2 a partition, a 182 x 99 um
+partition and an 892 x 119 um die. The sizes below are those of the
+signed-off layouts, derived from the measured cells. Every flop is swapped
+for its scan flop before the core is sized, so the 64% holds for the cells
+that are placed.
 
 .. list-table::
    :header-rows: 1
@@ -278,18 +289,43 @@ each synthesis in runs/.
    * - item
      - derivation
      - figure
+   * - partition cells and macros
+     - 61,938 synthesized cells, 9,901 um2 after the scan swap (0.160 um2
+       a cell), and 2 x 1,556 um2 of history macros
+     - 13,013 um2
    * - partition core
-     - (70,000 x 0.12 um2 + 2 x 1,556 um2 of macros) / 0.64
-     - about 18,000 um2, 182 x 99 um
-   * - centre region
-     - 8 macros of 702 um2 and most of the top's 25,000 cells
-     - about 131 x 99 um
-   * - channels
-     - north and south 10 um, 5 um between blocks
-     - never over 10 um
+     - 13,013 / 0.64 at an aspect ratio of 0.55 (the outline's 7.5 : 1)
+     - 192.24 x 105.57 um, 20,295 um2
+   * - partition
+     - core with 1.08 um on each side
+     - 194.43 x 107.91 um, 20,981 um2
+   * - die height
+     - partition plus two 10 um channels, in whole rows, less two tracks of
+       play for the partitions' track alignment
+     - 127.71 um
+   * - centre width
+     - two banks of 2 x 16.72 + 20 um of macros, with 20 um for rows beside
+       and between them (126.4 um by area at 64%, 150.1 um by the aspect
+       ratio)
+     - 166.9 um
    * - die
-     - 4 x 182 + 131 + 4 x 5 + margins wide, 99 + 2 x 10 high
-     - about 892 x 119 um (7.5 : 1)
+     - 4 x 194.43 + 166.9 + 6 x 5 wide
+     - 974.65 x 127.71 um (7.63 : 1), 124,472 um2
+   * - channels
+     - partitions on the track grid of their pins
+     - 9.89 um south, 9.91 um north, 4.96 to 5.03 um between blocks and at
+       the ends
+
+The partition's cells and core are those of its floorplan step in the
+signed-off build, and the outline is from the top's placement record
+(``runs/gemshorn_src_placement.rst``). The alignment macros' banks set the
+centre's width, so the die is 7.63 : 1 rather than 7.5. A narrower centre
+would leave no row in the 20 um channel between the banks, because rows
+are cut 2.16 um around every macro and pieces under 14 um, which would get
+no tap, are dropped. The 5 um gaps hold no rows for the same reason.
+
+The partitions sit at x = 4.99, 204.43, 575.80 and 775.19 um, 9.89 um
+above the die's south edge, with copies 2 and 3 mirrored (``FN``).
 
 From west to east the row is P0, P1, centre, P2, P3. Data flows from each
 partition's outer edge to its inner edge, which faces the centre. In a
@@ -310,6 +346,19 @@ south channel, and their settings along the north channel, in two register
 stages so that no wire is longer than 250 um. A partition routes on M1 to M6
 and the top on M1 to M7. Over a partition only M7 is free to the top, so
 horizontal top wiring stays in the channels.
+
+Bump lattice
+~~~~~~~~~~~~
+
+Bumps are 16 um pads on a 50 um lattice, placed to fit the most whole pads
+inside the die and centred. Across 974.65 um, 20 columns fit
+(19 x 50 + 16 = 966 um) with 4.32 um margins, at x = 12.33 + 50 i um. Across
+127.71 um, 3 rows fit (116 um) with 5.86 um margins, at y = 13.86, 63.86
+and 113.86 um. That gives 60 bumps, 30 a rail, with the bump in column i
+and row j on VDD when i + j is even. On the virus run the top draws
+390.7 mW at 0.7 V (the top's whole sign-off run, 85fd7a3), so each rail
+carries 558 mA, 18.6 mA a bump on average, and 670 mA at 1.2 times the
+virus.
 
 Power grid and IR drop
 ----------------------
@@ -343,19 +392,71 @@ Clock trees
 
 Each partition's ``clk`` pin sits at the middle of its north edge. Its tree
 is bounded to 60 ps of skew, and the SRAM clock pins hang on the register
-tree rather than on a separate macro tree. The top's ``clk`` pin is at the
-middle of the die's north edge. A trunk in the north channel reaches the
-four partition pins with matched delay and taps the centre tree, whose
-insertion delay is matched to a partition's pin arrival plus its internal
-insertion, so skew through the hierarchy stays within 120 ps.
+tree rather than on a separate macro tree. Each history macro is taken off
+the net before the tree is built and gets a buffer of its own beside the
+leaf buffer of its nearest register, because on that leaf itself the macro
+pin's load made 36 registers 34 ps late.
+
+At the top the tree builder clocks only the top's own registers and SRAMs
+from the ``clk`` pin at the middle of the die's north edge. The partition
+pins are fed by a trunk of placed ``BUFx16f`` buffers along the middle of
+the north channel: a root buffer beside the port, two repeaters, a split
+halfway between P0 and P1 (and between P2 and P3), and a leaf above each
+partition pin. Every pin sees the same five stages over about 385 um of
+wire. A partition's registers lie about 232 ps (SS) behind its pin, so the
+trunk step puts ``BUFx4f`` delay stages between the port and the centre
+tree for as long as one more would shrink the gap between the top's
+registers and the partitions' at the worse corner.
 
 Port budgets count from the mean clock arrival at the port registers, and
 sign-off holds those registers to about 30 ps of their mean. A partition
 tree that meets its 60 ps bound could still put the ingress registers at the
 outer edge 60 ps away from the egress and pilot registers at the inner edge.
 The port registers of each level are therefore balanced as one group, within
-25 ps of their mean arrival at every corner. ``apb_clk`` enters on the west
-edge and feeds only the bridge.
+25 ps of their mean arrival at every corner. An early port register gets a
+buffer on its clock pin, and a late one moves up to its leaf buffer's input
+or to a neighbouring leaf. ``apb_clk`` enters on the west edge and feeds
+only the bridge.
+
+.. list-table:: Clock trees as built (SS unless stated)
+   :header-rows: 1
+
+   * - figure
+     - built
+     - limit
+     - run
+   * - partition, mean arrival at the registers
+     - 231 ps (SS), 170 ps (TT), 137 ps (FF)
+     - 
+     - partition's whole sign-off run (4f7b10c)
+   * - partition skew
+     - 20.4 ps
+     - 60 ps
+     - as above
+   * - partition port registers from their mean
+     - 10.2 ps
+     - 25 ps
+     - as above
+   * - top, partition pins
+     - 207.7 to 215.2 ps (SS), 133.9 to 140.4 ps (FF)
+     - 
+     - own clock check on the routed top (2c6bb01)
+   * - top, registers through the hierarchy
+     - 423.0 to 475.5 ps (SS), 251.8 to 290.0 ps (FF)
+     - 
+     - as above
+   * - skew through the hierarchy
+     - 52.5 ps (SS), 38.2 ps (FF)
+     - 120 ps
+     - as above
+   * - top port registers on ``clk`` from their mean
+     - 19.3 ps
+     - 25 ps
+     - as above
+   * - ``apb_clk``, skew and port registers
+     - 9.7 ps, 5.2 ps
+     - 120 ps, 25 ps
+     - as above
 
 Timing budgets
 --------------
@@ -386,6 +487,43 @@ Setup is checked at SS (0.63 V, 100 C) with 5% OCV and 20 ps of
 uncertainty, hold at SS and FF with 8 ps. Every partition port other than the
 clock and the test controls is registered on both sides of the boundary, so
 a boundary path is one register to one register over a short wire.
+
+Drop split as built
+-------------------
+
+The specification's 3% per rail at 1.2 times the virus power is 2.5% at
+the virus itself, shared as 1.9% for the top and 0.6% inside a partition.
+Sign-off's whole runs measured the split as follows. The partition's
+figures hold in every copy because each copy draws the same power, and the
+top's are at the copies' supply pins, which is where the two levels meet.
+
+.. list-table:: Static drop on the virus run, 0.7 V at TT
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - ``gemshorn_src``
+     - 1.9%
+     - 1.50% (10.49 mV), ``u_carrier2``
+     - 1.39% (9.71 mV), ``u_carrier0``
+     - top's whole sign-off run (85fd7a3)
+   * - ``src_carrier``
+     - 0.6%
+     - 0.22% (1.53 mV)
+     - 0.21% (1.49 mV)
+     - partition's whole sign-off run (4f7b10c)
+   * - sum
+     - 2.5%
+     - 1.72%
+     - 1.60%
+     - 
+
+The top's own cells drop at most 1.07% (VDD) and 1.03% (VSS). The SRAM
+power behind these figures is the views' placeholder plus the
+specification's additions, so they are estimates.
 
 Test
 ----
