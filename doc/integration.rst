@@ -430,7 +430,11 @@ gives one set of rules for every corner, so the three files differ only in
 rounding. The top's SPEF holds the top's nets, and each copy takes the
 partition's SPEF under its instance name. The constraints are each mode's
 as signed off, written out as plain SDC against the routed tree, with the
-port drivers and loads. The drop comes from sign-off's own power and drop
+port drivers and loads. Each budget names one port register near the mean
+arrival as its reference, and the one chosen in the hand-off session can
+differ from sign-off's. On the top the two choices arrive 0.2 ps apart on
+``clk`` and 2.7 ps apart on ``apb_clk`` at SS (a timing session of the
+routed top with the hand-off SDC, 85fd7a3's layout). The drop comes from sign-off's own power and drop
 checks on each workload (``make ir-map-LEVEL`` runs both), and each node
 table lists every partition copy's supply node and the 25 worst other
 nodes of each rail, with instance, layer, position, voltage and drop.
