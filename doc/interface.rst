@@ -453,7 +453,7 @@ is at 0x144.
      - 
      - RO
      - 0x47530002
-     - identification
+     - Identification.
    * - 0x004
      - ``CONTROL``
      - 3:0
@@ -479,67 +479,67 @@ is at 0x144.
      - ``busy``
      - RO
      - 0
-     - a BIST run is in progress
+     - A BIST run is in progress.
    * - 
      - 
      - 1
      - ``done``
      - RO
      - 0
-     - the last run has finished; cleared when a run starts
+     - The last run has finished. Cleared when a run starts.
    * - 
      - 
      - 2
      - ``fail``
      - RO
      - 0
-     - the last run found a fault; valid with ``done``
+     - The last run found a fault. Valid with ``done``.
    * - 0x100 + 0x20 N
      - ``STEP``
      - 24:0
      - 
      - RW
      - 0x1000000
-     - nominal step, unsigned with 24 fraction bits; taken when the carrier
-       starts
+     - Nominal step, unsigned with 24 fraction bits. Taken when the
+       carrier starts.
    * - 0x104 + 0x20 N
      - ``DEPTH``
      - 8:0
      - 
      - RW
      - 64
-     - history depth in samples, used clamped to 56 to 448; taken when the
-       carrier starts
+     - History depth in samples, used clamped to 56 to 448. Taken when the
+       carrier starts.
    * - 0x108 + 0x20 N
      - ``OFFSET``
      - 23:0
      - 
      - RW
      - 0
-     - layer 1 phase offset, a fraction of a sample in 24 bits; taken when
-       the carrier starts
+     - Layer 1 phase offset, a fraction of a sample in 24 bits. Taken when
+       the carrier starts.
    * - 0x10C + 0x20 N
      - ``ALIGN``
      - 9:0
      - 
      - RW
      - 0
-     - alignment delay ``D`` in cycles, used clamped to 767; taken when the
-       carrier starts
+     - Alignment delay ``D`` in cycles, used clamped to 767. Taken when the
+       carrier starts.
    * - 0x110 + 0x20 N
      - ``GAIN``
      - 4:0
      - ``kp``
      - RW
      - 8
-     - proportional gain as a right shift, used live
+     - Proportional gain as a right shift, used live.
    * - 
      - 
      - 12:8
      - ``ki``
      - RW
      - 16
-     - integral gain as a right shift, used live
+     - Integral gain as a right shift, used live.
    * - 0x114 + 0x20 N
      - ``JUMP``
      - 9:0
@@ -590,7 +590,7 @@ is at 0x144.
      - 
      - RO
      - 0
-     - slips since the carrier last started, wrapping from 65535 to 0
+     - Slips since the carrier last started, wrapping from 65535 to 0.
 
 Every register is cleared by ``rst_n`` and none by ``apb_rst_n``. A setting
 that is taken when the carrier starts can be written at any time, but a
