@@ -54,7 +54,7 @@ endef
 FORCE:
 
 help:
-	@echo "make [all] | synth-LEVEL | final-LEVEL | views-LEVEL | bench | equiv-LEVEL | early-LEVEL | routed-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff"
+	@echo "make [all] | synth-LEVEL | final-LEVEL | views-LEVEL | ir-map-LEVEL | bench | equiv-LEVEL | early-LEVEL | routed-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff"
 
 # Synthesis
 define synth_rules
@@ -194,23 +194,85 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
 
 # Drop maps
-# Pictures of a sign-off run's node voltages on both rails, the worst node
-# in each square. IR_MAP_RUN is the folder that holds the runs by level,
-# and IR_MAP_SCALE_MV sets the drop of the top colour, for maps that are
-# compared.
-IR_MAP_RUN ?= $(BUILD)/signoff
+# Sign-off's own power and drop checks on each routed level, on the bench's
+# virus run and on its sustained workload, each run in a folder of its own
+# (build/signoff/WORKLOAD/LEVEL). scripts/ir_map.py then draws the worst
+# node in each square of both rails and lists the worst nodes, beside the
+# level's views, because a run empties its folder. A run is redone only
+# when its stamp moves. IR_MAP_SCALE_MV sets the drop of the top colour,
+# for maps that are compared.
+DROP_WORKLOADS = virus workload
+DROP_DIR = $(BUILD)/signoff
 IR_MAP_BIN_src_carrier = 1.0
 IR_MAP_BIN_gemshorn_src = 1.5
 
-define ir_map_rules
-.PHONY: ir-map-$(1)
-ir-map-$(1):
-	python3 scripts/ir_map.py --csv $$(IR_MAP_RUN)/$(1)/ir/VDD.voltage.csv \
-	    --csv $$(IR_MAP_RUN)/$(1)/ir/VSS.voltage.csv --block u_carrier \
+DROP_CONFIG_virus_src_carrier = signoff/src_carrier.toml
+DROP_CONFIG_workload_src_carrier = signoff/src_carrier.workload.toml
+DROP_CONFIG_virus_gemshorn_src = $(DROP_DIR)/virus/gemshorn_src.toml
+DROP_CONFIG_workload_gemshorn_src = signoff/gemshorn_src.workload.toml
+
+# The layout, netlist, constraints, RTL, bench and macro models that a run
+# reads, and the configurations with what they include
+DROP_FILES_src_carrier = signoff/src_carrier.limits.toml
+DROP_FILES_gemshorn_src = signoff/gemshorn_src.limits.toml signoff/gemshorn_src.bumps.toml \
+	$(CARRIER_VIEW_LEF) $(CARRIER_VIEW_SLOW) $(CARRIER_VIEWS)/src_carrier_typ.lib \
+	$(CARRIER_VIEWS)/src_carrier_fast.lib $(CARRIER_VIEWS)/src_carrier.gds
+drop_files = signoff/$(1).toml signoff/$(1).workload.toml $(DROP_FILES_$(1)) \
+	$(design_json_$(1)) $(RTL_$(1)) $(BENCH_INPUTS_$(1)) $(wildcard tb/models/*.sv) \
+	$(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/flow/results/6_final.def \
+	$(wildcard constraints/$(1)*.sdc)
+
+# Copies' power
+# A copy draws the power of the partition's whole sign-off run on the same
+# GDS, and a run of power and drop alone does not count as one. So the top's
+# virus run reads its configuration with the figure of the partition's virus
+# run added. On the workload the figure is written in the top's
+# configuration, and the run stops when the partition's workload run no
+# longer gives it.
+$(foreach workload,$(DROP_WORKLOADS),$(eval \
+$(DROP_DIR)/$(workload)/src_carrier.mw: $(DROP_DIR)/$(workload)/src_carrier.done ; \
+	python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["figures"]["power_mw"], 2))' \
+	    $(DROP_DIR)/$(workload)/src_carrier/report.json > $$@))
+
+DROP_COPIES_virus_gemshorn_src = $(DROP_DIR)/virus/src_carrier.mw
+DROP_COPIES_workload_gemshorn_src = $(DROP_DIR)/workload/src_carrier.mw
+
+$(DROP_DIR)/virus/gemshorn_src.toml: $(DROP_DIR)/virus/src_carrier.mw
+	{ echo 'include = ["signoff/gemshorn_src.toml"]'; echo; echo '[power]'; \
+	  echo "macro_mw.src_carrier = $$(cat $<)"; } > $@
+
+$(DROP_DIR)/workload/gemshorn_src.done: private DROP_BEFORE = \
+	grep -qx "macro_mw.src_carrier = $$(cat $(DROP_DIR)/workload/src_carrier.mw)" \
+	    $(DROP_CONFIG_workload_gemshorn_src) || { echo "$(DROP_CONFIG_workload_gemshorn_src)" \
+	    "gives each copy another figure than the partition's workload run, $$(cat $(DROP_DIR)/workload/src_carrier.mw) mW"; exit 1; };
+
+define drop_rules
+$(DROP_DIR)/$(2)/$(1).inputs: $$(DROP_CONFIG_$(2)_$(1)) $$(DROP_COPIES_$(2)_$(1)) FORCE
+	$$(call stamp,$$@,$$(DROP_CONFIG_$(2)_$(1)) $$(DROP_COPIES_$(2)_$(1)) $$(call drop_files,$(1)),$(2))
+
+$(DROP_DIR)/$(2)/$(1).done: $(DROP_DIR)/$(2)/$(1).inputs
+	rm -f $$@
+	$$(DROP_BEFORE) signoff run $$(DROP_CONFIG_$(2)_$(1)) --only power,ir -j $(SIGNOFF_CORES) --out $(DROP_DIR)/$(2)/$(1)
+	touch $$@
+
+$(DROP_DIR)/$(2)/$(1).map.inputs: $(DROP_DIR)/$(2)/$(1).done FORCE
+	$$(call stamp,$$@,$(DROP_DIR)/$(2)/$(1)/ir/VDD.voltage.csv $(DROP_DIR)/$(2)/$(1)/ir/VSS.voltage.csv scripts/ir_map.py,$$(IR_MAP_BIN_$(1)) $$(IR_MAP_SCALE_MV))
+
+$(BUILD)/$(1)/views/$(1)_ir_$(2).png: $(DROP_DIR)/$(2)/$(1).map.inputs
+	@mkdir -p $$(dir $$@)
+	python3 scripts/ir_map.py --csv $(DROP_DIR)/$(2)/$(1)/ir/VDD.voltage.csv \
+	    --csv $(DROP_DIR)/$(2)/$(1)/ir/VSS.voltage.csv --block u_carrier \
 	    --bin $$(IR_MAP_BIN_$(1)) $$(if $$(IR_MAP_SCALE_MV),--scale-mv $$(IR_MAP_SCALE_MV)) \
-	    --out $$(IR_MAP_RUN)/$(1)/ir_map.png
+	    --out $$@ --table $(BUILD)/$(1)/views/$(1)_ir_$(2).csv
+
+.PHONY: ir-map-$(2)-$(1)
+ir-map-$(2)-$(1): $(BUILD)/$(1)/views/$(1)_ir_$(2).png
 endef
-$(foreach level,$(LEVELS),$(eval $(call ir_map_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach workload,$(DROP_WORKLOADS),\
+	$(eval $(call drop_rules,$(level),$(workload)))))
+
+.PHONY: $(foreach level,$(LEVELS),ir-map-$(level))
+$(foreach level,$(LEVELS),$(eval ir-map-$(level): $(foreach workload,$(DROP_WORKLOADS),ir-map-$(workload)-$(level))))
 
 # Floorplan and scan targets on the placed level
 .PHONY: check-floorplan-src_carrier check-floorplan-gemshorn_src
@@ -259,12 +321,14 @@ bump-sources: $(BUMP_SOURCES)
 SIGNOFF_CHECKS = check-floorplan-src_carrier check-floorplan-gemshorn_src own-checks
 
 # Hand-off views
-# Both levels to GDS, with LEF, one Liberty a corner, netlist, parasitics
-# and constraints in build/LEVEL/views.
+# Both levels to GDS, with LEF, Liberty and parasitics a corner, netlist,
+# constraints a mode, and the drop maps and node tables of both workloads
+# in build/LEVEL/views.
 .PHONY: all
 all:
 	$(MAKE) synth-src_carrier final-src_carrier views-src_carrier
 	$(MAKE) synth-gemshorn_src final-gemshorn_src views-gemshorn_src
+	$(MAKE) ir-map-src_carrier ir-map-gemshorn_src
 
 .PHONY: signoff
 signoff: all

@@ -411,16 +411,16 @@ partition's are given for a flat look inside the copies.
      - ``LEVEL/views/LEVEL.MODE.sdc``
      - ``views-LEVEL``
    * - drop map, virus
-     - ``signoff/virus/LEVEL/ir_map.png``
+     - ``LEVEL/views/LEVEL_ir_virus.png``
      - ``ir-map-virus-LEVEL``
    * - worst nodes, virus
-     - ``signoff/virus/LEVEL/ir_nodes.csv``
+     - ``LEVEL/views/LEVEL_ir_virus.csv``
      - ``ir-map-virus-LEVEL``
    * - drop map, sustained workload
-     - ``signoff/workload/LEVEL/ir_map.png``
+     - ``LEVEL/views/LEVEL_ir_workload.png``
      - ``ir-map-workload-LEVEL``
    * - worst nodes, sustained workload
-     - ``signoff/workload/LEVEL/ir_nodes.csv``
+     - ``LEVEL/views/LEVEL_ir_workload.csv``
      - ``ir-map-workload-LEVEL``
 
 The Liberty models carry the clock's insertion delay in their arcs and
@@ -434,7 +434,11 @@ port drivers and loads. Each budget names one port register near the mean
 arrival as its reference, and the one chosen in the hand-off session can
 differ from sign-off's. On the top the two choices arrive 0.2 ps apart on
 ``clk`` and 2.7 ps apart on ``apb_clk`` at SS (a timing session of the
-routed top with the hand-off SDC, 85fd7a3's layout). The drop comes from sign-off's own power and drop
-checks on each workload (``make ir-map-LEVEL`` runs both), and each node
-table lists every partition copy's supply node and the 25 worst other
-nodes of each rail, with instance, layer, position, voltage and drop.
+routed top with the hand-off SDC, 85fd7a3's layout).
+
+The drop comes from sign-off's own power and drop checks on each workload,
+run in ``build/signoff/WORKLOAD/LEVEL`` (``make ir-map-LEVEL`` runs both).
+The top's virus run gives each copy the power of the partition's virus
+run. Each node table lists every partition copy's supply node and the 25
+worst other nodes of each rail, with instance, layer, position, voltage
+and drop.
