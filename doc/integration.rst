@@ -23,10 +23,10 @@ Outline and pins
 The block is a rectangle of 974.65 x 127.71 um (124,472 um2). Signals are
 routed on M1 to M7, and M8 and M9 carry only the supply meshes. The LEF
 blocks every layer from M1 to M9 over the whole outline, so chip wiring
-goes around the block. The partitions sit in a row
-from west to east (P0, P1, centre, P2, P3), and the centre holds the SRAM
-banks and the top's logic. Pins on the north and south edges are on M5,
-those on the west edge on M4, and the east edge has none.
+goes around the block. The partitions sit in a row from west to east (P0,
+P1, centre, P2, P3), and the centre holds the SRAM banks and the top's
+logic. Pins on the north and south edges are on M5, those on the west edge
+on M4, and the east edge has none.
 
 .. list-table:: Pins by edge, positions along the edge from the west or south corner
    :header-rows: 1
