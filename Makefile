@@ -54,7 +54,7 @@ endef
 FORCE:
 
 help:
-	@echo "make [all] | synth-LEVEL | final-LEVEL | views-LEVEL | ir-map-LEVEL | bench | equiv-LEVEL | early-LEVEL | routed-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff"
+	@echo "make [all] | views | synth-LEVEL | final-LEVEL | views-LEVEL | ir-map-LEVEL | bench | equiv-LEVEL | early-LEVEL | routed-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff"
 
 # Synthesis
 define synth_rules
@@ -315,25 +315,32 @@ bump-sources: $(BUMP_SOURCES)
 	cp $(BUMP_SOURCES) signoff/gemshorn_src.bumps.toml
 
 # Sign-off
-# Every level from a clean checkout to GDS, the partition first, then the
-# sign-off command on each level and the project's own checks. Each miss
-# that may stand is listed in signoff/pending.
+# Every level from a clean checkout to GDS and its views, the partition
+# first, then the sign-off command on each level, with its figures written
+# to runs/signoff.csv, and the project's own checks. Each miss that may
+# stand is listed in signoff/pending. SIGNOFF_ARGS=--release applies the
+# release bars.
 SIGNOFF_CHECKS = check-floorplan-src_carrier check-floorplan-gemshorn_src own-checks
+SIGNOFF_JOBS = 8
+SIGNOFF_ARGS ?=
 
 # Hand-off views
-# Both levels to GDS, with LEF, Liberty and parasitics a corner, netlist,
-# constraints a mode, and the drop maps and node tables of both workloads
-# in build/LEVEL/views.
-.PHONY: all
-all:
+# Both levels to GDS, with LEF, Liberty and parasitics a corner, netlist and
+# constraints a mode in build/LEVEL/views; make all adds the drop maps and
+# node tables of both workloads.
+.PHONY: views
+views:
 	$(MAKE) synth-src_carrier final-src_carrier views-src_carrier
 	$(MAKE) synth-gemshorn_src final-gemshorn_src views-gemshorn_src
+
+.PHONY: all
+all: views
 	$(MAKE) ir-map-src_carrier ir-map-gemshorn_src
 
 .PHONY: signoff
-signoff: all
+signoff: views
 	status=0; \
-	signoff run signoff/src_carrier.toml || status=1; \
-	signoff run signoff/gemshorn_src.toml || status=1; \
+	signoff run signoff/src_carrier.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/gemshorn_src.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
