@@ -71,6 +71,7 @@
       "+test=align",
       "+test=settings",
       "+test=bist",
+      "+test=bist_fault",
       "+test=jump",
       "+test=jump_edges",
       "+test=flags",

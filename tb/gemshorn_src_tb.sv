@@ -813,6 +813,45 @@ module gemshorn_src_tb;
     read_check(ADDR_CONTROL);
   endtask
 
+  task automatic wait_bist_done();
+    int guard = 0;
+    while (!mbist_done && guard < 60000) begin
+      wait_cycles(1);
+      guard++;
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic check_bist_fail_bit(input string run);
+    bit [31:0] value;
+    read_register(ADDR_BIST, value);
+    if (value[2:0] != 3'b110)
+      model.fail($sformatf("BIST reads 0x%08h after the %s run over a faulty macro", value, run));
+  endtask
+
+  // BIST over macros with faults put in by their models in this run, first
+  // from the port and then from the register. Each run has exactly one
+  // faulty macro, so its unit alone must carry the fail to mbist_fail and to
+  // the register. The models switch faults at 5 us.
+  task automatic test_bist_fault();
+    real switch_ns = 5000.0;
+    model.bist_fault = 1;
+
+    @(negedge clk);
+    mbist_start = 1;
+    model.bist_port_start();
+    wait_cycles(40);
+    mbist_start = 0;
+    wait_bist_done();
+    check_bist_fail_bit("port");
+    if ($realtime >= switch_ns) model.fail("the first faulty BIST run ended after +fault_switch_ns");
+
+    while ($realtime < switch_ns) wait_cycles(100);
+    write_register(ADDR_CONTROL, 32'h100);
+    wait_bist_done();
+    check_bist_fail_bit("register");
+  endtask
+
   task automatic test_jump();
     // Full rate at a step of exactly 1 holds the lag at depth + 1, so a jump
     // J lands with a new lag of depth + 1 - J and a new target of depth - J.
@@ -1260,6 +1299,7 @@ module gemshorn_src_tb;
       "align": test_align();
       "settings": test_settings();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "jump": test_jump();
       "reset": test_reset();
       "random": test_random();

@@ -560,8 +560,9 @@ package gs_model_pkg;
     longint    bist_start_first;
     longint    bist_start_last;
     bit        bist_done_expected;
+    bit        bist_fault;
     bit        bist_done_last;
-    bit [1:0]  bist_record [RECORD_DEPTH];
+    bit [2:0]  bist_record [RECORD_DEPTH];
     longint    bist_record_cycle [RECORD_DEPTH];
 
     int        verbose;
@@ -587,6 +588,7 @@ package gs_model_pkg;
       bist_window = 0;
       bist_from_port = 0;
       bist_done_expected = 0;
+      bist_fault = 0;
       bist_done_last = 0;
       bist_start_first = 0;
       bist_start_last = -1;
@@ -856,7 +858,8 @@ package gs_model_pkg;
         write_optional = 0;
         write_open = 0;
       end
-      bist_record[cycle % RECORD_DEPTH] = {bist_busy, bist_done_expected && !bist_busy};
+      bist_record[cycle % RECORD_DEPTH] = {bist_done_expected && !bist_busy && bist_fault, bist_busy,
+                                           bist_done_expected && !bist_busy};
       bist_record_cycle[cycle % RECORD_DEPTH] = cycle;
       cycle++;
     endfunction
@@ -890,12 +893,14 @@ package gs_model_pkg;
 
     // A port start is timed to the cycle. A start from the register lands
     // somewhere in its write's window, so the rise is bounded by that window.
-    // mbist_fail never rises with fault-free macros.
+    // mbist_fail never rises with fault-free macros. With a fault that the
+    // bench has put into a macro (bist_fault), it is set with mbist_done.
     function void check_bist(bit done, bit fail_out, bit check);
       bit settled = check && cycle >= reset_fall + RESET_SETTLE;
       bit starting = bist_window && (bist_start_last < 0 || cycle <= bist_start_last + RESET_SETTLE);
       longint age = cycle - bist_start_first;
-      if (settled && fail_out) fail("mbist_fail is set with fault-free macros");
+      if (settled && !bist_fault && fail_out) fail("mbist_fail is set with fault-free macros");
+      if (settled && bist_fault && done && !fail_out) fail("mbist_fail is clear after a run over a faulty macro");
 
       if (settled && bist_from_port) begin
         bit expected = age < BIST_PORT_FALL ? bist_done_expected : age >= BIST_PORT_CYCLES;
@@ -944,11 +949,11 @@ package gs_model_pkg;
       end
       if (word == ADDR_BIST) begin
         bit found = 0;
-        if (value[31:2] != 0) fail($sformatf("BIST reads 0x%08h", value));
+        if (value[31:3] != 0) fail($sformatf("BIST reads 0x%08h", value));
         for (longint c = first - 4; c <= last + 4; c++) begin
           int index = int'(c % RECORD_DEPTH);
           if (c < 0 || bist_record_cycle[index] != c) continue;
-          if (value[1:0] == {bist_record[index][0], bist_record[index][1]}) found = 1;
+          if (value[2:0] == {bist_record[index][2], bist_record[index][0], bist_record[index][1]}) found = 1;
         end
         if (!found) fail($sformatf("BIST reads 0x%08h", value));
         return;
