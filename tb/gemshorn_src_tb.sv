@@ -286,9 +286,13 @@ module gemshorn_src_tb;
   bit        access_active;
   longint    apb_edges;
   longint    apb_reset_fall_edge;
+  longint    apb_reset_rise_edge;
   realtime   rst_fall_time;
   realtime   rst_rise_time;
   int        error_responses;
+  longint    setup_edge;
+  longint    ready_edge;
+  longint    shortest_access;
 
   initial begin
     access_id = 0;
@@ -296,9 +300,13 @@ module gemshorn_src_tb;
     access_active = 0;
     apb_edges = 0;
     apb_reset_fall_edge = -100;
+    apb_reset_rise_edge = -100;
     rst_fall_time = 0;
     rst_rise_time = 0;
     error_responses = 0;
+    setup_edge = -1;
+    ready_edge = -1;
+    shortest_access = -1;
   end
 
   always @(negedge rst_n) rst_fall_time = $realtime;
@@ -307,6 +315,7 @@ module gemshorn_src_tb;
     apb_reset_fall_edge = apb_edges;
     if (access_active) apb_abort = 1;
   end
+  always @(posedge apb_rst_n) apb_reset_rise_edge = apb_edges;
 
   // bus-side checks: outputs read at the falling edge, judged with the
   // control values that the next rising edge samples
@@ -369,6 +378,7 @@ module gemshorn_src_tb;
     apb_paddr = addr;
     apb_pwdata = wdata;
     start_time = $realtime;
+    setup_edge = apb_edges + 1;
     bridge_in_reset = !rst_n && ($realtime - rst_fall_time > 3.0 * APB_PERIOD_NS);
     core_reset_seen = !rst_n || ($realtime - rst_rise_time < 4.0 * APB_PERIOD_NS);
 
@@ -402,6 +412,7 @@ module gemshorn_src_tb;
       end
     end
     last = model.cycle;
+    ready_edge = apb_edges + 1;
     rdata = apb_prdata;
     error = apb_pslverr;
     @(negedge apb_clk);
@@ -411,6 +422,9 @@ module gemshorn_src_tb;
     done = 1;
 
     if (!rst_n) core_reset_seen = 1;
+    if (!core_reset_seen && setup_edge > apb_reset_rise_edge + 2 &&
+        (shortest_access < 0 || ready_edge - setup_edge < shortest_access))
+      shortest_access = ready_edge - setup_edge;
     if (error) begin
       error_responses++;
       if (!core_reset_seen)
@@ -1142,6 +1156,37 @@ module gemshorn_src_tb;
     read_check(ADDR_CONTROL);
   endtask
 
+  // An access whose setup phase falls in the first or the second apb_clk
+  // edge after apb_rst_n rises. The bridge is held in reset through the
+  // second edge by its synchronizer, so it can take the access at the third
+  // edge at the earliest and then needs at least a plain access's length.
+  task automatic access_after_apb_release(input int first_edge, input bit write, input bit [11:0] addr,
+                                          input bit [31:0] value);
+    bit [31:0] rdata;
+    bit        error;
+    bit        done;
+    longint    release_edge;
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 0;
+    wait_apb(4);
+    #(first_edge == 1 ? 1.0 : 6.0);
+    apb_rst_n = 1;
+    release_edge = apb_edges;
+    apb_access(write, addr, value, rdata, error, done);
+    if (setup_edge != release_edge + first_edge)
+      model.fail($sformatf("the access after the APB reset was set up at edge %0d of the release, not %0d",
+                           setup_edge - release_edge, first_edge));
+    if (!done || error)
+      model.fail($sformatf("the access set up at edge %0d after the APB reset did not complete cleanly",
+                           first_edge));
+    if (shortest_access < 0)
+      model.fail("no plain access was timed before the APB reset");
+    else if (ready_edge < release_edge + 3 + shortest_access)
+      model.fail($sformatf("the access set up at edge %0d after the APB reset completed at edge %0d, before %0d",
+                           first_edge, ready_edge - release_edge, 3 + shortest_access));
+  endtask
+
   task automatic test_reset();
     bit [31:0] rdata;
     bit        error;
@@ -1225,6 +1270,13 @@ module gemshorn_src_tb;
       apb_reset_during_access(1, k, ADDR_CONTROL, 32'h0);
     end
     read_everything();
+
+    // accesses set up in the first two edges after the bus reset ends
+    for (int first_edge = 1; first_edge <= 2; first_edge++) begin
+      access_after_apb_release(first_edge, 1, carrier_addr(first_edge, REG_OFFSET), 32'h2A_0000 + 32'(first_edge));
+      read_check(carrier_addr(first_edge, REG_OFFSET));
+      access_after_apb_release(first_edge, 0, carrier_addr(first_edge, REG_OFFSET), 0);
+    end
 
     // traffic again after all that
     configure(2, 25'h100_0800, 9'd40, 24'h40_0000, 10'd6);
