@@ -49,6 +49,7 @@
       "+test=latency",
       "+test=jump",
       "+test=overflow",
+      "+test=lag_peak",
       "+test=enable",
       "+test=reset",
       "+test=bist",

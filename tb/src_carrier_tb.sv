@@ -257,13 +257,13 @@ module src_carrier_tb;
     string message;
     if (!model.known) return;
 
-    // The BIST length is the design's own choice within bounds
+    // BIST length as the specification gives it
     if (model.bist_running && mbist_done === 1'b1) begin
       message = model.bist_done_seen();
       if (message != "") fail(message);
       $display("BIST finished after %0d cycles", model.last_bist_cycles);
     end
-    if (model.bist_overdue()) fail($sformatf("BIST has not finished after %0d cycles", BIST_MAX_CYCLES));
+    if (model.bist_overdue()) fail($sformatf("BIST has not finished after %0d cycles", BIST_CYCLES));
 
     message = port_mismatch();
     if (message != "") begin
@@ -799,6 +799,46 @@ module src_carrier_tb;
     $display("overflow: %0d overflows, %0d re-centres, %0d slips", model.overflows, model.recentres, model.slips);
   endtask
 
+  // Highest lag, as in the specification's example: depth 448, step 0 and
+  // a sample in every cycle. A jump of 0 registered in cycle c, where the
+  // lag first reaches 481, is refused at the tick of c + 12 with a new lag
+  // of 494, and its re-centre applies at the tick of c + 25 at a lag of 506,
+  // reading the moved positions. The next overflow is found in c + 46. The
+  // outputs are compared with the model in every cycle on the way.
+  task automatic test_lag_peak();
+    longint jump_cycle;
+
+    reset_partition(RESET_CYCLES);
+    valid_mode = VALID_FULL;
+    pilots(0, 0, 0, 0);
+    for (int round = 0; round < 2; round++) begin
+      stop_carrier(2);
+      start_carrier(0, 448, rng.range(0, 32'hFFFFFF));
+      run_until_lag(LAG_MAX, 600);
+      send_jump(0);
+      run(1);
+      if (model.pending != PENDING_JUMP || model.lag() != LAG_MAX + 2)
+        fail("the jump was not taken in the cycle where the lag reached 481");
+      jump_cycle = model.pending_from;
+      run(30);
+      if (model.last_jump_cycle != jump_cycle + JUMP_DELAY || model.last_jump_lag != 494 ||
+          model.last_jump_accepted)
+        fail($sformatf("jump decided in cycle c + %0d at lag %0d (%s), expected c + 12 at 494 and refused",
+                       model.last_jump_cycle - jump_cycle, model.last_jump_lag,
+                       model.last_jump_accepted ? "taken" : "refused"));
+      if (model.last_recentre_cycle != jump_cycle + 25 || model.last_recentre_lag != LAG_PEAK ||
+          model.lag_peak != LAG_PEAK)
+        fail($sformatf("re-centre applied in cycle c + %0d at lag %0d, peak %0d, expected c + 25 at %0d",
+                       model.last_recentre_cycle - jump_cycle, model.last_recentre_lag, model.lag_peak,
+                       LAG_PEAK));
+      run(30);
+      if (model.last_overflow_cycle != jump_cycle + 46)
+        fail($sformatf("the next overflow was found in cycle c + %0d, expected c + 46",
+                       model.last_overflow_cycle - jump_cycle));
+    end
+    $display("lag peak: %0d", model.lag_peak);
+  endtask
+
   task automatic test_enable();
     int off_lengths [7] = '{1, 2, 3, 5, 9, 16, 17};
     int depths [7] = '{0, 55, 56, 57, 447, 448, 511};
@@ -1223,6 +1263,7 @@ module src_carrier_tb;
       "latency": test_latency();
       "jump": test_jump();
       "overflow": test_overflow();
+      "lag_peak": test_lag_peak();
       "enable": test_enable();
       "reset": test_reset();
       "bist": test_bist();

@@ -24,10 +24,15 @@ package src_model_pkg;
   localparam int STEP_DELAY = 4;
   localparam int JUMP_DELAY = 12;
 
-  // Memory BIST length bounds. March C- needs 10 operations on each of the
-  // 64 words, and the specification leaves the exact count to the design.
-  localparam int BIST_MIN_CYCLES = 640;
+  // Memory BIST length. A start sampled at the end of cycle c gives
+  // mbist_done in cycle c + 647, so 646 cycles after the cycle that holds
+  // the registered start. The longer bound only limits the bench's waits.
+  localparam int BIST_CYCLES = 646;
   localparam int BIST_MAX_CYCLES = 4096;
+
+  // Highest lag in any enabled cycle, reached when a jump refused above 480
+  // arms its re-centre a cycle late
+  localparam int LAG_PEAK = 506;
 
   localparam longint STEP_MAX = (64'sd1 <<< 25) - 1;
   localparam longint FRAC_ONE = 64'sd1 <<< 24;
@@ -258,6 +263,10 @@ package src_model_pkg;
     longint recentres;
     longint starts;
     longint last_bist_cycles;
+    longint lag_peak;
+    longint last_overflow_cycle;
+    longint last_recentre_cycle;
+    longint last_recentre_lag;
 
     // Last jump decision
     longint last_jump_cycle;
@@ -287,6 +296,10 @@ package src_model_pkg;
       recentres = 0;
       starts = 0;
       last_bist_cycles = 0;
+      lag_peak = 0;
+      last_overflow_cycle = -1;
+      last_recentre_cycle = -1;
+      last_recentre_lag = 0;
       last_jump_cycle = -1;
       last_jump_lag = 0;
       last_jump_target = 0;
@@ -428,6 +441,7 @@ package src_model_pkg;
         if (depth < DEPTH_MIN) depth = DEPTH_MIN;
         if (depth > DEPTH_MAX) depth = DEPTH_MAX;
         target = depth;
+        lag_peak = 0;
         // The start also clears the loop pipeline, so updates in flight are lost
         step_due_cycle.delete();
         step_due_value.delete();
@@ -442,11 +456,14 @@ package src_model_pkg;
 
         lag_now = samples - pos[0];
         tick = lag_now > target;
+        if (lag_now > lag_peak) lag_peak = lag_now;
+        if (lag_now > LAG_PEAK) flag($sformatf("lag %0d, above the highest reachable %0d", lag_now, LAG_PEAK));
 
         // History overflow, which yields to a jump command in the same cycle
         if (pending_before == PENDING_NONE && !r.cfg_jump_valid && lag_now > LAG_MAX) begin
           next.sts_overflow = 1'b1;
           overflows++;
+          last_overflow_cycle = cycle;
           pending = PENDING_RECENTRE;
           pending_amount = lag_now - depth;
           pending_from = cycle;
@@ -516,6 +533,7 @@ package src_model_pkg;
                 end else begin
                   next.sts_overflow = 1'b1;
                   overflows++;
+                  last_overflow_cycle = cycle;
                 end
                 pending = PENDING_RECENTRE;
                 pending_amount = samples_after - pos[0] - depth;
@@ -529,6 +547,8 @@ package src_model_pkg;
               target = depth;
               pending = PENDING_NONE;
               recentres++;
+              last_recentre_cycle = cycle;
+              last_recentre_lag = lag_now;
             end
           end
 
@@ -564,7 +584,7 @@ package src_model_pkg;
     function string bist_done_seen();
       if (!bist_running) return "mbist_done rose with no BIST running";
       // bist_age counts cycles after the start cycle; the rise shows one later
-      if (bist_age + 1 < BIST_MIN_CYCLES) return $sformatf("BIST finished after %0d cycles, under %0d", bist_age + 1, BIST_MIN_CYCLES);
+      if (bist_age + 1 != BIST_CYCLES) return $sformatf("BIST finished after %0d cycles, not %0d", bist_age + 1, BIST_CYCLES);
       last_bist_cycles = bist_age + 1;
       bist_running = 1'b0;
       bist_done = 1'b1;
@@ -573,7 +593,7 @@ package src_model_pkg;
     endfunction
 
     function bit bist_overdue();
-      return bist_running && bist_age + 1 > BIST_MAX_CYCLES;
+      return bist_running && bist_age + 1 > BIST_CYCLES;
     endfunction
 
     function src_carrier_model copy();
@@ -619,6 +639,10 @@ package src_model_pkg;
       copy.recentres = recentres;
       copy.starts = starts;
       copy.last_bist_cycles = last_bist_cycles;
+      copy.lag_peak = lag_peak;
+      copy.last_overflow_cycle = last_overflow_cycle;
+      copy.last_recentre_cycle = last_recentre_cycle;
+      copy.last_recentre_lag = last_recentre_lag;
       copy.last_jump_cycle = last_jump_cycle;
       copy.last_jump_lag = last_jump_lag;
       copy.last_jump_target = last_jump_target;
