@@ -919,6 +919,83 @@ module gemshorn_src_tb;
     write_register(carrier_addr(2, REG_JUMP), 32'(10'(-100)));
     wait_cycles(800);
     read_everything();
+    lag_peak();
+  endtask
+
+  task automatic settle_carrier(input int n);
+    for (int k = 0; k < 400 && model.guesses(n) > 1; k++) wait_cycles(1);
+    if (model.guesses(n) > 1) model.fail($sformatf("carrier %0d: %0d timing guesses left", n, model.guesses(n)));
+  endtask
+
+  // Highest lag, as in the specification's example: carrier 1 at depth 448
+  // and step 0 has its lag held at 480 with the input stopped, and a jump of
+  // 0 is written. The input resumes so that the first new sample brings the
+  // lag to 481 in the cycle that registers the jump, which is then refused
+  // at a new lag of 494, and its re-centre applies at a lag of 506. The
+  // landing cycle of the write is not known to the bench, so the resume
+  // moves by a cycle each try until the model, once it has pinned the
+  // landing down, shows that case.
+  task automatic lag_peak();
+    int  resume = 6;
+    int  tries = 0;
+    bit  hit = 0;
+    enable_carriers(4'h0);
+    all_traffic(IDLE);
+    configure(1, 25'h0, 9'd448, 24'h12_3456, 10'd0);
+    enable_carriers(4'h2);
+    set_traffic(1, FULL);
+    wait_cycles(500);
+    for (int attempt = 0; attempt < 16 && !hit; attempt++) begin
+      src_model_pkg::src_carrier_model core;
+      longint dropped;
+
+      // lag 480 with nothing pending
+      set_traffic(1, FULL);
+      wait_cycles(40);
+      set_traffic(1, IDLE);
+      settle_carrier(1);
+      wait_cycles(30);
+      core = model.lead(1).part.core;
+      pattern[1].delete();
+      for (longint k = core.lag(); k < src_model_pkg::LAG_MAX; k++) pattern[1].push_back(1'b1);
+      set_traffic(1, PATTERN);
+      while (pattern[1].size() > 0) wait_cycles(1);
+      wait_cycles(4);
+      set_traffic(1, IDLE);
+      core = model.lead(1).part.core;
+      if (core.lag() != src_model_pkg::LAG_MAX || core.pending != src_model_pkg::PENDING_NONE)
+        model.fail($sformatf("carrier 1: lag %0d before the jump, not %0d with nothing pending", core.lag(), src_model_pkg::LAG_MAX));
+      dropped = core.dropped;
+      tries++;
+
+      fork
+        write_register(carrier_addr(1, REG_JUMP), 32'h0);
+        begin
+          wait (apb_psel);
+          @(posedge apb_clk);
+          wait_cycles(resume);
+          set_traffic(1, FULL);
+        end
+      join
+      wait_cycles(60);
+      settle_carrier(1);
+      core = model.lead(1).part.core;
+      if (core.dropped != dropped) begin
+        resume++;
+      end else if (core.last_jump_lag == 494 && !core.last_jump_accepted) begin
+        hit = 1;
+      end else begin
+        resume--;
+      end
+      set_traffic(1, IDLE);
+    end
+    if (!hit)
+      model.fail("carrier 1: no try registered its jump in the cycle where the lag reached 481");
+    else if (model.lead(1).part.core.lag_peak != src_model_pkg::LAG_PEAK)
+      model.fail($sformatf("carrier 1: lag peak %0d", model.lead(1).part.core.lag_peak));
+    else
+      $display("lag peak: %0d, reached on try %0d", model.lead(1).part.core.lag_peak, tries);
+    read_check(carrier_addr(1, REG_FLAGS));
   endtask
 
   function automatic bit flags_raised(bit [4:0] mask);

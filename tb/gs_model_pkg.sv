@@ -11,11 +11,11 @@ package gs_model_pkg;
   localparam int RESET_SETTLE = 8;
   localparam int BIST_MAX_CYCLES = 40000;
 
-  // BIST timing as built, which the specification leaves open. The 256-word
-  // alignment macros take 2560 March C- operations, and the start
-  // synchronizer, the request and result stages add the rest. Counts run from
-  // the cycle in which the bench raises mbist_start, or in which a CONTROL
-  // write lands in the register file.
+  // BIST timing at the top, as the specification gives it. mbist_done falls
+  // 4 cycles and rises 2572 cycles after a rising edge of mbist_start is
+  // sampled, counted from the cycle in which the bench raises the port, and
+  // rises 2570 cycles after the cycle in which the register file takes the
+  // CONTROL write.
   localparam int BIST_PORT_FALL = 4;
   localparam int BIST_PORT_CYCLES = 2572;
   localparam int BIST_WRITE_CYCLES = 2570;
