@@ -25,10 +25,17 @@ module src_window_checks (
     end
   end
 
-  // The select registers have no reset and hold X until the partition's
-  // first cycle out of reset, so unknown cycles are left out.
+  // The select registers have no reset and load in every cycle, so the
+  // check starts at the second edge. Until the partition's first cycle out
+  // of reset a four-state simulation can still hold them at X, and such
+  // cycles are left out.
+  int edges;
+
+  initial edges = 0;
+
   always @(posedge clk) begin
-    if (!$isunknown({low_select, high_select, offset_select, ahead})) begin
+    if (edges < 2) edges++;
+    if (edges >= 2 && !$isunknown({low_select, high_select, offset_select, ahead})) begin
       assert ($onehot(offset_select) && first_bit >= 0 && first_bit + 192 <= 512)
         else $error("window tap read from bit %0d with offset select %08b, outside the 512 window bits",
                     first_bit, offset_select);
