@@ -858,7 +858,7 @@ module gemshorn_src_tb;
     mbist_start = 0;
     wait_bist_done();
     check_bist_fail_bit("port");
-    if ($realtime >= switch_ns) model.fail("the first faulty BIST run ended after +fault_switch_ns");
+    if ($realtime >= switch_ns) model.fail("the first faulty BIST run ended after the models switched faults");
 
     while ($realtime < switch_ns) wait_cycles(100);
     write_register(ADDR_CONTROL, 32'h100);
