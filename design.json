@@ -59,6 +59,7 @@
     "files": [
       "tb/src_model_pkg.sv",
       "tb/gs_model_pkg.sv",
+      "tb/src_window_checks.sv",
       "tb/gemshorn_src_tb.sv"
     ],
     "inc": [],
@@ -71,6 +72,7 @@
       "+test=align",
       "+test=settings",
       "+test=bist",
+      "+test=bist_fault",
       "+test=jump",
       "+test=jump_edges",
       "+test=flags",

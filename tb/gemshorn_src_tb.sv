@@ -286,9 +286,13 @@ module gemshorn_src_tb;
   bit        access_active;
   longint    apb_edges;
   longint    apb_reset_fall_edge;
+  longint    apb_reset_rise_edge;
   realtime   rst_fall_time;
   realtime   rst_rise_time;
   int        error_responses;
+  longint    setup_edge;
+  longint    ready_edge;
+  longint    shortest_access;
 
   initial begin
     access_id = 0;
@@ -296,9 +300,13 @@ module gemshorn_src_tb;
     access_active = 0;
     apb_edges = 0;
     apb_reset_fall_edge = -100;
+    apb_reset_rise_edge = -100;
     rst_fall_time = 0;
     rst_rise_time = 0;
     error_responses = 0;
+    setup_edge = -1;
+    ready_edge = -1;
+    shortest_access = -1;
   end
 
   always @(negedge rst_n) rst_fall_time = $realtime;
@@ -307,6 +315,7 @@ module gemshorn_src_tb;
     apb_reset_fall_edge = apb_edges;
     if (access_active) apb_abort = 1;
   end
+  always @(posedge apb_rst_n) apb_reset_rise_edge = apb_edges;
 
   // bus-side checks: outputs read at the falling edge, judged with the
   // control values that the next rising edge samples
@@ -369,6 +378,7 @@ module gemshorn_src_tb;
     apb_paddr = addr;
     apb_pwdata = wdata;
     start_time = $realtime;
+    setup_edge = apb_edges + 1;
     bridge_in_reset = !rst_n && ($realtime - rst_fall_time > 3.0 * APB_PERIOD_NS);
     core_reset_seen = !rst_n || ($realtime - rst_rise_time < 4.0 * APB_PERIOD_NS);
 
@@ -402,6 +412,7 @@ module gemshorn_src_tb;
       end
     end
     last = model.cycle;
+    ready_edge = apb_edges + 1;
     rdata = apb_prdata;
     error = apb_pslverr;
     @(negedge apb_clk);
@@ -411,6 +422,9 @@ module gemshorn_src_tb;
     done = 1;
 
     if (!rst_n) core_reset_seen = 1;
+    if (!core_reset_seen && setup_edge > apb_reset_rise_edge + 2 &&
+        (shortest_access < 0 || ready_edge - setup_edge < shortest_access))
+      shortest_access = ready_edge - setup_edge;
     if (error) begin
       error_responses++;
       if (!core_reset_seen)
@@ -813,6 +827,45 @@ module gemshorn_src_tb;
     read_check(ADDR_CONTROL);
   endtask
 
+  task automatic wait_bist_done();
+    int guard = 0;
+    while (!mbist_done && guard < 60000) begin
+      wait_cycles(1);
+      guard++;
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic check_bist_fail_bit(input string run);
+    bit [31:0] value;
+    read_register(ADDR_BIST, value);
+    if (value[2:0] != 3'b110)
+      model.fail($sformatf("BIST reads 0x%08h after the %s run over a faulty macro", value, run));
+  endtask
+
+  // BIST over macros with faults put in by their models in this run, first
+  // from the port and then from the register. Each run has exactly one
+  // faulty macro, so its unit alone must carry the fail to mbist_fail and to
+  // the register. The models switch faults at 5 us.
+  task automatic test_bist_fault();
+    real switch_ns = 5000.0;
+    model.bist_fault = 1;
+
+    @(negedge clk);
+    mbist_start = 1;
+    model.bist_port_start();
+    wait_cycles(40);
+    mbist_start = 0;
+    wait_bist_done();
+    check_bist_fail_bit("port");
+    if ($realtime >= switch_ns) model.fail("the first faulty BIST run ended after the models switched faults");
+
+    while ($realtime < switch_ns) wait_cycles(100);
+    write_register(ADDR_CONTROL, 32'h100);
+    wait_bist_done();
+    check_bist_fail_bit("register");
+  endtask
+
   task automatic test_jump();
     // Full rate at a step of exactly 1 holds the lag at depth + 1, so a jump
     // J lands with a new lag of depth + 1 - J and a new target of depth - J.
@@ -866,6 +919,83 @@ module gemshorn_src_tb;
     write_register(carrier_addr(2, REG_JUMP), 32'(10'(-100)));
     wait_cycles(800);
     read_everything();
+    lag_peak();
+  endtask
+
+  task automatic settle_carrier(input int n);
+    for (int k = 0; k < 400 && model.guesses(n) > 1; k++) wait_cycles(1);
+    if (model.guesses(n) > 1) model.fail($sformatf("carrier %0d: %0d timing guesses left", n, model.guesses(n)));
+  endtask
+
+  // Highest lag, as in the specification's example: carrier 1 at depth 448
+  // and step 0 has its lag held at 480 with the input stopped, and a jump of
+  // 0 is written. The input resumes so that the first new sample brings the
+  // lag to 481 in the cycle that registers the jump, which is then refused
+  // at a new lag of 494, and its re-centre applies at a lag of 506. The
+  // landing cycle of the write is not known to the bench, so the resume
+  // moves by a cycle each try until the model, once it has pinned the
+  // landing down, shows that case.
+  task automatic lag_peak();
+    int  resume = 6;
+    int  tries = 0;
+    bit  hit = 0;
+    enable_carriers(4'h0);
+    all_traffic(IDLE);
+    configure(1, 25'h0, 9'd448, 24'h12_3456, 10'd0);
+    enable_carriers(4'h2);
+    set_traffic(1, FULL);
+    wait_cycles(500);
+    for (int attempt = 0; attempt < 16 && !hit; attempt++) begin
+      src_model_pkg::src_carrier_model core;
+      longint dropped;
+
+      // lag 480 with nothing pending
+      set_traffic(1, FULL);
+      wait_cycles(40);
+      set_traffic(1, IDLE);
+      settle_carrier(1);
+      wait_cycles(30);
+      core = model.lead(1).part.core;
+      pattern[1].delete();
+      for (longint k = core.lag(); k < src_model_pkg::LAG_MAX; k++) pattern[1].push_back(1'b1);
+      set_traffic(1, PATTERN);
+      while (pattern[1].size() > 0) wait_cycles(1);
+      wait_cycles(4);
+      set_traffic(1, IDLE);
+      core = model.lead(1).part.core;
+      if (core.lag() != src_model_pkg::LAG_MAX || core.pending != src_model_pkg::PENDING_NONE)
+        model.fail($sformatf("carrier 1: lag %0d before the jump, not %0d with nothing pending", core.lag(), src_model_pkg::LAG_MAX));
+      dropped = core.dropped;
+      tries++;
+
+      fork
+        write_register(carrier_addr(1, REG_JUMP), 32'h0);
+        begin
+          wait (apb_psel);
+          @(posedge apb_clk);
+          wait_cycles(resume);
+          set_traffic(1, FULL);
+        end
+      join
+      wait_cycles(60);
+      settle_carrier(1);
+      core = model.lead(1).part.core;
+      if (core.dropped != dropped) begin
+        resume++;
+      end else if (core.last_jump_lag == 494 && !core.last_jump_accepted) begin
+        hit = 1;
+      end else begin
+        resume--;
+      end
+      set_traffic(1, IDLE);
+    end
+    if (!hit)
+      model.fail("carrier 1: no try registered its jump in the cycle where the lag reached 481");
+    else if (model.lead(1).part.core.lag_peak != src_model_pkg::LAG_PEAK)
+      model.fail($sformatf("carrier 1: lag peak %0d", model.lead(1).part.core.lag_peak));
+    else
+      $display("lag peak: %0d, reached on try %0d", model.lead(1).part.core.lag_peak, tries);
+    read_check(carrier_addr(1, REG_FLAGS));
   endtask
 
   function automatic bit flags_raised(bit [4:0] mask);
@@ -1103,6 +1233,37 @@ module gemshorn_src_tb;
     read_check(ADDR_CONTROL);
   endtask
 
+  // An access whose setup phase falls in the first or the second apb_clk
+  // edge after apb_rst_n rises. The bridge is held in reset through the
+  // second edge by its synchronizer, so it can take the access at the third
+  // edge at the earliest and then needs at least a plain access's length.
+  task automatic access_after_apb_release(input int first_edge, input bit write, input bit [11:0] addr,
+                                          input bit [31:0] value);
+    bit [31:0] rdata;
+    bit        error;
+    bit        done;
+    longint    release_edge;
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 0;
+    wait_apb(4);
+    #(first_edge == 1 ? 1.0 : 6.0);
+    apb_rst_n = 1;
+    release_edge = apb_edges;
+    apb_access(write, addr, value, rdata, error, done);
+    if (setup_edge != release_edge + first_edge)
+      model.fail($sformatf("the access after the APB reset was set up at edge %0d of the release, not %0d",
+                           setup_edge - release_edge, first_edge));
+    if (!done || error)
+      model.fail($sformatf("the access set up at edge %0d after the APB reset did not complete cleanly",
+                           first_edge));
+    if (shortest_access < 0)
+      model.fail("no plain access was timed before the APB reset");
+    else if (ready_edge < release_edge + 3 + shortest_access)
+      model.fail($sformatf("the access set up at edge %0d after the APB reset completed at edge %0d, before %0d",
+                           first_edge, ready_edge - release_edge, 3 + shortest_access));
+  endtask
+
   task automatic test_reset();
     bit [31:0] rdata;
     bit        error;
@@ -1187,6 +1348,13 @@ module gemshorn_src_tb;
     end
     read_everything();
 
+    // accesses set up in the first two edges after the bus reset ends
+    for (int first_edge = 1; first_edge <= 2; first_edge++) begin
+      access_after_apb_release(first_edge, 1, carrier_addr(first_edge, REG_OFFSET), 32'h2A_0000 + 32'(first_edge));
+      read_check(carrier_addr(first_edge, REG_OFFSET));
+      access_after_apb_release(first_edge, 0, carrier_addr(first_edge, REG_OFFSET), 0);
+    end
+
     // traffic again after all that
     configure(2, 25'h100_0800, 9'd40, 24'h40_0000, 10'd6);
     enable_carriers(4'hF);
@@ -1260,6 +1428,7 @@ module gemshorn_src_tb;
       "align": test_align();
       "settings": test_settings();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "jump": test_jump();
       "reset": test_reset();
       "random": test_random();
