@@ -76,6 +76,9 @@ export PLACE_DENSITY = 0.60
 # moved (top_links.tcl), so that they follow those registers' places.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_links.tcl
 export LINK_SKIP     = clk scan_* test_mode
+# Stage A registers at the gaps' mouths stand this far apart along the
+# channel before legalization (top_links.tcl).
+export LINK_MOUTH_PITCH = 0.25
 export PORT_REGISTER_PORTS = ddc* pilot* fft_*
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 32 4 apb_clk 36 1

@@ -64,38 +64,84 @@ set partitions [lmap inst [$block getInsts] {
 set gap [expr {int($::env(CHANNEL_BETWEEN) * $dbu)}]
 set north_channel [expr {([$die yMax] + [lindex [lsort -integer [lmap p $partitions { [$p getBBox] yMax }]] end]) / 2}]
 set south_channel [expr {([$die yMin] + [lindex [lsort -integer [lmap p $partitions { [$p getBBox] yMin }]] 0]) / 2}]
+
+# The nearest edge of a pin, and the partition across it. The test looks
+# where stage A would go, two gaps out: the gaps come out of the track
+# grid a few nm above or below CHANNEL_BETWEEN, and a test one gap out
+# missed the neighbour of P0 and P3.
+proc pin_edge {partition pin partitions gap} {
+    set box [$partition getBBox]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    set edges [list \
+        [list north [expr {[$box yMax] - $pin_y}]] [list south [expr {$pin_y - [$box yMin]}]] \
+        [list east [expr {[$box xMax] - $pin_x}]] [list west [expr {$pin_x - [$box xMin]}]]]
+    set edge [lindex [lsort -integer -index 1 $edges] 0 0]
+    set blocked 0
+    if {$edge in {east west}} {
+        set reach [expr {$edge eq "east" ? 2 * $gap : -2 * $gap}]
+        foreach other $partitions {
+            set other_box [$other getBBox]
+            if {$other ne $partition && $pin_x + $reach > [$other_box xMin]
+                && $pin_x + $reach < [$other_box xMax]} {
+                set blocked 1
+            }
+        }
+    }
+    list $edge $blocked
+}
+
+# Stage A registers at a gap's mouth stand in a row along the channel's
+# middle, from the gap towards the centre, the pin nearest the channel
+# first. Put on one spot, the legalizer heaped them round the mouth, where
+# the gap's wires come out, and the repairs' buffers overflowed it by
+# hundreds of tracks.
+set mouth_pitch [expr {int($::env(LINK_MOUTH_PITCH) * $dbu)}]
+set mouth {}
+foreach partition $partitions {
+    set box [$partition getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set queues {north {} south {}}
+    foreach pin [$partition getITerms] {
+        set term [$pin getMTerm]
+        if {[$pin getNet] eq "NULL" || [$term getSigType] in {POWER GROUND}
+            || [matches_any [$term getName] $::env(LINK_SKIP)]} continue
+        lassign [$pin getAvgXY] ok pin_x pin_y
+        if {!$ok || ![lindex [pin_edge $partition $pin $partitions $gap] 1]} continue
+        if {$pin_y > $middle} {
+            dict lappend queues north [list $pin [expr {[$box yMax] - $pin_y}]]
+        } else {
+            dict lappend queues south [list $pin [expr {$pin_y - [$box yMin]}]]
+        }
+    }
+    set inward [expr {[$box xMax] < [$die xMax] / 2 ? $mouth_pitch : -$mouth_pitch}]
+    foreach side {north south} channel_y [list $north_channel $south_channel] {
+        set rank 0
+        foreach entry [lsort -integer -index 1 [dict get $queues $side]] {
+            dict set mouth [lindex $entry 0] [list $channel_y [expr {$rank * $inward}]]
+            incr rank
+        }
+    }
+}
+
 set moved 0
 set linked {}
 foreach partition $partitions {
     set box [$partition getBBox]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach pin [$partition getITerms] {
         set net [$pin getNet]
         if {$net eq "NULL" || [matches_any [[$pin getMTerm] getName] $::env(LINK_SKIP)]} continue
         lassign [$pin getAvgXY] ok pin_x pin_y
         if {!$ok} continue
 
-        # The nearest edge, and whether another partition lies across it
-        set edges [list \
-            [list north [expr {[$box yMax] - $pin_y}]] [list south [expr {$pin_y - [$box yMin]}]] \
-            [list east [expr {[$box xMax] - $pin_x}]] [list west [expr {$pin_x - [$box xMin]}]]]
-        set edge [lindex [lsort -integer -index 1 $edges] 0 0]
-        set blocked 0
+        lassign [pin_edge $partition $pin $partitions $gap] edge blocked
         switch $edge {
             north { lassign [list $pin_x $north_channel] a_x a_y }
             south { lassign [list $pin_x $south_channel] a_x a_y }
             default {
                 set step [expr {$edge eq "east" ? $gap : -$gap}]
-                foreach other $partitions {
-                    set other_box [$other getBBox]
-                    if {$other ne $partition && $pin_x + $step > [$other_box xMin]
-                        && $pin_x + $step < [$other_box xMax]} {
-                        set blocked 1
-                    }
-                }
                 if {$blocked} {
-                    set a_x [expr {$pin_x + $step / 2}]
-                    set a_y [expr {$pin_y > $middle ? $north_channel : $south_channel}]
+                    lassign [dict get $mouth $pin] a_y offset
+                    set a_x [expr {$pin_x + $step / 2 + $offset}]
                 } else {
                     set a_x [expr {$pin_x + 2 * $step}]
                     set a_y $pin_y
