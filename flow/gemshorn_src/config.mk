@@ -55,7 +55,9 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 export ALIGN_BANK_CHANNEL  = 20
-export ALIGN_STACK_GAP     = 0.54
+export ALIGN_STACK_GAP     = 1.14
+# The global router's tile on this die (its congestion reports' boxes)
+export ROUTE_TILE          = 0.57
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5

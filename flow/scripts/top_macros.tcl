@@ -66,6 +66,43 @@ foreach inst $partitions x $columns orientation {R0 R0 MY MY} {
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
+
+# Gap slivers
+# Where a gap between neighbouring partitions ends less than half a
+# global routing tile (ROUTE_TILE) past a partition's edge, that tile lies
+# mostly over the partition, and the router counted the sliver's few M3
+# and M5 tracks as the tile's own. The links' repair buffers, legalized
+# into the channel straight above the pins, sent their wires down that
+# column, and the corner tile overflowed. The sliver is blocked on those
+# layers, so the router takes the gap's first whole column.
+set tile $::env(ROUTE_TILE)
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ordered [lsort -real -index 0 [lmap inst $partitions { list [microns [[$inst getBBox] xMin]] $inst }]]
+foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
+    set left_box [[lindex $left 1] getBBox]
+    set right_box [[lindex $right 1] getBBox]
+    set gap_left [microns [$left_box xMax]]
+    set gap_right [microns [$right_box xMin]]
+    if {$gap_right - $gap_left > 2 * $gap} continue
+    set slivers {}
+    set boundary [expr {ceil($gap_left / $tile) * $tile}]
+    if {$boundary - $gap_left > 0 && $boundary - $gap_left < $tile / 2} {
+        lappend slivers [list $gap_left $boundary]
+    }
+    set boundary [expr {floor($gap_right / $tile) * $tile}]
+    if {$gap_right - $boundary > 0 && $gap_right - $boundary < $tile / 2} {
+        lappend slivers [list $boundary $gap_right]
+    }
+    foreach sliver $slivers {
+        lassign $sliver x0 x1
+        foreach layer {M3 M5} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                [expr {round($x0 * $dbu)}] [$left_box yMin] [expr {round($x1 * $dbu)}] [$left_box yMax]
+        }
+        utl::info FLW 954 [format "gap sliver %.3f to %.3f um blocked on M3 and M5" $x0 $x1]
+    }
+}
+
 set centre_left [expr {[lindex $columns 1] + $carrier_width + $gap}]
 set centre_right [expr {[lindex $columns 2] - $gap}]
 
@@ -80,12 +117,18 @@ set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 set channel $::env(ALIGN_BANK_CHANNEL)
 set bank [expr {2 * $sram_width + $channel}]
-# The two rows of a bank stand ALIGN_STACK_GAP apart: abutted, the router
+# The two rows of a bank stand ALIGN_STACK_GAP apart. Abutted, the router
 # could not keep M4 spacing between a pin at the upper macro's lower corner
-# and the lower macro's obstruction.
+# and the lower macro's obstruction. At 0.54 um the gap was narrower than
+# a global routing tile (ROUTE_TILE) and shared two tiles with the macros,
+# whose few M2 and M4 tracks in it the router threaded wires through, and
+# those tiles overflowed beside the pin edges. The gap now covers whole
+# tiles about the die's middle, with the macros on the M4 grid outside
+# them.
 set stack_gap $::env(ALIGN_STACK_GAP)
-set lower [expr {$height / 2 - $sram_height - $stack_gap / 2}]
-set upper [expr {$height / 2 + $stack_gap / 2}]
+set stack_middle [expr {round($height / 2 / $tile) * $tile}]
+set lower [expr {floor(($stack_middle - $stack_gap / 2 - $sram_height) / $y_pitch) * $y_pitch}]
+set upper [expr {ceil(($stack_middle + $stack_gap / 2) / $y_pitch) * $y_pitch}]
 set west [expr {$centre_left + $channel}]
 set east [expr {$centre_right - $channel - $bank}]
 set rows [list $lower $lower $upper $upper $upper $upper $lower $lower]
