@@ -23,7 +23,7 @@ than one layer, so the layer columns add up to more than the nets.
 
    * - source and sink
      - signed-off top: nets (M2, M4, M6)
-     - this record: nets (M2, M4, M6)
+     - bands (706b4f7): nets (M2, M4, M6)
    * - scan chain wires between link registers
      - 279 (140, 121, 72)
      - 33 (22, 12, 3)
@@ -92,7 +92,7 @@ The figures come from the flow's global route log of each run.
    [INFO GRT-9011] Tightest area (320.3, 125.4) (322.6, 127.7) um: 114% of what detailed routing can fill; 1.1% of the die is above 100%.
    [INFO GRT-0018] Total wirelength: 735894 um
 
-   this record (706b4f7)
+   bands (706b4f7)
    Total          5439405        802503           14.75%             2 /  0 /  3
    [INFO GRT-9011] Tightest area (204.1, 118.6) (206.3, 120.8) um: 95% of what detailed routing can fill; 0.0% of the die is above 100%.
    [INFO GRT-0018] Total wirelength: 504580 um
@@ -102,7 +102,7 @@ The figures come from the flow's global route log of each run.
 
    * - figure
      - signed-off top (85fd7a3)
-     - this record (706b4f7)
+     - bands (706b4f7)
    * - global route overflow, end of its passes
      - 11,881 tracks
      - 3 tracks
@@ -131,27 +131,175 @@ The figures come from the flow's global route log of each run.
 Hold buffers, timing, power and the clock figures of the same runs are in
 ``gemshorn_src_hold.rst``.
 
+The gap mouths and the stacked SRAMs
+------------------------------------
+
+With the chains in bands, three single-track overflows were left at the
+end of global routing (706b4f7), two in the south channel at P1's
+south-west corner (x = 204 um, y = 8.6 to 9.1 um) and one beside the 0.54
+um gap between the stacked alignment SRAMs (x = 460 um, y = 63.3 um). The
+repairs of that stage moved them about and left 5 tracks, at the SRAM
+columns' pin edges near the gap and at P0's north-east corner.
+
+.. code-block:: text
+
+   706b4f7, after the repairs (congestion_post_recover_power.rpt)
+   capacity:8 usage:9    bbox = (459.9900, 58.1400) - (460.5600, 58.7100)
+   capacity:9 usage:10   bbox = (440.0400, 63.2700) - (440.6100, 63.8400)
+   capacity:3 usage:4    bbox = (198.9300, 117.4200) - (199.5000, 117.9900)
+
+The global router's tile on this die is 0.57 um, the pitch of the boxes
+in its congestion reports. We read what lay in each overflowing tile from
+the route guides and the database of the same run.
+
+- P1's south-west corner held the stage-A link registers of P0's inner
+  edge. The test for a partition across the gap looked one gap (5.0 um)
+  past the pin, and the P0 to P1 gap is 5.01 um, so the test missed P1
+  and the registers went two gaps out, over P1, and were legalized into
+  the channels at P1's corners. The P2 to P3 gap is 4.962 um and P3's
+  pins stand 42 nm inside its edge, so P3's test missed P2 by 4 nm in the
+  same way.
+- The stack gap was narrower than a tile and fell across two tiles that
+  were otherwise macro, next to a pair of M6 supply straps. The router
+  counted the few M2 and M4 tracks in it and threaded 6 wires through it
+  across the west bank's outer column (at x = 432 um), and the tiles at
+  both ends of the gap overflowed.
+- P0's north-east corner tile holds 78 nm of the P0 to P1 gap (199.422 to
+  199.5 um) and is otherwise partition, where only M7 is free. The
+  repairs legalize the last buffer ahead of each P0 input pin into the
+  channel straight above the pin, at x = 197 to 199 um, and its wire went
+  down that column on the sliver's two M3 tracks and M7.
+
+Fixes
+-----
+
+- Link stages (``top_links.tcl``): the test looks where stage A would go,
+  two gaps out, and finds the neighbour of P0 and P3. Their inner-edge
+  registers now stand in a row along the channel's middle, from the gap
+  towards the centre at ``LINK_MOUTH_PITCH`` (0.25 um) before
+  legalization, the pin nearest the channel first. Put on one spot at the
+  mouth, they drew 560 tracks of overflow from the repairs (the first
+  try under "Tried earlier" below).
+- Stack gap (``top_macros.tcl``, ``ALIGN_STACK_GAP`` = 1.14 um,
+  ``ROUTE_TILE`` = 0.57 um): the gap now covers two whole tiles about the
+  die's middle (63.27 to 64.41 um), and the macros stand on the M4 grid
+  just outside it, at 63.264 and 64.416 um. It is a corridor of M2 and M4 across each bank that the router can
+  count on. Abutting the rows is still ruled out by the M4 spacing at the
+  upper macro's lowest pin.
+- Gap sliver (``top_macros.tcl``): where a gap between neighbouring
+  partitions ends less than half a tile past a partition's edge, the
+  sliver is blocked on M3 and M5, so that the router takes the gap's first
+  whole column. Only P0's east edge has one (FLW-0954 in the floorplan
+  log).
+
+Results of these fixes
+----------------------
+
+.. code-block:: text
+
+   this record (8327b94)
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (198.4, 118.6) (200.6, 120.8) um: 96% of what detailed routing can fill; 0.0% of the die is above 100%.
+   [INFO GRT-0018] Total wirelength: 486026 um
+   after the repairs
+   capacity:8 usage:9    bbox = (440.0400, 60.4200) - (440.6100, 60.9900)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 706b4f7
+     - this record (8327b94)
+   * - global route overflow, end of its passes
+     - 3 tracks
+     - 1 track
+   * - global route overflow after the stage's repairs
+     - 5 tracks
+     - 1 track
+   * - global route wirelength
+     - 504,580 um
+     - 486,026 um
+   * - detailed route violations
+     - 0
+     - 0
+   * - partition's layout
+     - unchanged
+     - unchanged
+
+The runs in between, each from the floorplan to GDS, with the global
+route's overflow at the end of its passes and after its repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - overflow (tracks)
+     - kept
+   * - 706b4f7
+     - 3, 5
+     - 
+   * - stack gap of 0.54 um blocked on M2 to M4
+     - 4, 3
+     - no, 4 M4 spacing violations at the upper macros' lowest pins
+   * - the same, and the link test fixed with the mouth registers in a row
+       on both sides of the gap at 0.5 um
+     - 3, 2
+     - no
+   * - stack gap of 1.14 um on whole tiles in place of the blockage
+     - 1, 1
+     - yes
+   * - the P0 and P3 edges split between the mouths by count
+     - 3, 1
+     - no
+   * - mouth registers in a row towards the centre at 0.25 um
+     - 1, 1
+     - yes
+   * - gap sliver blocked on M3 and M5
+     - 1, 1
+     - yes, P0's corner is clean
+   * - stack gap of 2.28 um
+     - 1, 1
+     - no
+   * - the banks' pin edges on tile edges
+     - 7, 2
+     - no
+
+Splitting the edge by count sent 40 pins of the upper half to the south
+channel, but their repair buffers were legalized in the north channel
+above the pins, and the gap's north end carried 165 wires instead of 145.
+The wider stack gap drew more logic across the bank (343 nets over the
+west bank's outer column at x = 432 um, against 234) and left the same
+tile over. With the pin edges on tile edges the whole M6 row over the
+west bank's outer column overflowed at y = 58.1 um.
+
+Tried earlier
+-------------
+
+Two changes to the link stages were tried on the layout of 706b4f7 and
+dropped:
+
+- With the test looking where the register would go and every stage-A
+  register of an edge on one spot at the gap's mouth, 3 tracks were left
+  at the end of the passes, but the repairs then buffered the crowd at the
+  mouth up to 560 tracks (the flow's setup rose to +41.1 ps). Set back 10
+  um over their own partition, the registers left 7 tracks (18 after the
+  repairs).
+- Spreading those registers back over their own partition by their pin's
+  distance from the channel gave 2 tracks (4 after the repairs), but flat
+  timing's hold on the FFT outputs fell to -0.3 ps and the DDC inputs'
+  setup to +1.0 ps.
+
 Not done
 --------
 
-Three single-track overflows remain at the end of global routing, two in
-the south channel at P1's south-west corner (x = 204 um, y = 8.6 to 9.1
-um) and one in the 0.54 um gap between the stacked alignment SRAMs at x =
-460 um. The repairs of that stage add buffers there and leave 5 tracks.
-Two changes to the link stages were tried and dropped:
-
-- The test for a partition across the gap looks one gap past the pin,
-  which falls 50 nm short of P1 since the gap is 5.01 um, so the stage-A
-  registers of P0's and P3's inner edges are placed two gaps out, over the
-  neighbour, and legalized into the channel beside the gap's mouth. Testing
-  where the register would go, so that they stand at the mouth as the
-  comment says, left 3 tracks at the end of the passes, but the repairs
-  then buffered the crowd at the mouth up to 560 tracks (the flow's setup
-  rose to +41.1 ps). Set back 10 um over their own partition, they left 7
-  tracks (18 after the repairs).
-- Spreading those registers back over their own partition by their pin's
-  distance from the channel gave 2 tracks (4 after the repairs), but flat
-  timing's hold on the FFT outputs fell to -0.3 ps and the DDC inputs' setup
-  to +1.0 ps.
-
-Both were reverted, and the test stays as it was.
+One track of overflow is left, at the end of the passes and after the
+repairs, always in the west bank's outer column (x = 423.9 to 440.6 um)
+near the die's middle. The column holds M1 to M4, so only M6 crosses it,
+and from y = 51 um to 76 um every tile row of M6 there is full (6 of 6
+tracks). The wires are about 230 nets of the register file, the APB
+request and the alignment buffers' ``sample_data`` to ``forming_data``
+stage, whose cells global placement put on both sides of the column
+(x = 417 to 422 um and 443 to 455 um). Clearing it needs placement of
+those cones on one side, or another order of the bank, which was not
+tried. The overflow is within the 25% that the router holds back, and
+detailed routing is clean.
