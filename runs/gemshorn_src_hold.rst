@@ -22,49 +22,63 @@ feeds and back to the one that drives it.
 
    * - interface
      - signed-off top (85fd7a3)
-     - this record (706b4f7)
+     - bands and bias (706b4f7)
+     - gaps and mouths (8327b94)
    * - scan inputs (chain steps)
      - 3,977
      - 419
+     - 429
    * - alignment macros and the registers around them
      - 2,584
      - 1,784
+     - 1,661
    * - DDC inputs to their port registers
      - 1,850
      - 1,119
+     - 1,310
    * - copies' outputs into the top's link stages
      - 1,010
      - 572
+     - 528
    * - pilot inputs to their port registers
      - 767
      - 485
+     - 636
    * - the top's link stages into the copies' pins
      - 51
      - 175
+     - 8
    * - other
      - 1,096
      - 723
+     - 364
    * - all
      - 11,335
      - 5,277
+     - 4,936
 
 .. list-table:: Hold buffers by the step that inserted them
    :header-rows: 1
 
    * - step
      - signed-off top
-     - this record
+     - bands and bias
+     - gaps and mouths
    * - repair after placement
      - 310
      - 473
+     - 459
    * - clock tree step
      - 5,112
      - 3,111
+     - 3,376
    * - global route
      - 4,851
      - 1,693
+     - 1,101
    * - repair on the routed design
      - 1,062
+     - 0 (its rounds were taken back)
      - 0 (its rounds were taken back)
 
 Causes
@@ -97,7 +111,7 @@ channel over P1, which global routing had overflowed
      293.8  293.8   clock network delay (propagated)
       73.3   slack (MET)
 
-   this record
+   bands and bias (706b4f7)
      236.3 ^ fft_data[180]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
       12.1  253.0 v input147/Y (BUFx2_ASAP7_75t_L)
       13.4  266.4 v hold11691/Y (BUFx4_ASAP7_75t_L)
@@ -168,60 +182,84 @@ Skew and the port-register window are the project's clock check.
 
    * - figure
      - signed-off top (85fd7a3)
-     - this record (706b4f7)
+     - bands and bias (706b4f7)
+     - gaps and mouths (8327b94)
    * - hold buffers
      - 11,335
      - 5,277
+     - 4,936
    * - hold buffers ahead of a pilot register
      - about 12
      - 6
+     - not counted
    * - setup, flow
      - +14.5 ps
      - +6.1 ps
+     - +51.2 ps
    * - hold, flow
      - +7.8 ps
      - +6.5 ps
+     - +7.7 ps
    * - setup, sign-off's slack check (SS)
      - +19.3 ps
      - +18.6 ps
+     - +59.9 ps
    * - hold, sign-off's slack check (FF)
      - +7.6 ps
      - +6.0 ps
+     - +8.0 ps
    * - flat timing, setup (SS)
+     - +1.7 ps (inside each copy)
      - +1.7 ps (inside each copy)
      - +1.7 ps (inside each copy)
    * - flat timing, hold (FF)
      - +4.8 ps (``fft_data[154]``)
      - +2.8 ps (``fft_data[202]``)
+     - +5.8 ps (inside each copy), ``fft_data[9]`` +7.0 ps
    * - power of the top's cells, SS, flow estimate
      - 74.8 mW
      - 70.3 mW
+     - 67.9 mW
    * - skew through the hierarchy, SS
      - 52.5 ps
      - 52.3 ps
+     - 44.8 ps
    * - port registers on ``clk`` from their mean, worst
      - 19.3 ps
      - 20.6 ps (SS)
+     - 23.4 ps (SS)
    * - port registers from the mean of all registers, sign-off (limit 33.9)
      - 16.7 ps
      - 19.8 ps (``fft_data[28]``, SS)
+     - 23.7 ps (``fft_data[214]``, SS)
    * - cells of the top, SLVT share of the design (own Vt check)
      - 53,429, 19.0%
      - 40,962, 19.7%
+     - 39,401, 19.8%
    * - DDC port registers, hold slack at FF (median)
      - 51.9 ps
      - 35.2 ps
+     - not measured
    * - pilot port registers, setup slack at SS (median)
      - 38.7 ps
      - 127.3 ps
+     - not measured
    * - design area
      - 96,812 um2
      - 95,753 um2
+     - 95,606 um2
 
-The flow's setup fell because the top's worst path is now the alignment
-buffer's ``u_align0.held`` registers at +6.1 ps, which the placement moved.
-Sign-off reads that path at +18.6 ps. The pilot and DDC inputs, which bound
-setup before, now keep 22.6 ps and 97.3 ps at the worst.
+In the bands and bias run the flow's setup fell because the top's worst
+path was the alignment buffer's ``u_align0.held`` registers at +6.1 ps,
+which the placement had moved. Sign-off read that path at +18.6 ps. The
+pilot and DDC inputs, which bound setup before, kept 22.6 ps and 97.3 ps
+at the worst.
+
+The gaps and mouths run changed no hold setting. It moved the two rows of
+alignment SRAMs 0.6 um further apart and moved the link registers of P0's and P3's inner
+edges (``gemshorn_src_channel.rst``), and the padding followed the new
+placement: 341 fewer buffers in all, 123 fewer on the alignment macros'
+paths, but 191 more on the DDC inputs and 151 more on the pilot inputs.
 
 Sign-off
 --------
@@ -249,15 +287,55 @@ checks that read the routed top also pass: the clock check in every mode
 and corner, flat timing, the scan shift through all 37 chains, the Vt share
 and the floorplan and scan check (31 of 31).
 
+The same command with ``--out build/signoff/phys_top2`` on the layout of
+8327b94 (12 minutes):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 53 s
+   PASS  macros       11 of 11 items passed, 208 s
+   PASS  parasitics   3 of 3 items passed, 253 s
+   PASS  electrical   19 of 19 items passed, 254 s
+   PASS  slack        54 of 54 items passed, 254 s
+   PASS  corners      14 of 14 items passed, 254 s
+   PASS  routing      6 of 6 items passed, 294 s
+   PASS  clocks       24 of 24 items passed, 725 s
+   PASS  constrained  26 of 26 items passed, 725 s
+   PASS  sdc          30 of 30 items passed, 727 s
+   figures: wire_length_um=4.2425e+05 period_ns=0.67817 setup_slack_ns=0.059936 hold_slack_ns=0.008031 timed_endpoints=59066
+
+The worst setup is ``u_align0.u_layer0.forming`` into its SRAM at SS, and
+the worst hold a chain step between the DDC input registers
+(``ddc_data_in[35]`` to ``ddc_data_in[50]``) at FF. The own checks were
+run again on this build (``build/checks``) and pass: the clock check in
+every mode and corner (port registers at most 23.4 ps from their mean,
+limit 25), flat timing in every mode and corner, the scan shift through
+all 37 chains, the Vt share and the floorplan and scan check (31 of 31).
+The partition's own checks were not run again, since its layout is
+unchanged.
+
 Not done
 --------
 
-- Flat timing's hold of +2.8 ps on the FFT outputs is thin. The trunk step
-  leaves the top's registers 7.7 ps (SS) and 11.6 ps (FF) before the
-  copies', and its ``BUFx4f`` stages are too coarse to close both corners.
-- The alignment macros' paths still hold 1,784 buffers, most of them for
-  the macros' 50 ps of hold (above), and the links from the copies 572.
+- Flat timing's hold on the FFT outputs was +2.8 ps in the bands and bias
+  run, with the trunk step leaving the top's registers 7.7 ps (SS) and
+  11.6 ps (FF) before the copies'. In the gaps and mouths run the step put
+  in seven ``BUFx4f`` stages and left them +5.0 ps (SS) and -4.9 ps (FF)
+  from the copies' (FLW-0937 in the clock tree log), and the FFT outputs
+  read +7.0 ps. We left the delay stages as they are. A stage delays the
+  clock about 1.8 times as much at SS as at FF, so with the two gaps of
+  opposite sign any change to the stages, whether their count or their
+  cell, gains at one corner what it loses at the other. More margin on
+  those ports would need an offset for the output port registers alone,
+  as ``PORT_SKEW_BIAS`` gives.
+- The alignment macros' paths still hold 1,661 buffers, most of them for
+  the macros' 50 ps of hold (above), and the links from the copies 528.
 - The counts move by a few hundred buffers a group from one placement to
   the next, and each change was judged on one run.
+- The port registers on ``clk`` now lie up to 23.4 ps from their mean at
+  SS in the own clock check (limit 25, 20.6 ps before), and 23.7 ps from
+  the mean of all registers in sign-off's (limit 33.9). The medians of the
+  DDC hold slack and the pilot setup slack were not measured on this
+  build.
 - The skew figures of the signed-off top come from the own checks record
   (2c6bb01), not from a run of the check on this build.
