@@ -274,3 +274,48 @@ Runs
      - 5
      - 0
      - 5,166 hold buffers
+   * - top, stack gap of 0.54 um blocked on M2 to M4, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS
+     - +26.9
+     - 0
+     - +7.3
+     - 4 (3 after the repairs)
+     - 4
+     - 95,811 (78%)
+   * - top, P0's and P3's inner edges split between the mouths by count, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS
+     - +46.5
+     - 0
+     - +7.4
+     - 3 (1 after the repairs)
+     - 0
+     - 95,609 (78%)
+   * - top, stack gap of 2.28 um, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS
+     - +57.3
+     - 0
+     - +7.9
+     - 1 (1 after the repairs)
+     - 0
+     - 95,664 (78%)
+   * - top, the banks' pin edges on tile edges, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS
+     - +56.8
+     - 0
+     - +7.5
+     - 7 (2 after the repairs)
+     - 0
+     - 95,613 (78%)
+   * - top, stacked SRAMs on whole routing tiles, P0's and P3's inner link registers in a row at the gaps' mouths, gap sliver blocked, last (gemshorn_src_channel.rst, gemshorn_src_hold.rst)
+     - gemshorn_src
+     - GDS, sign-off's routed checks
+     - +51.2 (flow), +59.9 (sign-off)
+     - 0
+     - +7.7 (flow), +8.0 (sign-off)
+     - 1 (1 after the repairs)
+     - 0
+     - 95,606 (78%), 4,936 hold buffers, 0.0% SLVT
