@@ -55,7 +55,9 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 export ALIGN_BANK_CHANNEL  = 20
-export ALIGN_STACK_GAP     = 0.54
+export ALIGN_STACK_GAP     = 1.14
+# The global router's tile on this die (its congestion reports' boxes)
+export ROUTE_TILE          = 0.57
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
@@ -76,6 +78,9 @@ export PLACE_DENSITY = 0.60
 # moved (top_links.tcl), so that they follow those registers' places.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_links.tcl
 export LINK_SKIP     = clk scan_* test_mode
+# Stage A registers at the gaps' mouths stand this far apart along the
+# channel before legalization (top_links.tcl).
+export LINK_MOUTH_PITCH = 0.25
 export PORT_REGISTER_PORTS = ddc* pilot* fft_*
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS   = clk 32 4 apb_clk 36 1
