@@ -68,6 +68,7 @@ export POST_PDN_TCL        = $(PROJECT_DIR)/flow/scripts/top_bumps.tcl
 export BUMP_PITCH          = 50
 export BUMP_SIZE           = 16
 export MESH_END_WIDTH      = 2.0
+export MESH_STARVED_WIDTH  = 2.0
 
 # Placement
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_repair.tcl

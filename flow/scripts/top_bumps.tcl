@@ -1,4 +1,4 @@
-# Bumps, their feed points and the mesh over the end columns
+# Bumps, their feed points and the wider mesh over the end columns and the copies
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -49,6 +49,28 @@ foreach net_name {VDD VSS} {
                         [expr {min($middle + $half, [$die xMax])}] $y1 STRIPE
                 }
             }
+        }
+    }
+}
+
+# Starved rail over the partitions
+# Over each copy, the M8 straps of the rail that top_pdn.tcl found scarce
+# are widened to MESH_STARVED_WIDTH (M8 takes at most 2 um), as in the end
+# columns. The other rail's straps stay at 1.6 um, 1.33 um away.
+set half [expr {round($::env(MESH_STARVED_WIDTH) * $dbu / 2)}]
+dict for {name net_name} $::starved_nets {
+    set outline [[$block findInst $name] getBBox]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set middles {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getDX] > [$die dx] / 2} {
+                lappend middles [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        foreach middle $middles {
+            if {$middle < [$outline yMin] || $middle > [$outline yMax]} continue
+            odb::dbSBox_create $swire [$tech findLayer M8] [$outline xMin] [expr {$middle - $half}] \
+                [$outline xMax] [expr {$middle + $half}] STRIPE
         }
     }
 }

@@ -78,3 +78,24 @@ add_pdn_connect -grid carrier -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name align -voltage_domains CORE -macro -cells $::env(ALIGN_RAM) \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid align -layers {M4 M5}
+
+# Starved rail over the partitions
+# The lattice's end columns are mirror images with the rails swapped: the
+# west one has a single VSS bump and the east one a single VDD bump. Under
+# the virus the copies in the west half dropped most on VSS and those in
+# the east half on VDD. The rail that is scarce in the end column of each
+# copy's half is noted here, and top_bumps.tcl widens that rail's M8
+# straps over the copy once pdngen has drawn them. M8 carries no signal,
+# so this costs no routing.
+set ::starved_nets {}
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CARRIER)} continue
+    set box [$inst getBBox]
+    set column [expr {([$box xMin] + [$box xMax]) / 2 < $die_centre ? 0 : [llength $::bump_columns] - 1}]
+    set vdd_bumps 0
+    foreach j [lsearch -all $::bump_rows *] {
+        if {($column + $j) % 2 == 0} { incr vdd_bumps }
+    }
+    dict set ::starved_nets [$inst getName] [expr {2 * $vdd_bumps < [llength $::bump_rows] ? "VDD" : "VSS"}]
+}
