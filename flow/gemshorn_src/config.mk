@@ -69,6 +69,7 @@ export BUMP_PITCH          = 50
 export BUMP_SIZE           = 16
 export MESH_END_WIDTH      = 2.0
 export MESH_STARVED_WIDTH  = 2.0
+export MESH_STARVED_M9_WIDTH = 2.6
 
 # Placement
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_repair.tcl

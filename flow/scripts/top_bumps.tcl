@@ -56,21 +56,51 @@ foreach net_name {VDD VSS} {
 # Starved rail over the partitions
 # Over each copy, the M8 straps of the rail that top_pdn.tcl found scarce
 # are widened to MESH_STARVED_WIDTH (M8 takes at most 2 um), as in the end
-# columns. The other rail's straps stay at 1.6 um, 1.33 um away.
+# columns. Its M9 straps are widened to MESH_STARVED_M9_WIDTH between the
+# bump rows, 1 um clear of each pad, so that the feed points below stay as
+# they are. The other rail's straps stay at 1.6 um, at least 1.02 um away.
+# M9 straps next to the wide end columns keep their width.
 set half [expr {round($::env(MESH_STARVED_WIDTH) * $dbu / 2)}]
+set half_m9 [expr {round($::env(MESH_STARVED_M9_WIDTH) * $dbu / 2)}]
+set clear [expr {$reach + round(4 * $dbu)}]
 dict for {name net_name} $::starved_nets {
     set outline [[$block findInst $name] getBBox]
+    set spans {}
+    set low [$outline yMin]
+    foreach y $rows {
+        set pad_low [expr {round(($y - $size / 2.0 - 1) * $dbu)}]
+        if {$pad_low > $low} {
+            lappend spans [list $low [expr {min($pad_low, [$outline yMax])}]]
+        }
+        set low [expr {max($low, round(($y + $size / 2.0 + 1) * $dbu))}]
+    }
+    if {$low < [$outline yMax]} {
+        lappend spans [list $low [$outline yMax]]
+    }
     foreach swire [[$block findNet $net_name] getSWires] {
-        set middles {}
+        set rows_m8 {}
+        set columns_m9 {}
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getDX] > [$die dx] / 2} {
-                lappend middles [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M8" && [$box getDX] > [$die dx] / 2} {
+                lappend rows_m8 [expr {([$box yMin] + [$box yMax]) / 2}]
+            } elseif {$layer eq "M9" && [$box getDY] > [$die dy] / 2} {
+                lappend columns_m9 [expr {([$box xMin] + [$box xMax]) / 2}]
             }
         }
-        foreach middle $middles {
+        foreach middle $rows_m8 {
             if {$middle < [$outline yMin] || $middle > [$outline yMax]} continue
             odb::dbSBox_create $swire [$tech findLayer M8] [$outline xMin] [expr {$middle - $half}] \
                 [$outline xMax] [expr {$middle + $half}] STRIPE
+        }
+        foreach middle [lsort -unique $columns_m9] {
+            if {$middle < [$outline xMin] || $middle > [$outline xMax]} continue
+            if {$middle < [$die xMin] + $clear || $middle > [$die xMax] - $clear} continue
+            foreach span $spans {
+                odb::dbSBox_create $swire [$tech findLayer M9] [expr {$middle - $half_m9}] [lindex $span 0] \
+                    [expr {$middle + $half_m9}] [lindex $span 1] STRIPE
+            }
         }
     }
 }
@@ -79,13 +109,14 @@ dict for {name net_name} $::starved_nets {
 # A pad lands on the M9 straps beneath it over its whole height, so each
 # strap of its own net that lies wholly under the pad gets a row of points
 # from the pad's lower edge to its upper edge, one strap width apart. Straps
-# widened above are counted once, at their full width.
+# widened above are counted once, at their full width. The pieces widened
+# between the bump rows are not under a pad and are left out.
 set straps {}
 foreach net_name {VDD VSS} {
     set found {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box getDY] < [$die dy] / 2} continue
             set middle [expr {([$box xMin] + [$box xMax]) / 2}]
             if {![dict exists $found $middle] || [dict get $found $middle] < [$box xMax] - [$box xMin]} {
                 dict set found $middle [expr {[$box xMax] - [$box xMin]}]
