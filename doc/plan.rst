@@ -318,25 +318,153 @@ The specification allows 3% of the supply per rail at 1.2 times the power
 under the virus workload, which is 2.5% at virus power. The drops of the two
 levels add, so the limit is shared as 1.9% for the top (bumps to partition
 pins, and the top's own cells) and 0.6% inside a partition (its pins to its
-cells).
+cells). Static drop scales with the current, so a level's figure at 1.2
+times the virus is 1.2 times its figure at the virus.
+
+Bumps
+~~~~~
 
 Bumps are 16 um pads on a 50 um lattice over the whole die, placed to fit
-the most whole pads and centred. On an 892 x 119 um die, 18 columns fit
-(17 x 50 + 16 = 866 um) with 13 um margins, at x = 21 + 50 i um, and 3 rows
-fit (116 um) at y = 9.5, 59.5 and 109.5 um. That gives 54 bumps, 27 per
-rail. The bump in column i and row j is VDD when i + j is even and VSS
-otherwise. Feed points are the M9 straps inside each pad.
+the most whole pads and centred. On the 974.65 x 127.71 um die, 20 columns
+fit (19 x 50 + 16 = 966 um) at x = 12.3 + 50 i um, and 3 rows at y = 13.9,
+63.9 and 113.9 um. That gives 60 bumps, 30 per rail. The bump in column i
+and row j is VDD when i + j is even and VSS otherwise, so an even column
+carries two VDD bumps and one VSS bump, and an odd column the reverse. The
+west end column (i = 0) therefore has a single VSS bump and the east end
+column (i = 19) a single VDD bump. Feed points are the M9 straps inside
+each pad.
 
-M8 (horizontal) and M9 (vertical) carry power only, as dense meshes. M7
-straps reach down to the partitions' M6 power pins over their whole area.
-Each partition has M1 and M2 rails, M5 vertical and M6 horizontal straps.
-The grid is sized uniformly from the bumps first. The drop peaks over the
-lane multipliers, the centre macro banks and the end columns of the die,
-where each rail has fewer bumps and the history macros of P0 and P3 sit, so
-M8 and M9 are reinforced over the end columns from the start. Hot spots that
-the virus shows are then cleared locally with added straps and vias and by
-spreading clock buffers, and the worst drop per rail and its location are
-recorded before and after each fix.
+At the virus the top draws about 391 mW at 0.7 V, about 560 mA per rail
+or 18.6 mA per bump. Each bump feeds about 4,150 um2 of die, a disc of
+36 um radius around a pad of 8 um radius.
+
+Grid sized from the bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is first sized uniformly, the same over the whole die at each
+level. Pitches are given per rail, and each strap of VDD has a VSS strap
+beside it.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - reason
+   * - M9, M8
+     - vertical, horizontal
+     - 1.6
+     - 6.25
+     - eight straps a bump pitch in phase with the lattice (VSS 1.56 um
+       before each bump centre, VDD 1.56 um after), so every pad lies on
+       two straps of each rail; 1.5 um between rails, above the 1 um that
+       wide M8 and M9 need
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - the widest M7 in the kit's width table, a pair every 20 rows,
+       landing on the partitions' M6 pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - as in a partition, over the channels and the centre
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - as in a partition
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - the rows' rails
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - reason
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - the partition's supply pins over its whole area, every 16 rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - a via stack to the rails every 40 sites
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - the rows' rails, joined by V1 along their length
+
+As a sheet, M8 and M9 together give each rail about 0.78 ohm per square
+(0.401 ohm per square at 26% of each layer). Over a bump's disc that is
+about 2.4 mV from the pad's edge to the disc's edge at virus current,
+under a fifth of the top's 13.3 mV. The rest is left for M7 and the vias,
+and for the crowding where a partition copy draws its 116 mA through one
+part of the mesh.
+
+A partition draws 81 mW at the virus, 116 mA or 5.5 uA per um2 of its
+area, and is fed over all of its M6 straps. Its drop is mostly in the V2
+to V4 stacks between the M2 rails and M5, since a rail of 18 nm takes a
+single row of cuts. The virus powers here are those of the whole sign-off
+runs of both levels, and the layer shares are measured in
+``runs/ir_hotspots.rst``.
+
+Reinforcements
+~~~~~~~~~~~~~~
+
+The uniform grid leaves hot spots where current gathers or bumps of one
+rail are scarce. Each of these is reinforced locally:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - where
+     - reinforcement
+     - reason
+   * - top
+     - end columns, 37.3 um at each end
+     - M8 and M9 at 2.0 um on both rails
+     - each end column has one bump of one rail, and the history macros of
+       P0 and P3 stand there
+   * - top
+     - every partition copy
+     - a second M7 pair a quarter pitch from the first
+     - the drop into a copy runs mostly through M7 and its vias below the
+       mesh, and few top wires cross a copy
+   * - top
+     - every partition copy, on VSS over P0 and P1 and on VDD over P2 and
+       P3
+     - that rail's M8 straps at 2.0 um over the copy, the widest M8 that
+       the kit allows, and its M9 straps at 2.6 um between the bump rows,
+       1 um clear of the pads
+     - the lattice's ends are mirror images with the rails swapped, and
+       under the virus each copy drops most on the rail that is scarce in
+       its half's end column. M8 and M9 carry no signal.
+   * - both
+     - every clock buffer and inverter
+     - 20 free sites on either side
+     - the roots of gated branches stood in clumps beside their gates
+
+Hot spots under the virus are found in sign-off's node voltages, and the
+worst drop per rail and its location are recorded before and after each
+fix, with the routing that each added strap costs and the timing and skew
+beside it (``runs/ir_hotspots.rst``). A strap on M1 to M7 changes the
+global router's capacity, and with it the placement and both clock trees.
+Extra M7 over the copies and extra M5 pairs in the partition were tried
+and not kept for that reason.
 
 Clock trees
 -----------
