@@ -80,13 +80,15 @@ define_pdn_grid -name align -voltage_domains CORE -macro -cells $::env(ALIGN_RAM
 add_pdn_connect -grid align -layers {M4 M5}
 
 # Starved rail over the partitions
-# The lattice's end columns are mirror images with the rails swapped: the
-# west one has a single VSS bump and the east one a single VDD bump. Under
-# the virus the copies in the west half dropped most on VSS and those in
-# the east half on VDD. The rail that is scarce in the end column of each
-# copy's half is noted here, and top_bumps.tcl widens that rail's M8
-# straps over the copy once pdngen has drawn them. M8 carries no signal,
-# so this costs no routing.
+# A copy lies across five bump columns, counting the one just beyond
+# either edge. In the west half these run from an even column to an even
+# one, which hold two VDD bumps and one VSS, so P0 and P1 sit among 8 VDD
+# and 7 VSS bumps, and in the east half P2 and P3 the reverse. Under the
+# virus each copy dropped most on its scarce rail, which is also the rail
+# with a single bump in the end column of its half. That rail is noted
+# here, and top_bumps.tcl widens its M8 and M9 straps over the copy once
+# pdngen has drawn them. M8 and M9 carry no signal, so this costs no
+# routing.
 set ::starved_nets {}
 set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach inst [$block getInsts] {
