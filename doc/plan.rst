@@ -450,9 +450,10 @@ rail are scarce. Each of these is reinforced locally:
      - that rail's M8 straps at 2.0 um over the copy, the widest M8 that
        the kit allows, and its M9 straps at 2.6 um between the bump rows,
        1 um clear of the pads
-     - the lattice's ends are mirror images with the rails swapped, and
-       under the virus each copy drops most on the rail that is scarce in
-       its half's end column. M8 and M9 carry no signal.
+     - a copy lies across five bump columns, from an even column to an
+       even one in the west half and from odd to odd in the east, so P0
+       and P1 have 8 VDD and 7 VSS bumps around them and P2 and P3 the
+       reverse. M8 and M9 carry no signal.
    * - both
      - every clock buffer and inverter
      - 20 free sites on either side
