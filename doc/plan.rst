@@ -357,15 +357,15 @@ beside it.
      - vertical, horizontal
      - 1.6
      - 6.25
-     - eight straps a bump pitch in phase with the lattice (VSS 1.56 um
-       before each bump centre, VDD 1.56 um after), so every pad lies on
-       two straps of each rail; 1.5 um between rails, above the 1 um that
-       wide M8 and M9 need
+     - eight straps of each rail a bump pitch, in phase with the lattice
+       (VSS 1.56 um before each bump centre, VDD 1.56 um after), so that
+       every pad lies on two straps of each rail. The rails are 1.5 um
+       apart, above the 1 um that wide M8 and M9 need.
    * - M7
      - vertical
      - 0.544
      - 5.4
-     - the widest M7 in the kit's width table, a pair every 20 rows,
+     - the widest M7 in the kit's width table, a pair every 100 sites,
        landing on the partitions' M6 pins
    * - M6
      - horizontal
