@@ -1,0 +1,445 @@
+Supply drop hot spots under the power virus
+===========================================
+
+Both levels already met their shares of the specification's drop limit
+in the whole sign-off runs (``ir_drop.rst``). This record lists where the
+drop peaks under the virus, the local fixes that were tried against those
+peaks, and what each one did to the drop, the routing and the timing. The
+grid that the fixes start from is the one sized from the bumps in the
+plan, section Power grid and IR drop.
+
+Every figure of drop comes from sign-off's ``power`` and ``ir`` checks on
+the testbench's virus run (0.7 V, typical corner), and every figure of
+timing from sign-off's ``slack`` and ``clocks`` checks and the project's
+own clock check (``make clock-skew-LEVEL``). The "before" runs are the
+whole sign-off runs of the signed-off layouts. Each run below names the
+folder under ``build/signoff`` that holds it.
+
+Reading the hot spots
+---------------------
+
+Sign-off writes the voltage at every supply pin of every instance to
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. The nodes were sorted by
+drop, and each node more than 6 um (partition) or 10 um (top) from a worse
+one opens a new spot. What lies beneath a spot was read from the routed
+DEF: the cell of the worst node and the instances within 3 um (partition)
+or 5 um (top) of it. A partition copy at the top has a single node on each
+rail, at the centre of its supply pins, whose voltage stands for the copy
+as a whole.
+
+Partition
+~~~~~~~~~
+
+Run ``src_carrier`` (the whole run), 81.1 mW. The limit is 0.6%
+(4.2 mV).
+
+.. list-table:: Hot spots in ``src_carrier``
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - location (um)
+     - worst node
+     - beneath
+   * - VDD
+     - 1.53 mV, 0.219%
+     - (98.1, 62.4)
+     - ``clkbuf_1_0__f_clk`` (BUFx16f)
+     - the tree's first split, over lane 1's multipliers
+       (``g_lane[1].u_lane.g_component[1]``)
+   * - VDD
+     - 1.51 mV, 0.216%
+     - (159.5, 17.0)
+     - ``clkbuf_0__011525_`` (BUFx12f)
+     - root of a gated branch among lane 0's multipliers
+   * - VDD
+     - 1.45 mV, 0.207%
+     - (37.9, 106.1)
+     - ``macro_clock8973`` (BUFx5)
+     - the history macro's clock buffer in the top row, beside the DDC
+       input registers
+   * - VDD
+     - 1.38 mV, 0.197%
+     - (159.1, 44.0)
+     - ``clkbuf_0__011524_`` (BUFx12)
+     - root of a gated branch among lane 0's multipliers
+   * - VDD
+     - 1.34 mV, 0.191%
+     - (17.7, 83.2)
+     - layer 1's history macro
+     - the macro's supply pins
+   * - VSS
+     - 1.49 mV, 0.213%
+     - (17.7, 82.8)
+     - layer 1's history macro
+     - the macro's supply pins (9 mW through its M4 rails)
+   * - VSS
+     - 1.46 mV, 0.209%
+     - (17.7, 24.2)
+     - layer 0's history macro
+     - as above
+   * - VSS
+     - 1.43 mV, 0.204%
+     - (37.9, 106.4)
+     - ``macro_clock8973`` (BUFx5)
+     - as on VDD
+   * - VSS
+     - 1.36 mV, 0.194%
+     - (98.1, 62.1)
+     - ``clkbuf_1_0__f_clk`` (BUFx16f)
+     - as on VDD
+   * - VSS
+     - 1.31 mV, 0.187%
+     - (121.9, 47.5)
+     - ``clkbuf_2_2__f__011577_`` (BUFx12f)
+     - root of a gated branch among lane 0's multipliers
+
+Every spot but the macros is a single large clock buffer, and all but one
+stand over the lanes' multiplier arrays, where the gated branches of the
+lanes have their roots. The multipliers themselves draw less per site than
+the buffers and do not make a spot of their own. Solving the same layout
+and powers in openroad with one set of layers made ideal showed where the
+drop lies: with V2 to V4 and M2 to M4 ideal the worst node fell from 1.53
+to 0.25 mV, with M5 and V5 ideal to 1.34 mV, and with M1 and V1 ideal to
+1.31 mV. The drop sits in the via stacks between the rails and M5, since
+an 18 nm rail takes a single row of cuts, and for the macros in their V4
+arrays.
+
+Top
+~~~
+
+Run ``gemshorn_src`` (the whole run), 390.7 mW with 81.12 mW a copy. The
+limit is 1.9% (13.3 mV).
+
+.. list-table:: Hot spots in ``gemshorn_src``
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - location (um)
+     - worst node
+     - beneath
+   * - VDD
+     - 10.49 mV, 1.498%
+     - (672.9, 63.7)
+     - ``u_carrier2``
+     - the copy's supply pins
+   * - VDD
+     - 10.32 mV, 1.475%
+     - (872.3, 63.7)
+     - ``u_carrier3``
+     - the copy's supply pins, in the east end column
+   * - VDD
+     - 8.17 and 7.62 mV
+     - (301.8, 63.7), (102.3, 63.7)
+     - ``u_carrier1``, ``u_carrier0``
+     - the copies' supply pins
+   * - VDD
+     - 7.52 mV, 1.074%
+     - (667.1, 7.8)
+     - ``clkbuf_5_7__f_clk`` (BUFx12f)
+     - a clock buffer clump among lane 3's output link registers in the
+       south channel
+   * - VDD
+     - 7.43 mV, 1.061%
+     - (772.1, 123.4)
+     - ``clock_trunk_split11962`` (BUFx16f)
+     - the clock trunk's split for P3 in the north channel
+   * - VDD
+     - 7.39 mV, 1.056%
+     - (567.2, 1.4)
+     - ``clkbuf_leaf_241_clk`` (BUFx4)
+     - the pilot input registers of lane 2, south of the east alignment
+       bank
+   * - VSS
+     - 9.71 mV, 1.388%
+     - (102.2, 63.5)
+     - ``u_carrier0``
+     - the copy's supply pins, in the west end column
+   * - VSS
+     - 9.64 mV, 1.377%
+     - (301.6, 63.5)
+     - ``u_carrier1``
+     - the copy's supply pins
+   * - VSS
+     - 7.24 mV, 1.034%
+     - (404.6, 1.6)
+     - ``input387`` (BUFx2)
+     - the pilot input registers of lane 1 and their clock buffers, at the
+       south-west corner of the centre beside the west alignment bank
+   * - VSS
+     - 7.20 mV, 1.029%
+     - (406.7, 19.4)
+     - ``clkbuf_leaf_30_clk`` (BUFx12f)
+     - lane 1's output link registers at the west edge of the centre
+   * - VSS
+     - 6.79 and 6.59 mV
+     - (673.0, 63.5), (872.4, 63.5)
+     - ``u_carrier2``, ``u_carrier3``
+     - the copies' supply pins
+
+The copies dominate. Each draws 116 mA per rail, and the copies in the
+east half drop 2.2 to 2.9 mV more on VDD than those in the west, while the
+west half drops 2.9 to 3.1 mV more on VSS. The bump lattice explains it.
+The rail of a bump alternates with its column and row, so an even column
+holds two VDD bumps and one VSS bump and an odd column the reverse. Each
+copy lies across five columns, counting the one just beyond either edge,
+and these start and end on even columns in the west half (0 to 4 for P0, 4
+to 8 for P1) and on odd columns in the east half (11 to 15, 15 to 19). P0
+and P1 thus have 8 VDD and 7 VSS bumps around them, and P2 and P3 the
+reverse. Solving this layout in openroad with sign-off's powers (within
+0.1 mV of sign-off) and one layer made ideal took P2's 10.4 mV to 4.4 mV
+for M8, 6.4 mV for M9 and 6.7 mV for M7, against 10.2 mV for V6 and 9.7 mV
+for V7. The horizontal M8 mesh, which carries the current from the bump
+columns across to the copy, holds most of the drop. The cells' spots are
+clock buffers and the register banks of the link stages in the channels, 3
+mV below the copies.
+
+Fixes
+-----
+
+.. list-table:: Fixes, sign-off's virus run before and after
+   :header-rows: 1
+
+   * - fix
+     - VDD worst, before and after
+     - VSS worst, before and after
+     - global route over the spot
+     - setup, hold, skew, port-register window
+     - kept
+   * - T1: third M7 strap and 2 um M8 on the scarce rail over each copy
+       (``ir_gemshorn_src_1``)
+     - 10.49 mV at ``u_carrier2`` to 9.46 mV (1.352%) at ``u_carrier2``
+     - 9.71 mV at ``u_carrier0`` to 8.68 mV (1.240%) at ``u_carrier1``
+     - M7 capacity 1,101,820 to 932,403 (-15%), usage 4.75% to 5.41%.
+       Overflow 11,881 to 13,686, of it the north channel over P1 10,263
+       to 11,612
+     - flow setup +14.5 to +8.7 ps. Own clock check fails with ``apb_clk``
+       skew 155.1 ps (limit 120), port registers -91.0 ps
+     - no
+   * - T1a: 2 um M8 on the scarce rail over each copy (``ir_gemshorn_src_2``,
+       ``timing_gemshorn_src_2``)
+     - 10.49 mV to 9.92 mV (1.417%), both at ``u_carrier2``
+     - 9.71 mV to 9.17 mV (1.310%), both at ``u_carrier0``
+     - unchanged, M8 carries no signal
+     - setup +19.3 ps and hold +7.6 ps as before. Sign-off's skew 48.1 to
+       48.4 ps, port registers within 16.7 to 15.8 ps. Own check as
+       before, 52.5 ps through the hierarchy at SS, port registers within
+       19.3 ps, ``apb_clk`` 9.3 ps
+     - yes
+   * - T2: T1a and 2.6 um M9 on the scarce rail between the bump rows
+       (``ir_gemshorn_src_3``)
+     - 9.92 mV to 9.46 mV (1.351%), both at ``u_carrier2``
+     - 9.17 mV to 8.98 mV (1.283%), both at ``u_carrier0``
+     - unchanged, M9 carries no signal
+     - as T1a, the layout below M8 being the same. Own clock check as
+       before, 52.5 ps at SS, port registers within 19.3 ps, ``apb_clk``
+       9.3 ps
+     - yes
+   * - P1: extra M5 pairs over the history macros and five clock-buffer
+       columns (``ir_src_carrier_1``)
+     - 1.53 mV at ``clkbuf_1_0__f_clk`` (98.1, 62.4) to 1.36 mV (0.194%) at
+       ``macro_clock9287`` (37.9, 106.1)
+     - 1.49 mV at layer 1's history macro (17.7, 82.8) to 1.50 mV (0.214%)
+       at ``clkbuf_1_0__f_clk`` (102.9, 59.9)
+     - M5 capacity 433,528 to 403,377 (-7.0%), M3 and M4 -0.9% each.
+       Tightest area 82% to 85% of what detailed routing fills, no
+       overflow before or after
+     - own clock check, skew 35.0 to 42.8 ps (SS), port registers +11.0 to
+       +10.5 ps. Flow setup +1.7 to +8.2 ps. Sign-off's slack and clocks
+       not run
+     - no
+
+T1, M7 over the copies. M7 is the only layer between the copy's M6 pins
+and the mesh, and it is vertical, so it also links the M8 straps above a
+copy. Each copy had two M7 straps of each rail in every 5.4 um. A third
+strap of the scarce rail fits between its two neighbours of that rail
+(0.416 um, since pdngen drops a 0.544 um strap there), over the copy only.
+Together with M8 at 2 um this took 1.0 mV off each rail's worst node. The
+cost was in routing. The die's M7 capacity fell by 15%, all of it over the
+copies, and the placement, which sees the global router's capacity, came
+out different. The congestion in the north channel over P1 grew by 13%,
+the top's ``apb_clk`` tree, which runs along that channel from the west
+edge, was routed with a 155 ps spread, and the port registers of
+``apb_clk`` fell 91 ps apart. The first version of this fix ran the new
+straps across the channels as well and left the clock tree's main branch
+along the north channel with 109 ps of wire delay and setup at -82.6 ps.
+T1 was not kept.
+
+T1a, M8 over the copies. M8 and M9 carry power only, so widening them
+leaves the router's capacity, the placement, both clock trees and every
+signal wire as they were. Each copy's scarce rail (VSS over P0 and P1, VDD
+over P2 and P3) is picked in ``top_pdn.tcl``, in its own part at the end,
+as the rail with a single bump in the end column of the copy's half. Over
+the copy, that rail's M8 straps are 2 um wide, the most that the kit
+allows on M8, which leaves 1.33 um to the other rail (``top_bumps.tcl``,
+``MESH_STARVED_WIDTH``). The global route log, the flow's timing report
+and the own clock check are the same as before. Sign-off's clock check
+moved by less than 1 ps, because the wider M8 adds a little capacitance to
+the M7 wires beneath.
+
+T2, M9 over the copies. M9 under a pad takes the bump's current, so it
+keeps 1.6 um there and the feed points in ``gemshorn_src.bumps.toml`` stay
+as they are. Between the bump rows, 1 um clear of each pad, the scarce
+rail's M9 straps over a copy are 2.6 um wide (``MESH_STARVED_M9_WIDTH``),
+which leaves 1.02 um to the other rail, above the 1 um that wide M9 needs.
+Straps within 4 um of the end columns keep their width, because both
+rails are 2 um wide there. This took a further 0.46 mV off VDD and
+0.19 mV off VSS, as much on VDD as T1 had given with its M7, at no cost
+in routing.
+
+P1, M5 pairs in the partition. The drop in the partition sits in the via
+stacks under the largest clock buffers and in the macros' V4 arrays. An
+extra M5 pair midway between two pairs of the grid, with its stacks and V5
+arrays, was added over the whole width of both history macros and in the
+columns of the five worst buffers (x = 98.1, 115.7, 121.9, 144.3 and
+159.5 um), stopping at the core so as to keep clear of the edge pins. The
+extra straps changed the global router's capacity, and the placement and
+the clock tree changed with them: the first split ``clkbuf_1_0__f_clk``
+moved from (98.1, 62.4) to (102.9, 59.9), off its new column, and the
+tree's skew grew from 35.0 to 42.8 ps at SS. Over the macros the fix
+worked, and their nodes fell from 1.34 to 0.98 mV on VDD and from 1.49 to
+1.07 mV on VSS. The buffers, though, had moved away from the columns
+meant for them, so the worst VSS node, now the moved first split, stayed
+at 1.50 mV. P1 was not kept, and the partition keeps its grid. A new partition would also have meant a new
+top, since the top's synthesis and placement read the partition's timing
+views.
+
+Result
+------
+
+.. list-table:: Worst static drop under the virus, after the fixes kept
+   :header-rows: 1
+
+   * - level
+     - rail
+     - worst
+     - where
+     - limit
+     - run
+   * - ``src_carrier``
+     - VDD
+     - 1.53 mV, 0.219%
+     - ``clkbuf_1_0__f_clk`` (98.1, 62.4)
+     - 0.6%
+     - ``src_carrier`` (layout unchanged)
+   * - ``src_carrier``
+     - VSS
+     - 1.49 mV, 0.213%
+     - layer 1's history macro (17.7, 82.8)
+     - 0.6%
+     - ``src_carrier`` (layout unchanged)
+   * - ``gemshorn_src``
+     - VDD
+     - 9.46 mV, 1.351%
+     - ``u_carrier2``'s supply pins (672.9, 63.7), worst top cell
+       ``clkbuf_leaf_241_clk`` (567.2, 1.4) at 6.77 mV, 0.968%
+     - 1.9%
+     - ``ir_gemshorn_src_3``
+   * - ``gemshorn_src``
+     - VSS
+     - 8.98 mV, 1.283%
+     - ``u_carrier0``'s supply pins (102.2, 63.5), worst top cell
+       ``input387`` (404.6, 1.6) at 6.77 mV, 0.966%
+     - 1.9%
+     - ``ir_gemshorn_src_3``
+
+.. list-table:: The two levels added, against the specification's 3% at 1.2 times the virus
+   :header-rows: 1
+
+   * - rail
+     - at the virus, before
+     - at the virus, after
+     - at 1.2 times the virus, before
+     - at 1.2 times the virus, after
+   * - VDD
+     - 1.717%
+     - 1.570%
+     - 2.06%
+     - 1.88%
+   * - VSS
+     - 1.601%
+     - 1.496%
+     - 1.92%
+     - 1.80%
+
+The sum takes each level's worst node, wherever it lies, so it is an upper
+bound. Static drop is linear in the current, so the figure at 1.2 times
+the virus is 1.2 times the figure at the virus. Sign-off was not run at
+1.2 times the virus power.
+
+On the sustained workload (``signoff/gemshorn_src.workload.toml``, each
+copy at the partition's 61.51 mW, run ``workload_gemshorn_src_3``) the
+top draws 311.6 mW. The partition's layout is the one whose workload run
+``ir_drop.rst`` records.
+
+.. list-table:: Worst static drop on the sustained workload
+   :header-rows: 1
+
+   * - level
+     - rail
+     - before
+     - after
+   * - ``src_carrier``
+     - VDD
+     - 1.44 mV, 0.205%
+     - unchanged
+   * - ``src_carrier``
+     - VSS
+     - 1.49 mV, 0.213%
+     - unchanged
+   * - ``gemshorn_src``
+     - VDD
+     - 8.04 mV, 1.149% at ``u_carrier2``
+     - 7.25 mV, 1.036% at ``u_carrier2``, top cells 0.840%
+   * - ``gemshorn_src``
+     - VSS
+     - 7.41 mV, 1.058% at ``u_carrier1``
+     - 6.86 mV, 0.981% at ``u_carrier1``, top cells 0.825%
+   * - both levels added
+     - VDD
+     - 1.354%
+     - 1.241% (1.49% at 1.2 times)
+   * - both levels added
+     - VSS
+     - 1.271%
+     - 1.194% (1.43% at 1.2 times)
+
+.. image:: gemshorn_src_ir_workload_fixed.png
+
+The workload map uses the virus's colour scale as well.
+
+.. image:: gemshorn_src_ir_fixed.png
+
+The map above (``make ir-map-gemshorn_src`` on ``ir_gemshorn_src_3``)
+uses the colour scale of the map before the fixes in ``ir_drop.rst``
+(red at 10.49 mV), VDD above VSS. The squares of the copies, P2 and P3 on
+VDD and P0 and P1 on VSS, went from red to orange. The partition's map is
+the one in ``ir_drop.rst``, since its layout did not change.
+
+Not done
+--------
+
+- The partition's hot spots stay. Its clock buffers and macros peak at
+  about 1.5 mV, a quarter of its 0.6%, and no local strap was found that
+  leaves its placement and clock tree alone. Spreading the clock buffers
+  further (``CLOCK_BUFFER_PADDING``) was not tried, because the worst
+  nodes are single large buffers whose own current makes the drop.
+- The top's cells peak at the clock buffer clumps and link registers in
+  the channels (6.8 mV), which were not touched. Padding the top's clock
+  buffers is a clock tree setting of the top's configuration, which is
+  being changed for the channel routing at the same time.
+- The copy power at the top comes from a configuration in the build
+  folder that includes ``signoff/gemshorn_src.toml`` and adds
+  ``macro_mw.src_carrier = 81.12``, the partition's virus figure. The
+  partition was rebuilt here with an unchanged DEF, but its GDS differs in
+  its time stamps, so sign-off no longer finds the partition's own run for
+  this GDS (``levels`` fails) and would give each copy 0 mW. A whole
+  sign-off run of the partition on this GDS was not made, and neither was
+  a whole run of the top.
+- Sign-off's ``drc`` check was not run on the wider M8 and M9. The
+  spacing to the other rail (1.33 um on M8, 1.02 um on M9) is above the
+  1 um that the kit's LEF asks of wide M8 and M9, and the router's check
+  on the top passed with no violation.
+- T1 and P1 were judged by global route, the flow's timing and the own
+  clock check. Sign-off's ``slack`` and ``clocks`` were not run on them.
