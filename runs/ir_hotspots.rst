@@ -10,8 +10,9 @@ plan, section Power grid and IR drop.
 
 Every figure of drop comes from sign-off's ``power`` and ``ir`` checks on
 the testbench's virus run (0.7 V, typical corner), and every figure of
-timing from sign-off's ``slack`` and ``clocks`` checks and the project's
-own clock check (``make clock-skew-LEVEL``). The "before" runs are the
+timing from sign-off's ``slack`` and ``clocks`` checks or the project's
+own clock check (``make clock-skew-LEVEL``). Figures that include the
+SRAMs rest on their placeholder power and are estimates. The "before" runs are the
 whole sign-off runs of the signed-off layouts. Each run below names the
 folder under ``build/signoff`` that holds it.
 
@@ -368,6 +369,14 @@ bound. Static drop is linear in the current, so the figure at 1.2 times
 the virus is 1.2 times the figure at the virus. Sign-off was not run at
 1.2 times the virus power.
 
+.. image:: gemshorn_src_ir_fixed.png
+
+The map above (``make ir-map-gemshorn_src`` on ``ir_gemshorn_src_3``)
+uses the colour scale of the map before the fixes in ``ir_drop.rst``
+(red at 10.49 mV), VDD above VSS. The squares of the copies, P2 and P3 on
+VDD and P0 and P1 on VSS, went from red to orange. The partition's map is
+the one in ``ir_drop.rst``, since its layout did not change.
+
 On the sustained workload (``signoff/gemshorn_src.workload.toml``, each
 copy at the partition's 61.51 mW, run ``workload_gemshorn_src_3``) the
 top draws 311.6 mW. The partition's layout is the one whose workload run
@@ -409,14 +418,6 @@ top draws 311.6 mW. The partition's layout is the one whose workload run
 
 The workload map uses the virus's colour scale as well.
 
-.. image:: gemshorn_src_ir_fixed.png
-
-The map above (``make ir-map-gemshorn_src`` on ``ir_gemshorn_src_3``)
-uses the colour scale of the map before the fixes in ``ir_drop.rst``
-(red at 10.49 mV), VDD above VSS. The squares of the copies, P2 and P3 on
-VDD and P0 and P1 on VSS, went from red to orange. The partition's map is
-the one in ``ir_drop.rst``, since its layout did not change.
-
 Not done
 --------
 
@@ -439,7 +440,10 @@ Not done
   a whole run of the top.
 - Sign-off's ``drc`` check was not run on the wider M8 and M9. The
   spacing to the other rail (1.33 um on M8, 1.02 um on M9) is above the
-  1 um that the kit's LEF asks of wide M8 and M9, and the router's check
-  on the top passed with no violation.
+  1 um that the kit's LEF asks of wide M8 and M9, and detailed routing of
+  the top ended with no violation, but sign-off leaves the spacing between
+  supply wires to ``drc``.
 - T1 and P1 were judged by global route, the flow's timing and the own
   clock check. Sign-off's ``slack`` and ``clocks`` were not run on them.
+- The partition's run on the sustained workload was not repeated, since
+  its layout is unchanged. Its figures are those of ``ir_drop.rst``.
