@@ -229,13 +229,12 @@ Fixes
        19.3 ps, ``apb_clk`` 9.3 ps
      - yes
    * - T2: T1a and 2.6 um M9 on the scarce rail between the bump rows
-       (``ir_gemshorn_src_3``)
+       (``ir_gemshorn_src_3``, ``timing_gemshorn_src_3``)
      - 9.92 mV to 9.46 mV (1.351%), both at ``u_carrier2``
      - 9.17 mV to 8.98 mV (1.283%), both at ``u_carrier0``
      - unchanged, M9 carries no signal
-     - as T1a, the layout below M8 being the same. Own clock check as
-       before, 52.5 ps at SS, port registers within 19.3 ps, ``apb_clk``
-       9.3 ps
+     - setup +19.3 ps and hold +7.6 ps, sign-off's skew 48.4 ps and port
+       registers within 15.8 ps, all as T1a. Own clock check as before
      - yes
    * - P1: extra M5 pairs over the history macros and five clock-buffer
        columns (``ir_src_carrier_1``)
