@@ -78,3 +78,26 @@ add_pdn_connect -grid carrier -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name align -voltage_domains CORE -macro -cells $::env(ALIGN_RAM) \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid align -layers {M4 M5}
+
+# Starved rail over the partitions
+# A copy lies across five bump columns, counting the one just beyond
+# either edge. In the west half these run from an even column to an even
+# one, which hold two VDD bumps and one VSS, so P0 and P1 sit among 8 VDD
+# and 7 VSS bumps, and in the east half P2 and P3 the reverse. Under the
+# virus each copy dropped most on its scarce rail, which is also the rail
+# with a single bump in the end column of its half. That rail is noted
+# here, and top_bumps.tcl widens its M8 and M9 straps over the copy once
+# pdngen has drawn them. M8 and M9 carry no signal, so this costs no
+# routing.
+set ::starved_nets {}
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CARRIER)} continue
+    set box [$inst getBBox]
+    set column [expr {([$box xMin] + [$box xMax]) / 2 < $die_centre ? 0 : [llength $::bump_columns] - 1}]
+    set vdd_bumps 0
+    foreach j [lsearch -all $::bump_rows *] {
+        if {($column + $j) % 2 == 0} { incr vdd_bumps }
+    }
+    dict set ::starved_nets [$inst getName] [expr {2 * $vdd_bumps < [llength $::bump_rows] ? "VDD" : "VSS"}]
+}
