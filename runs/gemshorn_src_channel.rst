@@ -289,17 +289,162 @@ dropped:
   timing's hold on the FFT outputs fell to -0.3 ps and the DDC inputs'
   setup to +1.0 ps.
 
-Not done
---------
+The west bank's outer column
+----------------------------
 
-One track of overflow is left, at the end of the passes and after the
+One track of overflow is left at the end of the passes and after the
 repairs, always in the west bank's outer column (x = 423.9 to 440.6 um)
 near the die's middle. The column holds M1 to M4, so only M6 crosses it,
 and from y = 51 um to 76 um every tile row of M6 there is full (6 of 6
-tracks). The wires are about 230 nets of the register file, the APB
-request and the alignment buffers' ``sample_data`` to ``forming_data``
-stage, whose cells global placement put on both sides of the column
-(x = 417 to 422 um and 443 to 455 um). Clearing it needs placement of
-those cones on one side, or another order of the bank, which was not
-tried. The overflow is within the 25% that the router holds back, and
-detailed routing is clean.
+tracks). We read the route guides and the placement of 8327b94 to see what
+crosses there. A net is counted below where one of its M6 guides spans the
+whole column, and it was followed through buffers and inverters to the
+registers, ports and macro pins at its ends.
+
+.. list-table:: Nets across the west bank's outer column, y = 51 to 76 um (8327b94)
+   :header-rows: 1
+
+   * - source and sink
+     - nets
+   * - register file, its registers and read multiplexer
+     - 77
+   * - APB request register to the register file's decode
+     - 21
+   * - alignment buffers 0 and 1, ``sample_data`` to ``forming_data``
+     - 20
+   * - clock nets
+     - 3
+   * - other
+     - 11
+   * - all
+     - 132
+
+The same count over the bank's second column (x = 460.6 to 477.3 um)
+gives 149 nets between y = 50 and 80 um, most of them from the register
+file as well. The register file lies in three pieces on both sides of
+both columns, and the APB bridge lies west of the bank.
+
+.. list-table:: Register file and APB bridge cells by area (8327b94, ``3_place``)
+   :header-rows: 1
+
+   * - cells
+     - west of the bank, x = 403.9 to 423.9 um
+     - bank channel, x = 440.6 to 460.6 um
+     - spine, x = 477.3 to 497.4 um
+   * - register file, carriers 0 and 1, select and decode
+     - 260
+     - 19
+     - 25
+   * - register file, carriers 2 and 3
+     - 0
+     - 97
+     - 127
+   * - APB bridge (14 more in the channel beside P1)
+     - 145
+     - 0
+     - 0
+
+The read multiplexer was flattened by synthesis, and its cells stand on
+both sides of the outer column, at x = 413 to 422 um and 443 to 457 um.
+A register of carrier 2 or 3 in the bank channel is read through a
+multiplexer cell west of the column, and the select and enable registers
+west of it drive multiplexer cells east of it. The placer put the pieces
+there because the register file is pulled three ways. The APB bridge and
+its write data come from the ports on the west edge, the settings of
+carriers 0 and 1 go west, and those of carriers 2 and 3 go east to their
+link stages (``g_lane[2].u_settings_link1`` at x = 493 to 516 um) and to
+the east bank. Nearly all of the register file sits between y = 48 and
+78 um, so its wires cross both columns in the same rows. The ``sample_data`` to
+``forming_data`` wires are the bank's planned load (64 a buffer), and they
+spread over the whole height of the column.
+
+Regions for the register file
+-----------------------------
+
+The floorplan was given an inclusive placement region over a box, with
+the cells of a name pattern in its group (``odb::dbRegion_create``,
+``dbGroup_create``). Global placement keeps the group inside the box and
+also keeps every other cell out of it. With the register file and APB
+bridge in the whole spine (p1), 25 of the 3,021 flattened logic cells that
+the spine held in 8327b94 stayed there. Each run below went from the floorplan to global routing.
+The figures come from each run's global route log (``build/runs/pN``).
+Setup and hold are the flow's estimates after that stage's repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells in the region, box
+     - overflow (tracks), end of passes, after repairs
+     - setup, hold (ps)
+     - hold buffers of the stage
+   * - 8327b94
+     - none
+     - 1, 1
+     - +43.5, +8.2
+     - 1,101
+   * - p1
+     - register file and APB bridge, the whole spine
+     - 50, 42
+     - +32.8, +8.5
+     - 2,540
+   * - p2
+     - register file and APB bridge, x = 403.9 to 423.9 um, full height
+     - 238, 444
+     - -41.7, +7.9
+     - 3,056
+   * - p4
+     - carriers 2 and 3, spine, y = 50 to 80 um
+     - 4, 0
+     - +55.0, +7.1
+     - 2,228
+   * - p5
+     - carriers 2 and 3, spine, y = 35 to 95 um
+     - 5, 2
+     - +30.2, +7.8
+     - 1,482
+   * - p6
+     - carriers 2 and 3, spine, y = 90 to 120 um
+     - 6, 4
+     - +20.3, +7.5
+     - 1,804
+   * - p7
+     - carriers 2 and 3, spine, y = 45 to 85 um
+     - 3, 1
+     - +31.1, +7.7
+     - 1,454
+   * - p8
+     - carriers 2 and 3, spine, y = 55 to 75 um
+     - 2, 2
+     - -5.7, +7.5
+     - 1,643
+   * - p9
+     - carrier 2 at y = 30 to 60 um, carrier 3 at 68 to 98 um, spine
+     - 6, 2
+     - -19.7, +7.7
+     - 1,531
+
+With the register file and bridge in the spine (p1), the APB wires came in
+along the south channel and the spine's south end overflowed (x = 496 um,
+y = 6 to 21 um). West of the bank (p2), the logic that the region kept
+out went south of the outer column, where 444 tracks overflowed after the
+repairs. Carriers 2 and 3 alone in the spine cleared the west bank in p4
+to p7, but in p4 and p7 their settings crossed the east bank's outer
+column at its pin edge instead (x = 513 to 514 um, y = 60 to 68 um), and
+in p8 and p9 the west bank's columns overflowed again. One run (p3, whose logs
+were not kept) used the box of p4 with a pattern that matched no cell.
+The empty box alone gave 3 tracks and 1 after the repairs, which shows
+how much a region moves the rest of the placement. No run reached 0 at
+both points, so nothing was kept. The flow's scripts and settings are
+those of 8327b94, and no run went on to detailed routing or sign-off.
+
+Not done
+--------
+
+The track of overflow over the west bank's outer column is left. It is
+within the 25% that the router holds back, and detailed routing is clean.
+A region can move only the named registers, while the read multiplexer
+that joins the pieces has no names after synthesis. Keeping the register
+file's hierarchy through synthesis would let a region take the
+multiplexer with the registers of carriers 2 and 3, and another order of
+the bank's columns was not tried.

@@ -319,3 +319,75 @@ Runs
      - 1 (1 after the repairs)
      - 0
      - 95,606 (78%), 4,936 hold buffers, 0.0% SLVT
+   * - top, p1, region register file and APB bridge in the spine, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - +32.8 (flow)
+     - 0
+     - +8.5 (flow)
+     - 50 (42 after the repairs)
+     - not routed
+     - 78.7% of the core
+   * - top, p2, region register file and APB bridge west of the bank, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - -41.7 (flow)
+     - -59.8
+     - +7.9 (flow)
+     - 238 (444 after the repairs)
+     - not routed
+     - 78.9% of the core
+   * - top, p4, region carriers 2 and 3 of the register file in the spine, y = 50 to 80 um, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - +55.0 (flow)
+     - 0
+     - +7.1 (flow)
+     - 4 (0 after the repairs)
+     - not routed
+     - 78.7% of the core
+   * - top, p5, region of p4 at y = 35 to 95 um, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - +30.2 (flow)
+     - 0
+     - +7.8 (flow)
+     - 5 (2 after the repairs)
+     - not routed
+     - 78.7% of the core
+   * - top, p6, region of p4 at y = 90 to 120 um, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - +20.3 (flow)
+     - 0
+     - +7.5 (flow)
+     - 6 (4 after the repairs)
+     - not routed
+     - 78.6% of the core
+   * - top, p7, region of p4 at y = 45 to 85 um, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - +31.1 (flow)
+     - 0
+     - +7.7 (flow)
+     - 3 (1 after the repairs)
+     - not routed
+     - 78.7% of the core
+   * - top, p8, region of p4 at y = 55 to 75 um, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - -5.7 (flow)
+     - -7.7
+     - +7.5 (flow)
+     - 2 (2 after the repairs)
+     - not routed
+     - 78.6% of the core
+   * - top, p9, regions for carrier 2 at y = 30 to 60 um and carrier 3 at 68 to 98 um in the spine, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - -19.7 (flow)
+     - -24.7
+     - +7.7 (flow)
+     - 6 (2 after the repairs)
+     - not routed
+     - 78.7% of the core
