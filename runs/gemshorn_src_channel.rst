@@ -423,6 +423,16 @@ Setup and hold are the flow's estimates after that stage's repairs.
      - 6, 2
      - -19.7, +7.7
      - 1,531
+   * - p10
+     - carriers 2 and 3, x = 550.8 to 570.8 um, y = 50 to 80 um
+     - 5, 1
+     - +38.8, +7.8
+     - 1,105
+   * - p11
+     - carriers 2 and 3, x = 550.8 to 570.8 um, y = 35 to 95 um
+     - 0, 0
+     - +32.2, +7.3
+     - 1,664
 
 With the register file and bridge in the spine (p1), the APB wires came in
 along the south channel and the spine's south end overflowed (x = 496 um,
@@ -434,17 +444,93 @@ column at its pin edge instead (x = 513 to 514 um, y = 60 to 68 um), and
 in p8 and p9 the west bank's columns overflowed again. One run (p3, whose logs
 were not kept) used the box of p4 with a pattern that matched no cell.
 The empty box alone gave 3 tracks and 1 after the repairs, which shows
-how much a region moves the rest of the placement. No run reached 0 at
-both points, so nothing was kept. The flow's scripts and settings are
-those of 8327b94, and no run went on to detailed routing or sign-off.
+how much a region moves the rest of the placement.
+
+The settings of carriers 2 and 3 go to their link stages east of the east
+bank, so in p10 and p11 their registers stand between the east bank and
+P2 (x = 550.8 to 570.8 um), where those wires cross no column. The write
+data and read-back then cross both banks, and the taller box of p11
+spreads them over y = 35 to 95 um. p11 is the only run that ended with 0
+tracks at the end of the passes and after the repairs. Its last global
+route (after the power recovery) stored no congestion markers, but the
+routes between the repairs still held 1 track.
+
+p11 went on to GDS, and detailed routing left 0 violations. Its figures
+against 8327b94 are below, from the flow's final report, the own checks
+(``build/runs/own_checks3.log``) and sign-off's routed checks
+(``build/signoff/phys_top3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8327b94
+     - p11
+   * - global route overflow, end of its passes
+     - 1 track
+     - 0
+   * - global route overflow after the repairs
+     - 1 track
+     - 0
+   * - detailed route violations
+     - 0
+     - 0
+   * - setup, flow's final report
+     - +51.1 ps
+     - +37.0 ps
+   * - hold buffers
+     - 4,936
+     - 5,655
+   * - clock skew of clk, slow and fast (own check)
+     - 44.8, 31.8 ps
+     - 76.7, 42.2 ps
+   * - port register window, worst, slow and fast (limit 25 ps)
+     - +23.4, +14.8 ps
+     - -18.7, +22.2 ps
+   * - flat timing, setup (slow) and hold (fast)
+     - +1.7, +5.8 ps
+     - +1.7, +2.0 ps
+   * - sign-off setup and hold
+     - +59.9, +8.0 ps
+     - +42.4, +7.5 ps
+   * - sign-off's clocks check
+     - pass
+     - fail, clock slew 66.9 ps against 60 ps at TT on 63 of 8,884 pins
+
+The own checks of the top that ran on 8327b94 pass on p11 (floorplan, Vt
+share, clock skew, flat timing and scan shift). The x-propagation and SRAM
+power checks were not run. The clock skew of clk grew by 32 ps at the slow corner,
+and flat timing's hold at the fast corner fell by 3.8 ps, so p11 is less
+clean than 8327b94 on both. The latest sinks are 15 registers of
+``g_lane[2].u_output_link2`` (``q[0]`` to ``q[15]``) in the east bank's
+channel at x = 530 um, y = 66 to 69 um, which one clock leaf reaches at
+495 to 498 ps at the slow corner. We read this from a copy of the skew
+check that lists the latest sinks, run outside the project, and did not
+look further into the tree. Sign-off's routed checks failed on p11 in
+``clocks``, which passed on 8327b94.
+
+.. code-block:: text
+
+   p11, build/signoff/phys_top3
+   FAIL  clocks       21 of 24 items passed, 692 s
+           fail slew/func/TT: 66.91 ps (at most 60), ddc_data_in[201]$_DFF_P_/CLK; 63 of 8884 pins over
+   figures: wire_length_um=4.4128e+05 period_ns=0.67817 setup_slack_ns=0.042362 hold_slack_ns=0.007534 timed_endpoints=59066
+
+The other nine checks of that run passed. p11 was therefore not kept. The flow's scripts and settings are those of
+8327b94, and the setting of p11 is described here so that it can be
+rebuilt. Each entry named a pattern of cell names, matched without the
+backslashes of escaped brackets (``u_regfile.g_carrier?[23]?.*``), and a
+box in um. It was made in the floorplan hook with ``odb::dbRegion_create``
+(inclusive), ``dbBox_create``, ``dbGroup_create`` and ``addInst``.
 
 Not done
 --------
 
-The track of overflow over the west bank's outer column is left. It is
-within the 25% that the router holds back, and detailed routing is clean.
-A region can move only the named registers, while the read multiplexer
-that joins the pieces has no names after synthesis. Keeping the register
-file's hierarchy through synthesis would let a region take the
-multiplexer with the registers of carriers 2 and 3, and another order of
-the bank's columns was not tried.
+The track of overflow over the west bank's outer column is left in the
+layout of 8327b94. It is within the 25% that the router holds back, and
+detailed routing is clean. p11 removes it, and what remains is to find
+why the tree reaches those 15 link registers late in p11 and why 63
+clock pins break the slew limit, and to bring its skew and flat hold
+back to the figures of 8327b94. The read multiplexer that joins the register
+file's pieces has no names after synthesis, so a region cannot take it
+with the registers. Another order of the bank's columns was not tried.

@@ -391,3 +391,21 @@ Runs
      - 6 (2 after the repairs)
      - not routed
      - 78.7% of the core
+   * - top, p10, region for carriers 2 and 3 of the register file between the east bank and P2, y = 50 to 80 um, dropped (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - global route
+     - +38.8 (flow)
+     - 0
+     - +7.8 (flow)
+     - 5 (1 after the repairs)
+     - not routed
+     - 78.6% of the core
+   * - top, p11, the same region at y = 35 to 95 um, not kept for its clock slew, skew and flat hold (gemshorn_src_channel.rst)
+     - gemshorn_src
+     - GDS, sign-off's routed checks
+     - +37.0 (flow), +42.4 (sign-off)
+     - 0
+     - +7.5 (sign-off), +2.0 (flat, fast)
+     - 0 (0 after the repairs)
+     - 0
+     - 5,655 hold buffers, clock skew 76.7 ps, sign-off's clocks check fails
