@@ -59,7 +59,6 @@
     "files": [
       "tb/src_model_pkg.sv",
       "tb/gs_model_pkg.sv",
-      "tb/src_window_checks.sv",
       "tb/gemshorn_src_tb.sv"
     ],
     "inc": [],

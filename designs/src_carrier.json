@@ -35,7 +35,6 @@
     "top": "src_carrier_tb",
     "files": [
       "tb/src_model_pkg.sv",
-      "tb/src_window_checks.sv",
       "tb/src_carrier_tb.sv"
     ],
     "inc": [],

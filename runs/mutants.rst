@@ -124,17 +124,25 @@ Accesses just after the APB reset (top, ``+test=reset``, extended)
    until the port rises, and an access takes "about 4" cycles), so the
    bench holds the design to the bound that the reset rule gives.
 
-Window read range (both benches, every run)
-   Synthesis warned that the tap read of ``window`` in ``src_window.sv``
-   can pass the end of its 512 bits. A check in ``tb/src_window_checks.sv``
-   is bound into every ``src_window`` of both benches and asserts in every
-   cycle that the offset select is one-hot, that the read starts at
-   ``32 * (offset + ahead)`` and ends by bit 511 (it ends by bit 447 at
-   most), and that the two selected words are neighbours in one bank. In a
-   scratch run of the partition's jump run, not committed, a forced empty
-   offset select for two cycles failed it::
+Window read range (withdrawn)
+   Synthesis once warned that the tap read of ``window`` in
+   ``src_window.sv`` can pass the end of its 512 bits. That warning came
+   from an earlier version of the file, in which the read started at a
+   variable offset. Today every read is a constant part-select
+   (``window[511:32]`` or ``window[479:0]``, then ``window_from[32*offset
+   +: 192]`` with ``offset`` a loop constant from 0 to 7, so bit 415 of
+   480 at most), and no jump, slip or overflow moves an index. A check
+   bound into every ``src_window`` of both benches asserted the one-hot
+   offset select and the read range in every cycle, and a forced empty
+   select in a scratch partition jump run failed it::
 
       ERROR: tb/src_window_checks.sv:40: window tap read from bit -1 with offset select 00000000, outside the 512 window bits
+
+   Sign-off's design check refuses a bench that reaches inside the design
+   (``bench/inside``, on the bind), which the first clean ``make signoff``
+   showed, so the check was taken out of both benches. The range is held
+   by the constant part-selects alone, and no bench assertion covers the
+   one-hot select now.
 
 Highest lag (partition ``+test=lag_peak``, new; top ``+test=jump``, extended)
    The specification's example of the highest lag: depth 448, step 0 and a

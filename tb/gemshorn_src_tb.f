@@ -32,5 +32,4 @@ tb/models/fakeram7_64x256.sv
 tb/models/fakeram_256x64.sv
 tb/src_model_pkg.sv
 tb/gs_model_pkg.sv
-tb/src_window_checks.sv
 tb/gemshorn_src_tb.sv

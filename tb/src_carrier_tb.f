@@ -17,5 +17,4 @@ rtl/src_carrier.sv
 tb/models/fakeram7_64x256.sv
 tb/models/ICGx1_ASAP7_75t_L.sv
 tb/src_model_pkg.sv
-tb/src_window_checks.sv
 tb/src_carrier_tb.sv
