@@ -42,6 +42,16 @@ within that time beside them.
 Later runs
 ----------
 
+On dd515d1, after the closure work (scan chains by clock gate, the top's
+wider scarce-rail straps, the new bench runs), the same command passed 16
+of 16 in 42.2 minutes, beside the first steps of a clean ``make signoff``
+on the same commit. Partition flow 269 s, top flow 141 s, routed checks
+1,003 s and 729 s, partition bench, mutants and coverage 1,759 s, top
+417 s. An earlier clean ``make signoff`` on 69cdc69 stopped at sign-off's
+design check on the partition (``bench/inside``), because a bench check
+was bound into ``src_window``; CI, which runs the same check, was stopped
+with it, and dd515d1 takes the bound check out.
+
 The same command passed 16 of 16 on 85fd7a3 (42.0 minutes, beside the
 top's whole sign-off run) and on 5cc077c (42.6 minutes), whose routed
 checks took 1,041 s at the partition and 880 s at the top. The rebuild of
