@@ -535,7 +535,10 @@ partition pin. Every pin sees the same five stages over about 385 um of
 wire. A partition's registers lie about 232 ps (SS) behind its pin, so the
 trunk step puts ``BUFx4f`` delay stages between the port and the centre
 tree for as long as one more would shrink the gap between the top's
-registers and the partitions' at the worse corner.
+registers and the partitions' at the worse corner. In the routed top it
+put in seven, which leave the top's registers 5.0 ps after the copies' at
+SS and 4.9 ps before them at FF (clock tree log of 8327b94's layout,
+``runs/gemshorn_src_hold.rst``).
 
 Port budgets count from the mean clock arrival at the port registers, and
 sign-off holds those registers to about 30 ps of their mean. A partition
@@ -544,8 +547,12 @@ outer edge 60 ps away from the egress and pilot registers at the inner edge.
 The port registers of each level are therefore balanced as one group, within
 25 ps of their mean arrival at every corner. An early port register gets a
 buffer on its clock pin, and a late one moves up to its leaf buffer's input
-or to a neighbouring leaf. ``apb_clk`` enters on the west edge and feeds
-only the bridge.
+or to a neighbouring leaf. At the top, the input port registers are
+balanced around a point 8 ps before the mean of all registers and the
+output port registers around one 8 ps after it, which adds hold margin at
+both kinds of port. The routed top holds 4,936 hold buffers, counted in
+the routed DEF of fe09ab2's build. ``apb_clk`` enters on the west edge and
+feeds only the bridge.
 
 .. list-table:: Clock trees as built (SS unless stated)
    :header-rows: 1
@@ -567,23 +574,23 @@ only the bridge.
      - 25 ps
      - as above
    * - top, partition pins
-     - 207.7 to 215.2 ps (SS), 133.9 to 140.4 ps (FF)
+     - 202.8 to 206.0 ps (SS), 130.8 to 133.7 ps (FF)
      - 
-     - own clock check on the routed top (2c6bb01)
+     - own clock check on the routed top (fe09ab2's build, ``build/checks``)
    * - top, registers through the hierarchy
-     - 423.0 to 475.5 ps (SS), 251.8 to 290.0 ps (FF)
+     - 423.7 to 468.5 ps (SS), 251.6 to 283.3 ps (FF)
      - 
      - as above
    * - skew through the hierarchy
-     - 52.5 ps (SS), 38.2 ps (FF)
+     - 44.8 ps (SS), 31.6 ps (FF)
      - 120 ps
      - as above
    * - top port registers on ``clk`` from their mean
-     - 19.3 ps
+     - 23.4 ps
      - 25 ps
      - as above
    * - ``apb_clk``, skew and port registers
-     - 9.7 ps, 5.2 ps
+     - 6.2 ps, 3.8 ps
      - 120 ps, 25 ps
      - as above
 
@@ -622,7 +629,7 @@ Drop split as built
 
 The specification's 3% per rail at 1.2 times the virus power is 2.5% at
 the virus itself, shared as 1.9% for the top and 0.6% inside a partition.
-Sign-off's whole runs measured the split as follows. The partition's
+Sign-off's drop check measured the split as follows. The partition's
 figures hold in every copy because each copy draws the same power, and the
 top's are at the copies' supply pins, which is where the two levels meet.
 
@@ -636,9 +643,9 @@ top's are at the copies' supply pins, which is where the two levels meet.
      - run
    * - ``gemshorn_src``
      - 1.9%
-     - 1.50% (10.49 mV), ``u_carrier2``
-     - 1.39% (9.71 mV), ``u_carrier0``
-     - top's whole sign-off run (85fd7a3)
+     - 1.35% (9.46 mV), ``u_carrier2``
+     - 1.28% (8.98 mV), ``u_carrier0``
+     - ``ir_gemshorn_src_3`` (``runs/ir_hotspots.rst``)
    * - ``src_carrier``
      - 0.6%
      - 0.22% (1.53 mV)
@@ -646,11 +653,14 @@ top's are at the copies' supply pins, which is where the two levels meet.
      - partition's whole sign-off run (4f7b10c)
    * - sum
      - 2.5%
-     - 1.72%
-     - 1.60%
+     - 1.57%
+     - 1.50%
      - 
 
-The top's own cells drop at most 1.07% (VDD) and 1.03% (VSS). The SRAM
+The top's own cells drop at most 0.97% on either rail. The scarce rail's
+wider M8 and M9 straps over each copy (section Reinforcements) took the
+copies from 1.50% and 1.39%. At 1.2 times the virus the sum is 1.88% (VDD)
+and 1.80% (VSS), against the specification's 3%. The SRAM
 power behind these figures is the views' placeholder plus the
 specification's additions, so they are estimates.
 
