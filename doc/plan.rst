@@ -356,9 +356,9 @@ inside the die and centred. Across 974.65 um, 20 columns fit
 127.71 um, 3 rows fit (116 um) with 5.86 um margins, at y = 13.86, 63.86
 and 113.86 um. That gives 60 bumps, 30 a rail, with the bump in column i
 and row j on VDD when i + j is even. On the virus run the top draws
-390.7 mW at 0.7 V (the top's whole sign-off run, 85fd7a3), so each rail
-carries 558 mA, 18.6 mA a bump on average, and 670 mA at 1.2 times the
-virus.
+386.0 mW at 0.7 V (sign-off's power check on fe09ab2's build, with each
+copy at the partition's 81.12 mW), so each rail carries 551 mA, 18.4 mA a
+bump on average, and 662 mA at 1.2 times the virus.
 
 Power grid and IR drop
 ----------------------
