@@ -11,11 +11,19 @@ ports and the two supply rails. Behaviour at the ports and the registers is
 specified in the Gemshorn-SRC interface document, and the sizes and their
 derivation are in the Gemshorn-SRC plan.
 
-Every figure below names the run that made it. The top's whole sign-off
-run is the one on commit 85fd7a3 (``runs/gemshorn_src_signoff.rst``), the
-partition's the one on 4f7b10c (``runs/src_carrier_signoff.rst``), and the
-project's own checks ran on the same layouts (``runs/own_checks.rst``).
-Both whole runs gave SIGNOFF PASS.
+Every figure below names the run that made it. The top's layout last
+changed in 5c3bdd8, and its figures were measured on the build of fe09ab2
+with sign-off's slack, clocks, power and drop checks
+(``build/signoff/docs_top`` and ``build/signoff/docs_top_virus``) and with
+the project's own clock, scan and flat timing checks (``build/checks``).
+The partition's layout has not changed since its whole sign-off run on
+4f7b10c (``runs/src_carrier_signoff.rst``), which gave SIGNOFF PASS. The
+figures of record for both levels are those of the whole sign-off run of
+the release checkout.
+
+The sign-off runs were made from the project's root with a copy of that
+build under ``build/``, for example ``signoff run signoff/gemshorn_src.toml
+--only slack,clocks,power,ir -j 4 --out build/signoff/docs_top``.
 
 Outline and pins
 ----------------
@@ -25,8 +33,11 @@ routed on M1 to M7, and M8 and M9 carry only the supply meshes. The LEF
 blocks every layer from M1 to M9 over the whole outline, so chip wiring
 goes around the block. The partitions sit in a row from west to east (P0,
 P1, centre, P2, P3), and the centre holds the SRAM banks and the top's
-logic. Pins on the north and south edges are on M5, those on the west edge
-on M4, and the east edge has none.
+logic. Besides the copies and the eight SRAMs, the top has 39,401 placed
+cells of its own, not counting taps, fillers and decaps, and 4,936 of them
+are hold buffers (routed DEF of fe09ab2's build). Pins on the north and
+south edges are on M5, those on the west edge on M4, and the east edge has
+none.
 
 .. list-table:: Pins by edge, positions along the edge from the west or south corner
    :header-rows: 1
@@ -39,42 +50,45 @@ on M4, and the east edge has none.
      - 37.3 to 94.6, above P0
    * - north
      - ``ddc1_data``, ``ddc1_valid``
-     - 239.2 to 294.1, above P1
+     - 239.1 to 294.1, above P1
    * - north
      - ``clk``, ``rst_n``
-     - 485.4 and 488.8, the middle of the edge
+     - 485.4 and 485.5, the middle of the edge
    * - north
      - ``ddc2_data``, ``ddc2_valid``
-     - 680.7 to 736.9, above P2
+     - 680.7 to 736.8, above P2
    * - north
      - ``ddc3_data``, ``ddc3_valid``
      - 880.0 to 937.4, above P3
    * - south
      - ``pilot1_*``, ``pilot0_*``
-     - 400.8 to 420.6
+     - 400.8 to 420.2
    * - south
      - ``fft_data``, ``fft_valid``
-     - 435.4 to 536.9
+     - 431.0 to 533.1
    * - south
      - ``pilot3_*``, ``pilot2_*``
-     - 550.9 to 571.1
+     - 553.0 to 571.3
    * - west
-     - ``scan_in``, ``mbist_start``, ``mbist_fail``, ``mbist_done``
-     - 2.1 to 19.6
+     - ``scan_in``, ``mbist_start``, ``apb_penable``
+     - 2.1 to 11.5
    * - west
-     - ``scan_out``, ``scan_en``, ``test_mode``, ``apb_clk``
-     - 39.5 to 75.2
+     - ``mbist_fail``, ``mbist_done``
+     - 35.4 and 43.9
    * - west
-     - ``apb_paddr``, ``apb_psel``, ``apb_pwrite``, ``apb_pready``,
-       ``apb_pslverr``, ``apb_rst_n``
-     - 113.6 to 125.7
+     - ``scan_out``, ``test_mode``, ``scan_en``, ``apb_clk``
+     - 44.0 to 74.9
    * - west
-     - ``apb_pwdata``, ``apb_prdata``, ``apb_penable``
-     - spread over 2.6 to 120.4
+     - ``apb_rst_n``, ``apb_pwrite``, ``apb_psel``, ``apb_pready``,
+       ``apb_pslverr``
+     - 114.2 to 125.7
+   * - west
+     - ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``
+     - spread over 2.6 to 125.6
 
-The positions are read from the block's LEF (``make views-gemshorn_src``
-on 85fd7a3's layout). The pilot and FFT ports lie in the middle third of
-the south edge, as the specification asks.
+The positions are the centres of the pin shapes in the block's LEF
+(``make views-gemshorn_src``, fe09ab2's build). The pilot and FFT ports lie
+in the middle third of the south edge, as the specification asks.
 
 Supply and bumps
 ----------------
@@ -101,18 +115,18 @@ current.
      - worst static drop, VDD and VSS
      - run
    * - virus
-     - 390.7 mW
-     - 558 mA
-     - 18.6 mA
+     - 386.0 mW
+     - 551 mA
+     - 18.4 mA
      - 116 mA (81.12 mW)
-     - 1.50% and 1.39% (limit 1.9%)
-     - top's whole sign-off run (85fd7a3)
+     - 1.34% and 1.28% (limit 1.9%)
+     - ``build/signoff/docs_top_virus``
    * - virus x 1.2
-     - 468.8 mW
-     - 670 mA
-     - 22.3 mA
+     - 463.2 mW
+     - 662 mA
+     - 22.1 mA
      - 139 mA
-     - 
+     - 1.61% and 1.54%, by scaling
      - the specification's design point
    * - sustained workload
      - 311.6 mW
@@ -124,9 +138,14 @@ current.
 
 The worst drop at the top is at a partition copy's supply pins
 (``u_carrier2`` on VDD, ``u_carrier0`` on VSS), and a copy adds 0.22% inside
-itself. The top's own cells drop at most 1.07%. The drop is static, and
-the SRAMs' share of the power is an estimate (see below). The drop maps and
-node tables of both workloads are among the hand-off views.
+itself (partition's whole run). The top's own cells drop at most 0.93% on
+VDD and 0.96% on VSS, at clock buffers beside the pilot input registers on
+the south edge. The run gives each copy the partition's virus power
+through a configuration in ``build/`` that includes the top's sign-off
+configuration and sets ``macro_mw.src_carrier = 81.12``, as ``make
+ir-map-gemshorn_src`` does. The drop is static, and the SRAMs' share of
+the power is an estimate (see below). The drop maps and node tables of
+both workloads are among the hand-off views.
 
 Clocks
 ------
@@ -151,8 +170,8 @@ Setup and hold were signed off at SS (0.63 V, 100 C), TT and FF, with 5%
 of OCV on cells and wires. The uncertainties above are inside the
 sign-off, so the chip's own jitter and skew to the block must fit in them.
 The tightest clock check is the partitions' minimum period at their
-``clk`` pins, with 1.7 ps to spare at SS, so ``clk`` has almost no margin
-above 1474.56 MHz.
+``clk`` pins, with 1.7 ps to spare at SS (``build/signoff/docs_top``), so
+``clk`` has almost no margin above 1474.56 MHz.
 
 Both clocks are buffered inside the block. The insertion delay below is
 the mean arrival at the port registers, from the clock pin, and is the
@@ -169,45 +188,63 @@ their arcs.
      - skew, all registers
    * - ``clk``
      - SS
-     - 452.1 ps
-     - 16.7 ps
-     - 52.5 ps through the partitions (limit 120)
+     - 440.4 ps
+     - 23.7 ps
+     - 44.8 ps through the partitions (limit 120)
    * - ``clk``
      - TT
-     - 339.1 ps
-     - 11.1 ps
+     - 328.3 ps
+     - 17.8 ps
      - 
    * - ``clk``
      - FF
-     - 275.3 ps
-     - 11.4 ps
-     - 38.2 ps through the partitions
+     - 264.4 ps
+     - 14.5 ps
+     - 31.6 ps through the partitions
    * - ``apb_clk``
      - SS
-     - 523.9 ps
-     - 9.6 ps
-     - 9.7 ps
+     - 393.5 ps
+     - 3.5 ps
+     - 6.2 ps
+   * - ``apb_clk``
+     - TT
+     - 301.5 ps
+     - 5.8 ps
+     - 
    * - ``apb_clk``
      - FF
-     - 331.3 ps
-     - 10.1 ps
-     - 11.2 ps
+     - 248.7 ps
+     - 6.9 ps
+     - 11.3 ps
 
-Insertion delay and the port window come from the top's whole sign-off
-run, the skew from the project's clock check on the same layout, which
-also counts each copy's registers behind its pin.
+Insertion delay and the port window come from sign-off's clocks check
+(``build/signoff/docs_top``), which holds the ``clk`` port registers to
+33.9 ps of their mean. The worst of them is an FFT output register at
+every corner. The skew comes from the project's clock check on the same
+build (``make clock-skew-gemshorn_src``), which also counts each copy's
+registers behind its pin. The partition pins see ``clk`` at 202.8 to
+206.0 ps (SS) and 130.8 to 133.7 ps (FF). The worst clock slew at a
+register is 48.9 ps at TT (limit 60 ps).
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB bridge. Both are
-active low, asserted asynchronously at the pins and released through a
-two-flop synchronizer in their own domain. Every flop behind the
-synchronizers has a synchronous reset, because the kit's scan flops have no
-reset pin, so both clocks must run while the resets are asserted. The
-minimum lengths, what each reset clears and what the ports do meanwhile
-are given in the interface document, section Resets (40 ns for each reset,
-with both clocks running, in the version handed over).
+active low, and both edges of each pass a two-flop synchronizer in its own
+domain. Every flop behind the synchronizers has a synchronous reset,
+because the kit's scan flops have no reset pin, so both clocks must run
+while the resets are asserted. The minimum lengths, what each reset clears
+and what the ports do meanwhile are given in the interface document,
+section Resets (40 ns for each reset, with both clocks running).
+
+The outputs are undefined at power-up until their domain's reset has been
+asserted, and a four-state simulation of the netlist shows x on them until
+then, even where the RTL shows a value. The same section of the interface
+document gives the edge from which each output holds its reset value and
+is never x again: the fourth ``clk`` edge after ``rst_n`` falls for the FFT
+bus and the BIST status, and the second ``apb_clk`` edge after
+``apb_rst_n`` falls for the APB outputs. A chip simulation must therefore
+assert both resets before it checks any output.
 
 A power-up sequence that the benches use:
 
@@ -216,14 +253,14 @@ A power-up sequence that the benches use:
    their minimum length.
 3. Release both. The partitions' registers leave reset 5 ``clk`` cycles
    after ``rst_n`` rises at the port.
-4. Start the first APB access three or more ``apb_clk`` edges after the
-   later release. Accesses during a core reset end with ``apb_pslverr``.
+4. Start APB accesses after the later release. Accesses during a core
+   reset end with ``apb_pslverr``.
 
-The bridge also takes an access that starts within two ``apb_clk`` edges of
-the release of ``apb_rst_n``, but no bench run covers that case (a
-surviving mutant of the top's whole sign-off run), so step 4 keeps clear of
-it. In ``test_mode`` both synchronizers are bypassed, and the tester drives
-the resets directly.
+An access set up in the first or second ``apb_clk`` edge after
+``apb_rst_n`` rises waits until the bridge has left reset and completes at
+the sixth edge. The top bench's reset run checks this case
+(``runs/mutants.rst``). In ``test_mode`` both synchronizers are bypassed,
+and the tester drives the resets directly.
 
 Port budgets
 ------------
@@ -244,45 +281,50 @@ exactly the budget.
      - hold slack at FF
    * - ``ddcN_data``, ``ddcN_valid``
      - input delay 240 ps
-     - +23.9 ps
-     - +24.5 ps
+     - +97.1 ps
+     - +13.2 ps
    * - ``pilotN_slope``, ``pilotN_valid``
      - input delay 300 ps
-     - +27.5 ps
-     - +23.8 ps
+     - +70.1 ps
+     - +25.3 ps
    * - ``fft_data``, ``fft_valid``
      - output delay 270 ps
-     - +228.6 ps
-     - +43.2 ps
+     - +220.4 ps
+     - +46.8 ps
    * - ``mbist_done``, ``mbist_fail``
      - output delay 270 ps
-     - +88.3 ps
-     - +144.5 ps
+     - +115.8 ps
+     - +131.3 ps
    * - APB inputs
      - input delay 5 ns on ``apb_clk``
-     - +3.69 ns
+     - +4.12 ns
      - 
    * - APB outputs
      - output delay 5 ns on ``apb_clk``
-     - +3.32 ns
-     - +59.5 ps
+     - +3.81 ns
+     - +115.1 ps
    * - ``rst_n``, ``mbist_start``
      - one ``clk`` period to the first synchronizer stage, no hold check
-     - +594 ps, +224 ps
+     - +608 ps, +249 ps
      - 
    * - ``apb_rst_n``
      - one ``apb_clk`` period, no hold check
-     - +9.88 ns
+     - +9.44 ns
      - 
    * - ``scan_in``, ``scan_out``
      - at most 10 ns, and at least 80 ps from ``scan_in``
-     - +8.73 ns, +8.33 ns
-     - +45.0 ps
+     - +8.75 ns, +8.41 ns
+     - +39.2 ps
 
 In shift every port has 5 ns in and out against its clock. The slacks are
-the worst of each group in the top's whole sign-off run, read from its
-timing tables. The specification gives no budget for the BIST status, so
-it takes the FFT bus's. In capture mode ``rst_n`` keeps +195.9 ps at SS.
+the worst of each group over the endpoints in the timing tables of
+sign-off's slack check (``build/signoff/docs_top``, ``timing/func``). In
+that run the whole design meets setup by +59.9 ps at SS in func and
+capture, and hold by +8.1 ps at FF in every mode. The specification gives
+no budget for the BIST status, so it takes the FFT bus's. In capture mode
+the resets bypass their synchronizers, and at SS ``rst_n`` keeps +233.5 ps
+to the registers that reset the copies and ``apb_rst_n`` +3.38 ns to the
+APB outputs.
 
 Scan
 ----
@@ -320,8 +362,10 @@ holds the clock gates open in shift.
 An inverting chain shifts its pattern out complemented. The longest chain
 sets a load at 2,202 shift cycles (22.0 us at 100 MHz). The chains are
 stitched in the layout, so ``scan_out`` is tied low in the RTL and only the
-netlist shifts. The check that found these figures ran on 2c6bb01's layout,
-the one signed off on 85fd7a3.
+netlist shifts. The project's scan shift check found these chains in the
+routed netlist of fe09ab2's build (``make scan-shift-gemshorn_src``), where
+the top's core chains take the flops of one clock gate after another, in
+bands of ten placement rows.
 
 Memory BIST
 -----------
@@ -334,8 +378,14 @@ parallel with March C- at the core clock. ``mbist_done`` rises at the end,
 with ``mbist_fail`` valid beside it, and both read back in the ``BIST``
 register. A run clears every carrier enable, leaves the carriers disabled
 and overwrites the history memories, so the carriers must be started again
-afterwards. The length of a run in ``clk`` cycles is given in the interface
-document, section BIST.
+afterwards.
+
+The alignment macros, with 256 words, set the length of a run.
+``mbist_done`` rises 2,572 ``clk`` cycles (1.74 us) after a rising edge of
+``mbist_start`` is first sampled high, and 2,570 cycles after the cycle in
+which the register file takes the ``CONTROL`` write (interface document,
+section BIST at the top). The partitions' own runs take 647 cycles from
+their ``mbist_start`` pulse (section BIST) and finish well inside that.
 
 SRAMs
 -----
@@ -347,34 +397,34 @@ put the real memories in their place. Both Liberty views carry a
 placeholder power of about 4.1 mW at 1474.56 MHz, and sign-off added the
 rest of the specification's 9 mW and 5 mW at full access. On the virus the
 project's SRAM power check read 9.04 and 9.03 mW for the history macros
-(partition's whole run) and 5.02 mW for each alignment macro (top's whole
-run). Power and drop therefore rest on estimates. Each macro has one
-typical timing view (218 ps clock to output, 50 ps setup and hold), used at
-every corner with a 10% derate in the constraints. Real memories must be
-timed again on every path to and from them.
+(partition's whole run) and 5.02 mW for each alignment macro
+(``build/signoff/docs_top_virus``). Power and drop therefore rest on
+estimates. Each macro has one typical timing view (218 ps clock to output,
+50 ps setup and hold), used at every corner with a 10% derate in the
+constraints. Real memories must be timed again on every path to and from
+them.
 
 What is not signed off
 ----------------------
 
 - The SRAMs, whose power, timing and layout are placeholders as above.
 - Dynamic drop and electromigration. Only the static drop was analysed.
-- DRC on the whole die. Sign-off's deck ran on a sample of windows (255
-  of 1,274 at the top, 44 of 220 at the partition), with markers in rules
-  that stock blocks also break left unjudged.
+- DRC on the whole die. Sign-off's deck runs on a sample of windows (44
+  of 220 at the partition, and at the top as many as the whole sign-off
+  run of the release checkout gives), with markers in rules that stock
+  blocks also break left unjudged.
 - LVS by device extraction. The kit has no LVS deck, so sign-off traced
   the metal and vias to the cells' pins, and took the SRAMs and, at the
   top, the partitions as their pins.
 - Antennas, for which the kit has no rules.
-- Timing across the hierarchy in one session. Sign-off timed the top on
-  the partition's Liberty views. The project's flat timing of the routed
-  netlists passed every mode with setup +7.7 ps at SS and hold +0.4 ps at
-  FF (own flat timing check), thinner than the top's +7.6 ps by the views.
+- Timing across the hierarchy in one session. Sign-off times the top on
+  the partition's Liberty views. The project's flat timing of both routed
+  netlists (``make flat-timing`` on fe09ab2's build, the top with the
+  flow's parasitics and the partition with sign-off's) passed every mode,
+  with setup +7.7 ps at SS and hold +5.5 ps at FF, both on paths inside a
+  copy. By the views the top reads +59.9 ps and +8.1 ps.
 - Glitch power, which the zero-delay activity leaves out.
-- A whole ``make signoff`` from a clean checkout. The signed-off runs were
-  made on the working build of each commit.
 - The hand-off Liberty against the layout, which sign-off does not judge.
-- A bench run that starts an APB access within two ``apb_clk`` edges of the
-  release of ``apb_rst_n`` (see Resets).
 
 Hand-off views
 --------------
@@ -432,9 +482,12 @@ partition's SPEF under its instance name. The constraints are each mode's
 as signed off, written out as plain SDC against the routed tree, with the
 port drivers and loads. Each budget names one port register near the mean
 arrival as its reference, and the one chosen in the hand-off session can
-differ from sign-off's. On the top the two choices arrive 0.2 ps apart on
-``clk`` and 2.7 ps apart on ``apb_clk`` at SS (a timing session of the
-routed top with the hand-off SDC, 85fd7a3's layout).
+differ from sign-off's, which picks one a corner. The top's SDC names
+``u_align0.u_valid_delay.g_group[31].entries[14]`` on ``clk`` and
+``u_apb_bridge.hold_addr[1]`` on ``apb_clk``. In sign-off's timing tables
+(``build/signoff/docs_top``) these arrive 0.8, 0.5 and 0.1 ps before
+sign-off's own references on ``clk`` at SS, TT and FF, and 0.4 ps before,
+1.2 ps after and 2.5 ps after them on ``apb_clk``.
 
 The drop comes from sign-off's own power and drop checks on each workload,
 run in ``build/signoff/WORKLOAD/LEVEL`` (``make ir-map-LEVEL`` runs both).
