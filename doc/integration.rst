@@ -13,9 +13,10 @@ derivation are in the Gemshorn-SRC plan.
 
 Every figure below names the run that made it. The top's layout last
 changed in 5c3bdd8, and its figures were measured on the build of fe09ab2
-with sign-off's slack, clocks, power and drop checks
-(``build/signoff/docs_top`` and ``build/signoff/docs_top_virus``) and with
-the project's own clock, scan and flat timing checks (``build/checks``).
+with sign-off's slack, clocks, power and drop checks (in
+``build/signoff``, the runs ``docs_top``, ``docs_top_virus`` and
+``docs_top_workload``) and with the project's own clock, scan and flat
+timing checks (``build/checks``).
 The partition's layout has not changed since its whole sign-off run on
 4f7b10c (``runs/src_carrier_signoff.rst``), which gave SIGNOFF PASS. The
 figures of record for both levels are those of the whole sign-off run of
@@ -129,23 +130,25 @@ current.
      - 1.61% and 1.54%, by scaling
      - the specification's design point
    * - sustained workload
-     - 311.6 mW
-     - 445 mA
-     - 14.8 mA
+     - 307.5 mW
+     - 439 mA
+     - 14.6 mA
      - 88 mA (61.51 mW)
-     - 1.15% and 1.06%
-     - ``--only power,ir`` runs (5cc077c, ``runs/ir_drop.rst``)
+     - 1.03% and 0.97%
+     - ``build/signoff/docs_top_workload``
 
 The worst drop at the top is at a partition copy's supply pins
-(``u_carrier2`` on VDD, ``u_carrier0`` on VSS), and a copy adds 0.22% inside
-itself (partition's whole run). The top's own cells drop at most 0.93% on
-VDD and 0.96% on VSS, at clock buffers beside the pilot input registers on
-the south edge. The run gives each copy the partition's virus power
-through a configuration in ``build/`` that includes the top's sign-off
-configuration and sets ``macro_mw.src_carrier = 81.12``, as ``make
-ir-map-gemshorn_src`` does. The drop is static, and the SRAMs' share of
-the power is an estimate (see below). The drop maps and node tables of
-both workloads are among the hand-off views.
+(``u_carrier2`` on VDD, ``u_carrier0`` on VSS), and under the virus a copy
+adds 0.22% inside itself (partition's whole run). The top's own cells drop
+at most 0.93% on VDD and 0.96% on VSS under the virus, at clock buffers
+beside the pilot input registers on the south edge. The virus run gives
+each copy the partition's virus power through a configuration in
+``build/`` that includes the top's sign-off configuration and sets
+``macro_mw.src_carrier = 81.12``, as ``make ir-map-gemshorn_src`` does. The
+workload run takes ``signoff/gemshorn_src.workload.toml``, which gives each
+copy the partition's workload power. The drop is static, and the SRAMs'
+share of the power is an estimate (see below). The drop maps and node
+tables of both workloads are among the hand-off views.
 
 Clocks
 ------
