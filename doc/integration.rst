@@ -98,8 +98,11 @@ The block is fed from above through a bump lattice of 16 um pads at a 50 um
 pitch, 20 columns by 3 rows, at x = 12.33 + 50 i and y = 13.86, 63.86 and
 113.86 um from the block's south-west corner. The bump in column i and row
 j is VDD when i + j is even and VSS otherwise, which gives 30 bumps a rail.
-Each pad lands on two M9 straps of its own rail. The derivation is in the
-plan, section Floorplan.
+Each pad lands on two M9 straps of its own rail. Over each partition copy
+the rail with fewer bumps around it (VSS over P0 and P1, VDD over P2 and
+P3) has its M8 straps 2 um wide and its M9 straps 2.6 um wide between the
+bump rows. The derivation is in the plan, sections Floorplan and Power
+grid and IR drop.
 
 The supply is 0.7 V. The currents below are the sign-off power at the
 typical corner divided by the supply, and each rail carries the same
