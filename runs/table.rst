@@ -409,3 +409,21 @@ Runs
      - 0 (0 after the repairs)
      - 0
      - 5,655 hold buffers, clock skew 76.7 ps, sign-off's clocks check fails
+   * - make signoff in a clean checkout of dd515d1, whole sign-off run (release_checkout.rst)
+     - src_carrier
+     - GDS, SIGNOFF PASS
+     - +7.9
+     - 0
+     - +2.7
+     - 0
+     - 0 (44 of 220 windows; seeds 2 and 3 also pass)
+     - 20,981 die, 10,922 cells
+   * - make signoff in a clean checkout of dd515d1, whole sign-off run (release_checkout.rst)
+     - gemshorn_src
+     - GDS, SIGNOFF PASS; own flat timing fails hold by 0.02 ps
+     - +59.9
+     - 0
+     - +8.1 (sign-off), -0.02 (flat, fast)
+     - 1 (1 after the repairs)
+     - 0 (255 of 1274 windows; seed 2 also passes)
+     - 124,472 die, 5,921 cells
