@@ -152,7 +152,8 @@ the run's window GDS files, are in ``runs/drc_windows/``.
      - 92 of 255 drawn windows written when stopped
      - not finished: started late beside the top's whole run, and stopped before landing; the windows it had done were not judged
 
-The three partition runs together covered 101 distinct windows of 220.
+The three partition runs together covered 101 distinct windows of 220,
+and the top's two finished runs 357 of 1274.
 Windows that no run drew were not checked.
 
 Not run: ``signoff run --release`` at either level, and ``make all``
