@@ -314,20 +314,95 @@ all 37 chains, the Vt share and the floorplan and scan check (31 of 31).
 The partition's own checks were not run again, since its layout is
 unchanged.
 
+Flat hold at FF: the trunk aligned at the fast corner
+-----------------------------------------------------
+
+The clean ``make signoff`` of dd515d1 (``runs/release_checkout.rst``)
+passed sign-off at both levels, but the project's flat timing missed hold
+at FF by 0.02 ps on ``fft_data[9]``. We read the path in that run's flat
+session (``build/checks/flat_timing``) and measured the clock arrivals
+there with the same constraints:
+
+.. code-block:: text
+
+   top registers      8,815   mean 264.5 ps  (FF, midway early/late)
+   copies' registers 43,904   mean 273.3 ps
+   fft_data[9] register       early 243.88 ps (with the 0.95 derate)
+   reference register (u_carrier3 ...word[164])  late 292.00 ps (1.05)
+   slack  -0.02 ps
+
+Sign-off's top run counts the port budgets from the top's own registers,
+since it takes the copies as macros, but the whole hierarchy's mean
+arrival is mostly the copies'. There the copies' registers came 8.8 ps
+after the top's at FF. The trunk step had put in seven ``BUFx4f`` stages,
+leaving the top's registers +5.0 ps (SS) and -4.9 ps (FF) from the
+copies' by its estimate. One more stage would have given -4.4 ps at FF
+against 4.9, which the old rule (shrink the worse corner's gap) refused.
+
+We first tried a third window in the port-register balancing, around the
+copies' mean, for the registers on ``clk``. It pushed the FFT output
+registers later with delay cells, and those add about 1.8 times as much
+at SS, so the own clock check failed its 25 ps window at SS (+26.6 ps on
+``fft_data[236]``). That change was dropped.
+
+The fix: ``CLOCK_TRUNK_ALIGN_CORNER = fast`` in the top's configuration.
+The trunk step then puts stages in until the top's registers come no
+earlier than the copies' at FF. Hold is decided at FF, and the input
+ports, which a later top tree costs, carry hold buffers sized at the top.
+At SS the top's registers come later than the copies', which costs setup
+only on the paths into the copies.
+
+.. list-table:: Before (clean make signoff of dd515d1) and after (this layout)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - trunk delay stages, gap SS / FF (estimate, FLW-0937)
+     - 7, +5.0 / -4.9 ps
+     - 8, +21.2 / +4.4 ps
+   * - sign-off top setup / hold (every mode)
+     - +59.9 / +8.1 ps
+     - +68.5 / +4.1 ps (``ddc0_data[15]``, FF)
+   * - flat setup SS / FF
+     - +7.7 / +190.4 ps
+     - +7.7 / +183.6 ps
+   * - flat hold FF / SS
+     - -0.02 (``fft_data[9]``) / +16.7 ps
+     - +4.6 (``ddc_data_in[15]``) / +8.8 ps
+   * - hold buffers in the routed top
+     - 4,936
+     - 4,970
+   * - own clock check: skew SS / FF (limit 120)
+     - 44.8 / 31.6 ps
+     - 65.3 / 33.9 ps
+   * - own clock check: port registers from their mean SS / FF (limit 25)
+     - 23.4 / 14.7 ps
+     - 20.8 / 12.7 ps
+   * - global-route overflow, detailed-route violations
+     - 1 track, 0
+     - 1 track, 0
+
+"After" figures come from runs on this commit's layout in the working
+build: sign-off's ``--only macros,grid,routing,constrained,sdc,slack``
+(``make routed-gemshorn_src``, all passed) and ``--only
+clocks,electrical,exceptions`` (all passed), the own clock check, and the
+own flat timing script run by hand in every mode and corner on those
+runs' parasitics, with the partition's netlist and parasitics from the
+clean make signoff of dd515d1 (the partition's routed DEF is identical,
+same SHA-256). The skew through the hierarchy rose, since the copies'
+registers now come earlier than the top's at SS; it stays within the
+plan's 120 ps. The whole run of both levels is recorded in
+``runs/release_checkout.rst``.
+
 Not done
 --------
 
-- Flat timing's hold on the FFT outputs was +2.8 ps in the bands and bias
-  run, with the trunk step leaving the top's registers 7.7 ps (SS) and
-  11.6 ps (FF) before the copies'. In the gaps and mouths run the step put
-  in seven ``BUFx4f`` stages and left them +5.0 ps (SS) and -4.9 ps (FF)
-  from the copies' (FLW-0937 in the clock tree log), and the FFT outputs
-  read +7.0 ps. We left the delay stages as they are. A stage delays the
-  clock about 1.8 times as much at SS as at FF, so with the two gaps of
-  opposite sign any change to the stages, whether their count or their
-  cell, gains at one corner what it loses at the other. More margin on
-  those ports would need an offset for the output port registers alone,
-  as ``PORT_SKEW_BIAS`` gives.
+- (Superseded by the section above.) Flat timing's hold on the FFT
+  outputs was +2.8 ps in the bands and bias run, and +7.0 ps in the gaps
+  and mouths run, where the trunk step put in seven ``BUFx4f`` stages and
+  left the top's registers +5.0 ps (SS) and -4.9 ps (FF) from the copies'.
+  The delay stages were left as they were then.
 - The alignment macros' paths still hold 1,661 buffers, most of them for
   the macros' 50 ps of hold (above), and the links from the copies 528.
 - The counts move by a few hundred buffers a group from one placement to

@@ -102,6 +102,9 @@ export CLOCK_TRUNK_TCL        = $(PROJECT_DIR)/flow/scripts/top_clock_trunk.tcl
 export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING    = 100
 export CLOCK_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+# The stages close the gap at FF, where hold is decided and the whole
+# hierarchy's mean arrival, mostly the partitions', sets the port budgets.
+export CLOCK_TRUNK_ALIGN_CORNER = fast
 export PORT_SKEW_LIMIT        = 25
 # Input port registers are balanced into the early part of the window and
 # output port registers into the late part, 8 ps either side of the mean.

@@ -145,16 +145,40 @@ proc trunk_gaps {} {
     return $gaps
 }
 
-proc worst_gap {gaps} {
-    tcl::mathfunc::max {*}[lmap gap [dict values $gaps] { expr {abs($gap)} }]
-}
-
 # Delay stages
 # Stages go in one at a time beside the port, ahead of the trunk's root when
 # the partitions' registers come early and ahead of the centre tree when
 # they come late, for as long as one more stage of the last one's delay
 # would shrink the gap at the worse corner. A gap under 10 ps, about half a
 # stage, takes none.
+#
+# The stages are cells and the trunk is mostly wire, so the gap differs
+# between corners by about 10 ps. With CLOCK_TRUNK_ALIGN_CORNER set, the
+# stages go in until the top's registers come no earlier than the
+# partitions' at that corner. At the fast corner hold is decided, and
+# timing of the whole hierarchy counts the port budgets from a mean arrival
+# that is mostly the partitions': top registers that come early there cost
+# the output ports their hold margin, while input ports have hold
+# buffers sized at the top. At the slow corner the top's registers then
+# come later than the partitions', which costs setup only on paths into the
+# partitions, where the margin is larger.
+proc worst_gap {gaps} {
+    tcl::mathfunc::max {*}[lmap gap [dict values $gaps] { expr {abs($gap)} }]
+}
+
+proc aligned {gaps delays stages ahead_of_trunk} {
+    set corner $::env(CLOCK_TRUNK_ALIGN_CORNER)
+    if {![dict exists $gaps $corner]} {
+        utl::error FLW 946 "CLOCK_TRUNK_ALIGN_CORNER names $corner, which is not loaded"
+    }
+    set gap [dict get $gaps $corner]
+    if {$ahead_of_trunk} {
+        expr {$stages > 0 && $gap - [dict get $delays $corner] < 0}
+    } else {
+        expr {$gap >= 0}
+    }
+}
+
 estimate_parasitics -placement
 set gaps [trunk_gaps]
 set ahead_of_trunk [expr {[tcl::mathop::+ {*}[dict values $gaps]] > 0}]
@@ -169,8 +193,11 @@ if {$ahead_of_trunk} {
 set stages 0
 set delays {}
 while {$stages < 40} {
-    if {$stages == 0 && [worst_gap $gaps] < 10} break
-    if {$stages > 0} {
+    if {[info exists ::env(CLOCK_TRUNK_ALIGN_CORNER)]} {
+        if {[aligned $gaps $delays $stages $ahead_of_trunk]} break
+    } elseif {$stages == 0 && [worst_gap $gaps] < 10} {
+        break
+    } elseif {$stages > 0} {
         set sign [expr {$ahead_of_trunk ? -1 : 1}]
         set next [dict map {corner gap} $gaps { expr {$gap + $sign * [dict get $delays $corner]} }]
         if {[worst_gap $next] >= [worst_gap $gaps]} break
