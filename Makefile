@@ -209,7 +209,7 @@ IR_MAP_BIN_gemshorn_src = 1.5
 DROP_CONFIG_virus_src_carrier = signoff/src_carrier.toml
 DROP_CONFIG_workload_src_carrier = signoff/src_carrier.workload.toml
 DROP_CONFIG_virus_gemshorn_src = $(DROP_DIR)/virus/gemshorn_src.toml
-DROP_CONFIG_workload_gemshorn_src = signoff/gemshorn_src.workload.toml
+DROP_CONFIG_workload_gemshorn_src = $(DROP_DIR)/workload/gemshorn_src.toml
 
 # The layout, netlist, constraints, RTL, bench and macro models that a run
 # reads, and the configurations with what they include
@@ -224,11 +224,9 @@ drop_files = signoff/$(1).toml signoff/$(1).workload.toml $(DROP_FILES_$(1)) \
 
 # Copies' power
 # A copy draws the power of the partition's whole sign-off run on the same
-# GDS, and a run of power and drop alone does not count as one. So the top's
-# virus run reads its configuration with the figure of the partition's virus
-# run added. On the workload the figure is written in the top's
-# configuration, and the run stops when the partition's workload run no
-# longer gives it.
+# GDS, and a run of power and drop alone does not count as one. So each of
+# the top's runs reads its configuration with the figure of the
+# partition's run on the same workload added.
 $(foreach workload,$(DROP_WORKLOADS),$(eval \
 $(DROP_DIR)/$(workload)/src_carrier.mw: $(DROP_DIR)/$(workload)/src_carrier.done ; \
 	python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["figures"]["power_mw"], 2))' \
@@ -236,15 +234,13 @@ $(DROP_DIR)/$(workload)/src_carrier.mw: $(DROP_DIR)/$(workload)/src_carrier.done
 
 DROP_COPIES_virus_gemshorn_src = $(DROP_DIR)/virus/src_carrier.mw
 DROP_COPIES_workload_gemshorn_src = $(DROP_DIR)/workload/src_carrier.mw
+DROP_TOP_CONFIG_virus = signoff/gemshorn_src.toml
+DROP_TOP_CONFIG_workload = signoff/gemshorn_src.workload.toml
 
-$(DROP_DIR)/virus/gemshorn_src.toml: $(DROP_DIR)/virus/src_carrier.mw
-	{ echo 'include = ["signoff/gemshorn_src.toml"]'; echo; echo '[power]'; \
-	  echo "macro_mw.src_carrier = $$(cat $<)"; } > $@
-
-$(DROP_DIR)/workload/gemshorn_src.done: private DROP_BEFORE = \
-	grep -qx "macro_mw.src_carrier = $$(cat $(DROP_DIR)/workload/src_carrier.mw)" \
-	    $(DROP_CONFIG_workload_gemshorn_src) || { echo "$(DROP_CONFIG_workload_gemshorn_src)" \
-	    "gives each copy another figure than the partition's workload run, $$(cat $(DROP_DIR)/workload/src_carrier.mw) mW"; exit 1; };
+$(foreach workload,$(DROP_WORKLOADS),$(eval \
+$(DROP_DIR)/$(workload)/gemshorn_src.toml: $(DROP_DIR)/$(workload)/src_carrier.mw ; \
+	{ echo 'include = ["$(DROP_TOP_CONFIG_$(workload))"]'; echo; echo '[power]'; \
+	  echo "macro_mw.src_carrier = $$$$(cat $$<)"; } > $$@))
 
 define drop_rules
 $(DROP_DIR)/$(2)/$(1).inputs: $$(DROP_CONFIG_$(2)_$(1)) $$(DROP_COPIES_$(2)_$(1)) FORCE
@@ -252,7 +248,7 @@ $(DROP_DIR)/$(2)/$(1).inputs: $$(DROP_CONFIG_$(2)_$(1)) $$(DROP_COPIES_$(2)_$(1)
 
 $(DROP_DIR)/$(2)/$(1).done: $(DROP_DIR)/$(2)/$(1).inputs
 	rm -f $$@
-	$$(DROP_BEFORE) signoff run $$(DROP_CONFIG_$(2)_$(1)) --only power,ir -j $(SIGNOFF_CORES) --out $(DROP_DIR)/$(2)/$(1)
+	signoff run $$(DROP_CONFIG_$(2)_$(1)) --only power,ir -j $(SIGNOFF_CORES) --out $(DROP_DIR)/$(2)/$(1)
 	touch $$@
 
 $(DROP_DIR)/$(2)/$(1).map.inputs: $(DROP_DIR)/$(2)/$(1).done FORCE

@@ -144,12 +144,12 @@ The worst drop at the top is at a partition copy's supply pins
 (``u_carrier2`` on VDD, ``u_carrier0`` on VSS), and under the virus a copy
 adds 0.22% inside itself (partition's whole run). The top's own cells drop
 at most 0.93% on VDD and 0.96% on VSS under the virus, at clock buffers
-beside the pilot input registers on the south edge. The virus run gives
-each copy the partition's virus power through a configuration in
-``build/`` that includes the top's sign-off configuration and sets
-``macro_mw.src_carrier = 81.12``, as ``make ir-map-gemshorn_src`` does. The
-workload run takes ``signoff/gemshorn_src.workload.toml``, which gives each
-copy the partition's workload power. The drop is static, and the SRAMs'
+beside the pilot input registers on the south edge. Each of the top's runs gives every copy the partition's power on the
+same workload (81.12 mW on the virus, 61.51 mW on the sustained workload)
+through a configuration in ``build/`` that ``make ir-map-gemshorn_src``
+writes from the partition's run. It includes the top's sign-off
+configuration for the virus, or ``signoff/gemshorn_src.workload.toml`` for
+the workload, and sets ``macro_mw.src_carrier``. The drop is static, and the SRAMs'
 share of the power is an estimate (see below). The drop maps and node
 tables of both workloads are among the hand-off views.
 

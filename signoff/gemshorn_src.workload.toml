@@ -1,9 +1,9 @@
 # Drop map of the top on the sustained workload
 # The locked limits run power on the virus, so this configuration restates
-# them with the top bench's workload run instead. Each partition copy draws
-# the power of the partition's own workload run (61.51 mW, from
-# src_carrier.workload.toml). It serves only --only power,ir for the map,
-# and signs nothing off. The SRAMs keep the addition for full access.
+# them with the top bench's workload run instead. It serves only --only
+# power,ir for the map, and signs nothing off. The SRAMs keep the addition
+# for full access. The make rule that runs it adds each partition copy's
+# power from the partition's own workload run.
 kind = "block"
 kit = "asap7"
 cells = 50000
@@ -20,7 +20,6 @@ top_supply_layer = "M9"
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x64 = 0.9
-macro_mw.src_carrier = 61.51
 
 # Clocks
 [[timing.clock]]
