@@ -42,6 +42,12 @@ within that time beside them.
 Later runs
 ----------
 
+On e9616f8, with the top's clock trunk aligned at FF, the same command
+passed 16 of 16 in 45.4 minutes, beside a clean ``make signoff`` of the
+same commit and a partition build of another working copy. Partition flow
+251 s, top flow 169 s, routed checks 1,141 s and 763 s, partition bench,
+mutants and coverage 1,826 s, top 400 s.
+
 On dd515d1, after the closure work (scan chains by clock gate, the top's
 wider scarce-rail straps, the new bench runs), the same command passed 16
 of 16 in 42.2 minutes, beside the first steps of a clean ``make signoff``

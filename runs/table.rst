@@ -427,3 +427,12 @@ Runs
      - 1 (1 after the repairs)
      - 0 (255 of 1274 windows; seed 2 also passes)
      - 124,472 die, 5,921 cells
+   * - top, trunk aligned at FF, eight delay stages (gemshorn_src_hold.rst)
+     - gemshorn_src
+     - GDS, sign-off's routed checks and clocks
+     - +68.2 (flow), +68.5 (sign-off)
+     - 0
+     - +4.1 (sign-off), +4.6 (flat, fast)
+     - 1 (1 after the repairs)
+     - 0 (router)
+     - 4,970 hold buffers, clock skew 65.3 ps (SS)
