@@ -534,10 +534,14 @@ halfway between P0 and P1 (and between P2 and P3), and a leaf above each
 partition pin. Every pin sees the same five stages over about 385 um of
 wire. A partition's registers lie about 232 ps (SS) behind its pin, so the
 trunk step puts ``BUFx4f`` delay stages between the port and the centre
-tree for as long as one more would shrink the gap between the top's
-registers and the partitions' at the worse corner. In the routed top it
-put in seven, which leave the top's registers 5.0 ps after the copies' at
-SS and 4.9 ps before them at FF (clock tree log of 8327b94's layout,
+tree until the top's registers come no earlier than the partitions' at FF.
+A stage delays the clock about 1.8 times as much at SS as at FF while the
+trunk is mostly wire, so the two corners cannot both be matched. FF is the
+corner chosen, because hold is decided there and flat timing of the whole
+hierarchy counts the port budgets from a mean arrival that is mostly the
+partitions'. In the routed top the step put in eight, which leave the
+top's registers 21.2 ps after the copies' at SS and 4.4 ps after them at
+FF by its estimate (clock tree log of e9616f8's layout,
 ``runs/gemshorn_src_hold.rst``).
 
 Port budgets count from the mean clock arrival at the port registers, and
