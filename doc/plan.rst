@@ -554,8 +554,8 @@ buffer on its clock pin, and a late one moves up to its leaf buffer's input
 or to a neighbouring leaf. At the top, the input port registers are
 balanced around a point 8 ps before the mean of all registers and the
 output port registers around one 8 ps after it, which adds hold margin at
-both kinds of port. The routed top holds 4,936 hold buffers, counted in
-the routed DEF of fe09ab2's build. ``apb_clk`` enters on the west edge and
+both kinds of port. The routed top holds 4,970 hold buffers, counted in
+the routed DEF of e9616f8's build. ``apb_clk`` enters on the west edge and
 feeds only the bridge.
 
 .. list-table:: Clock trees as built (SS unless stated)
@@ -578,23 +578,24 @@ feeds only the bridge.
      - 25 ps
      - as above
    * - top, partition pins
-     - 202.8 to 206.0 ps (SS), 130.8 to 133.7 ps (FF)
+     - 202.4 to 208.4 ps (SS), 130.1 to 135.3 ps (FF)
      - 
-     - own clock check on the routed top (fe09ab2's build, ``build/checks``)
+     - own clock check in the clean make signoff of e9616f8
+       (``runs/release_checkout.rst``)
    * - top, registers through the hierarchy
-     - 423.7 to 468.5 ps (SS), 251.6 to 283.3 ps (FF)
+     - 423.2 to 488.5 ps (SS), 258.6 to 292.5 ps (FF)
      - 
      - as above
    * - skew through the hierarchy
-     - 44.8 ps (SS), 31.6 ps (FF)
+     - 65.3 ps (SS), 33.9 ps (FF)
      - 120 ps
      - as above
    * - top port registers on ``clk`` from their mean
-     - 23.4 ps
+     - 20.8 ps
      - 25 ps
      - as above
    * - ``apb_clk``, skew and port registers
-     - 6.2 ps, 3.8 ps
+     - 7.4 ps, 4.2 ps
      - 120 ps, 25 ps
      - as above
 

@@ -2,39 +2,38 @@ Sign-off from a clean checkout
 ==============================
 
 ``make signoff`` was run as one command in a fresh clone of commit
-dd515d1, with an empty ``build/`` folder. It synthesized both levels,
-ran the layout flow to GDS and wrote the hand-off views, then ran the
-sign-off command's whole run on the partition and on the top with
-``-j 8 --record``, and then the project's own checks. Both whole runs
-gave SIGNOFF PASS. The figures below come from these runs, and
-``runs/signoff.csv`` holds what they recorded. The partition's layout
-came out the same as the one signed off on 4f7b10c, so its figures did
-not move. The first attempt, on 69cdc69, stopped at the partition's
-design check (``bench/inside``) on a bench check bound into
-``src_window``, which dd515d1 takes out (``mutants.rst``).
+e9616f8, with an empty ``build/`` folder (07:37 to 09:43, 126 minutes,
+beside CI and a partition build of another working copy). It synthesized
+both levels, ran the layout flow to GDS and wrote the hand-off views, then
+ran the sign-off command's whole run on the partition and on the top with
+``-j 8 --record``, and then the project's own checks. Both whole runs gave
+SIGNOFF PASS, every own check passed, and the command ended with exit 0.
+``runs/signoff.csv`` holds what the runs recorded. The routed DEFs of both
+levels came out byte for byte as in the working build that the top's
+changes were judged on (``gemshorn_src_hold.rst``).
 
-Partition, ``src_carrier`` (75 minutes)::
+Partition, ``src_carrier`` (79 minutes)::
 
-   PASS  slack        54 of 54 items passed, 296 s
-   PASS  crossings    4 of 4 items passed, 1725 s
-   PASS  clocks       15 of 15 items passed, 3145 s
-   PASS  bench        14 of 14 items passed, 4259 s
-   PASS  drc          3 of 3 items passed, 4379 s
+   PASS  slack        54 of 54 items passed, 1900 s
+   PASS  crossings    4 of 4 items passed, 2874 s
+   PASS  bench        14 of 14 items passed, 4289 s
+   PASS  drc          3 of 3 items passed, 4374 s
            note: the deck ran on 44 of the die's 220 windows; --seed draws others
-   PASS  mutants      2 of 2 items passed, 4474 s
-   PASS  ir           2 of 2 items passed, 4494 s
+   PASS  ir           2 of 2 items passed, 4475 s
+   PASS  clocks       15 of 15 items passed, 4521 s
+   PASS  mutants      2 of 2 items passed, 4722 s
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF PASS src_carrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Top, ``gemshorn_src`` (32 minutes)::
+Top, ``gemshorn_src`` (33 minutes)::
 
-   PASS  slack        54 of 54 items passed, 370 s
-   PASS  crossings    10 of 10 items passed, 376 s
-   PASS  bench        16 of 16 items passed, 395 s
-   PASS  clocks       24 of 24 items passed, 645 s
-   PASS  ir           2 of 2 items passed, 774 s
-   PASS  mutants      2 of 2 items passed, 1305 s
-   PASS  drc          3 of 3 items passed, 1876 s
+   PASS  crossings    10 of 10 items passed, 132 s
+   PASS  slack        54 of 54 items passed, 173 s
+   PASS  clocks       24 of 24 items passed, 455 s
+   PASS  bench        16 of 16 items passed, 460 s
+   PASS  ir           2 of 2 items passed, 808 s
+   PASS  mutants      2 of 2 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 1977 s
            note: the deck ran on 255 of the die's 1274 windows; --seed draws others
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
@@ -48,16 +47,16 @@ Top, ``gemshorn_src`` (32 minutes)::
      - top
    * - setup (SS), hold (FF), every mode
      - +7.9 ps, +2.7 ps
-     - +59.9 ps, +8.1 ps
-   * - clock skew, port registers from their mean (SS)
+     - +68.5 ps, +4.1 ps
+   * - clock skew, port registers from their mean (SS), sign-off
      - 20.4 ps, 10.2 ps
-     - 43.1 ps, 23.7 ps
+     - 46.1 ps, 21.5 ps
    * - clock slew, worst
      - 30.4 ps
-     - 48.9 ps
+     - 47.9 ps
    * - placed cells (synthesized)
      - 72,712 (61,938)
-     - 39,401 (24,048); 267,698 over all levels
+     - 39,390 (24,048); 267,698 over all levels
    * - die, against the outline goal
      - 20,981 um2 (21,200)
      - 124,472 um2 (125,700)
@@ -95,36 +94,55 @@ the refill's ``valid_next`` in the partition (``mutants.rst``).
 Own checks
 ----------
 
-``make signoff`` then ran the project's own checks on the routed levels.
-All passed but one: the four-state reset run, the scan shift through all
-37 chains, the Vt share, the clock skew and port-register window at
-every mode and corner, the SRAM power and the floorplan and scan checks.
-Flat timing across the hierarchy, with each level's netlist and
-sign-off's parasitics, failed hold at the fast corner by 0.02 ps, so the
-command ended with an error (exit 2)::
+``make signoff`` then ran the project's own checks on the routed levels,
+and all passed: the four-state reset run, the scan shift through all 37
+chains, the Vt share (22.5% SLVT in the partition, 0.1% in the top's own
+cells, 19.8% over the design), the clock skew and port-register window at
+every mode and corner, the SRAM power, flat timing and the floorplan and
+scan checks. Flat timing takes both levels' netlists with sign-off's
+parasitics, one session a mode and corner::
 
-   FLAT gemshorn_src func slow: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 7.7 ps, hold 16.7 ps
-   FLAT gemshorn_src func fast: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 190.4 ps, hold -0.0 ps
-   FLAT TIMING FAIL: func fast
+   FLAT gemshorn_src func slow: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 7.7 ps, hold 8.8 ps
+   FLAT gemshorn_src func fast: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 183.6 ps, hold 4.6 ps
+   FLAT gemshorn_src shift fast: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 4155.3 ps, hold 4.7 ps
+   FLAT TIMING PASS
+   OWN CHECKS PASS
 
-The path is ``fft_data[9]``. The flat run times the FFT outputs against
-the constraints' reference register, which sits inside ``u_carrier3`` and
-is clocked at 292 ps at FF, while the top's output registers are clocked
-at 244 ps. Clock to port takes 56 ps (the register, an inverter and the
-port buffer) against the 56 ps needed with 8 ps of uncertainty. The
-flow's own flat timing on its parasitics had read +7.0 ps here
-(``gemshorn_src_hold.rst``), and sign-off's run of the top, which counts
-from the port registers' mean, reads +8.1 ps. The miss stands in
-``signoff/pending`` (``flat_timing``), and is the next work: the top's
-output registers need about 10 ps later clock at FF, or the output
-buffer a larger delay, without losing the setup margin of +220 ps there.
+.. list-table:: Own clock check
+   :header-rows: 1
+
+   * - level, corner
+     - skew (limit)
+     - port registers from their mean (limit 25)
+   * - partition, SS / FF
+     - 35.0 / 21.0 ps (60)
+     - 11.0 / 7.4 ps
+   * - top, SS / FF
+     - 65.3 / 33.9 ps (120)
+     - 20.8 / 12.7 ps
+
+The worst flat hold is now on the DDC inputs (``ddc_data_in[15]`` at FF),
+and the FFT outputs, which missed by 0.02 ps on dd515d1, have more. The
+cause and the fix, the top's clock trunk aligned at the fast corner, are
+in ``gemshorn_src_hold.rst``.
+
+Earlier clean runs
+------------------
+
+On dd515d1 the same command gave SIGNOFF PASS at both levels (top setup
++59.9 ps, hold +8.1 ps, same partition), but flat timing missed hold at FF
+by 0.02 ps on ``fft_data[9]`` and the command ended with an error. The
+first attempt, on 69cdc69, stopped at the partition's design check
+(``bench/inside``) on a bench check bound into ``src_window``, which
+dd515d1 takes out (``mutants.rst``).
 
 DRC windows
 -----------
 
-Sign-off's DRC samples windows of about 11 um. Beside the whole runs,
-``signoff run ... --only drc --seed 2`` and ``--seed 3`` ran on the same
-GDS. The windows of each run, listed by ``scripts/drc_windows.py`` from
+Sign-off's DRC samples windows of about 11 um. Beside dd515d1's whole
+runs, ``signoff run ... --only drc --seed 2`` and ``--seed 3`` ran on the
+same GDS. The partition's GDS is unchanged since, and the top's was not
+checked again at other seeds. The windows of each run, listed by ``scripts/drc_windows.py`` from
 the run's window GDS files, are in ``runs/drc_windows/``.
 
 .. list-table::
@@ -133,7 +151,7 @@ the run's window GDS files, are in ``runs/drc_windows/``.
    * - level, seed
      - windows
      - result
-   * - partition, default (whole run)
+   * - partition, default (whole run of dd515d1)
      - 44 of 220
      - pass, 33,863 markers in rules that stock blocks break too
    * - partition, 2
@@ -142,7 +160,7 @@ the run's window GDS files, are in ``runs/drc_windows/``.
    * - partition, 3
      - 44 of 220
      - pass, 34,003 such markers
-   * - top, default (whole run)
+   * - top, default (whole run of dd515d1)
      - 255 of 1274
      - pass, 663,596 such markers
    * - top, 2
@@ -156,5 +174,5 @@ The three partition runs together covered 101 distinct windows of 220,
 and the top's two finished runs 357 of 1274.
 Windows that no run drew were not checked.
 
-Not run: ``signoff run --release`` at either level, and ``make all``
-(the drop maps of both workloads) in this checkout.
+Not run in this checkout: ``signoff run --release`` at either level, and
+``make all`` (the drop maps of both workloads).

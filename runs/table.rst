@@ -436,3 +436,21 @@ Runs
      - 1 (1 after the repairs)
      - 0 (router)
      - 4,970 hold buffers, clock skew 65.3 ps (SS)
+   * - make signoff in a clean checkout of e9616f8, whole sign-off run (release_checkout.rst)
+     - src_carrier
+     - GDS, SIGNOFF PASS
+     - +7.9
+     - 0
+     - +2.7
+     - 0
+     - 0 (44 of 220 windows)
+     - 20,981 die, 10,922 cells
+   * - make signoff in a clean checkout of e9616f8, whole sign-off run (release_checkout.rst)
+     - gemshorn_src
+     - GDS, SIGNOFF PASS; own checks pass
+     - +68.5
+     - 0
+     - +4.1 (sign-off), +4.6 (flat, fast)
+     - 1 (1 after the repairs)
+     - 0 (255 of 1274 windows)
+     - 124,472 die, 5,916 cells
