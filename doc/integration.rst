@@ -12,11 +12,16 @@ specified in the Gemshorn-SRC interface document, and the sizes and their
 derivation are in the Gemshorn-SRC plan.
 
 Every figure below names the run that made it. The top's layout last
-changed in 5c3bdd8, and its figures were measured on the build of fe09ab2
-with sign-off's slack, clocks, power and drop checks (in
-``build/signoff``, the runs ``docs_top``, ``docs_top_virus`` and
-``docs_top_workload``) and with the project's own clock, scan and flat
-timing checks (``build/checks``).
+changed in e9616f8, whose clock trunk closes the gap to the partitions'
+registers at the fast corner. The clock figures, the cell counts, the
+design's worst slacks and the flat timing come from the clean ``make
+signoff`` of e9616f8 (``runs/release_checkout.rst``). The slacks by
+interface, the power and drop tables and the scan chains were measured on
+the build of fe09ab2, one top layout earlier, with sign-off's slack,
+clocks, power and drop checks (in ``build/signoff``, the runs
+``docs_top``, ``docs_top_virus`` and ``docs_top_workload``) and with the
+project's own clock, scan and flat timing checks (``build/checks``), and
+were not measured again.
 The partition's layout has not changed since its whole sign-off run on
 4f7b10c (``runs/src_carrier_signoff.rst``), which gave SIGNOFF PASS. The
 figures of record for both levels are those of the whole sign-off run of
@@ -34,9 +39,9 @@ routed on M1 to M7, and M8 and M9 carry only the supply meshes. The LEF
 blocks every layer from M1 to M9 over the whole outline, so chip wiring
 goes around the block. The partitions sit in a row from west to east (P0,
 P1, centre, P2, P3), and the centre holds the SRAM banks and the top's
-logic. Besides the copies and the eight SRAMs, the top has 39,401 placed
-cells of its own, not counting taps, fillers and decaps, and 4,936 of them
-are hold buffers (routed DEF of fe09ab2's build). Pins on the north and
+logic. Besides the copies and the eight SRAMs, the top has 39,390 placed
+cells of its own, not counting taps, fillers and decaps, and 4,970 of them
+are hold buffers (routed DEF of e9616f8's build). Pins on the north and
 south edges are on M5, those on the west edge on M4, and the east edge has
 none.
 
@@ -194,43 +199,44 @@ their arcs.
      - skew, all registers
    * - ``clk``
      - SS
-     - 440.4 ps
-     - 23.7 ps
-     - 44.8 ps through the partitions (limit 120)
+     - 457.7 ps
+     - 21.5 ps
+     - 65.3 ps through the partitions (limit 120)
    * - ``clk``
      - TT
-     - 328.3 ps
-     - 17.8 ps
+     - 340.6 ps
+     - 16.0 ps
      - 
    * - ``clk``
      - FF
-     - 264.4 ps
-     - 14.5 ps
-     - 31.6 ps through the partitions
+     - 273.7 ps
+     - 13.6 ps
+     - 33.9 ps through the partitions
    * - ``apb_clk``
      - SS
-     - 393.5 ps
-     - 3.5 ps
-     - 6.2 ps
+     - 381.1 ps
+     - 4.6 ps
+     - 7.4 ps
    * - ``apb_clk``
      - TT
-     - 301.5 ps
-     - 5.8 ps
+     - 293.8 ps
+     - 6.0 ps
      - 
    * - ``apb_clk``
      - FF
-     - 248.7 ps
-     - 6.9 ps
-     - 11.3 ps
+     - 243.9 ps
+     - 6.8 ps
+     - 11.4 ps
 
-Insertion delay and the port window come from sign-off's clocks check
-(``build/signoff/docs_top``), which holds the ``clk`` port registers to
-33.9 ps of their mean. The worst of them is an FFT output register at
-every corner. The skew comes from the project's clock check on the same
-build (``make clock-skew-gemshorn_src``), which also counts each copy's
-registers behind its pin. The partition pins see ``clk`` at 202.8 to
-206.0 ps (SS) and 130.8 to 133.7 ps (FF). The worst clock slew at a
-register is 48.9 ps at TT (limit 60 ps).
+Insertion delay and the port window come from sign-off's clocks check in
+the clean ``make signoff`` of e9616f8 (``runs/release_checkout.rst``),
+which holds the ``clk`` port registers to 33.9 ps of their mean. The
+worst of them is an FFT output register at SS and TT and a DDC input
+register at FF. The skew comes from the project's clock check in the same
+run, which also counts each copy's registers behind its pin. The
+partition pins see ``clk`` at 202.4 to 208.4 ps (SS) and 130.1 to
+135.3 ps (FF). The worst clock slew at a register is 47.9 ps at TT (limit
+60 ps).
 
 Resets
 ------
@@ -326,7 +332,9 @@ In shift every port has 5 ns in and out against its clock. The slacks are
 the worst of each group over the endpoints in the timing tables of
 sign-off's slack check (``build/signoff/docs_top``, ``timing/func``). In
 that run the whole design meets setup by +59.9 ps at SS in func and
-capture, and hold by +8.1 ps at FF in every mode. The specification gives
+capture, and hold by +8.1 ps at FF in every mode. In the clean ``make
+signoff`` of e9616f8 it meets setup by +68.5 ps and hold by +4.1 ps, the
+hold on a DDC input (``ddc0_data[15]`` at FF). The specification gives
 no budget for the BIST status, so it takes the FFT bus's. In capture mode
 the resets bypass their synchronizers, and at SS ``rst_n`` keeps +233.5 ps
 to the registers that reset the copies and ``apb_rst_n`` +3.38 ns to the
@@ -425,10 +433,10 @@ What is not signed off
 - Antennas, for which the kit has no rules.
 - Timing across the hierarchy in one session. Sign-off times the top on
   the partition's Liberty views. The project's flat timing of both routed
-  netlists (``make flat-timing`` on fe09ab2's build, the top with the
-  flow's parasitics and the partition with sign-off's) passed every mode,
-  with setup +7.7 ps at SS and hold +5.5 ps at FF, both on paths inside a
-  copy. By the views the top reads +59.9 ps and +8.1 ps.
+  netlists with sign-off's parasitics (the clean ``make signoff`` of
+  e9616f8) passed every mode, with setup +7.7 ps at SS inside a copy and
+  hold +4.6 ps at FF on a DDC input. By the views the top reads +68.5 ps
+  and +4.1 ps.
 - Glitch power, which the zero-delay activity leaves out.
 - The hand-off Liberty against the layout, which sign-off does not judge.
 
