@@ -563,7 +563,7 @@ Not done
   signed-off layout (``release_checkout.rst``). In that build the top's
   trunk step put in six delay stages (+15.2 ps at SS, +1.0 ps at FF) and
   the flow's setup came out at +28.8 ps, which was not looked into. The
-  two changes stand on the branch ``hotspot`` (86416f9) for the next whole
+  two changes stand on the branch ``hotspot`` (889e0d9) for the next whole
   run. The sums of both levels take the signed-off figures of 1.53 and
   1.49 mV.
 - Sign-off's ``slack`` and ``clocks`` were not run on P2, and its drop
