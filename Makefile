@@ -54,7 +54,7 @@ endef
 FORCE:
 
 help:
-	@echo "make [all] | views | synth-LEVEL | final-LEVEL | views-LEVEL | ir-map-LEVEL | bench | equiv-LEVEL | early-LEVEL | routed-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff"
+	@echo "make [all] | views | synth-LEVEL | final-LEVEL | views-LEVEL | ir-map-LEVEL | bench | equiv-LEVEL | early-LEVEL | routed-LEVEL | check-floorplan-LEVEL | bump-sources | ci | signoff | release"
 
 # Synthesis
 define synth_rules
@@ -314,8 +314,9 @@ bump-sources: $(BUMP_SOURCES)
 # Every level from a clean checkout to GDS and its views, the partition
 # first, then the sign-off command on each level, with its figures written
 # to runs/signoff.csv, and the project's own checks. Each miss that may
-# stand is listed in signoff/pending. SIGNOFF_ARGS=--release applies the
-# release bars.
+# stand is listed in signoff/pending. SIGNOFF_ARGS passes more options to
+# both runs; sign-off refuses --release beside --record, so a release is
+# make release.
 SIGNOFF_CHECKS = check-floorplan-src_carrier check-floorplan-gemshorn_src own-checks
 SIGNOFF_JOBS = 8
 SIGNOFF_ARGS ?=
@@ -339,4 +340,14 @@ signoff: views
 	signoff run signoff/src_carrier.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/gemshorn_src.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
+
+# Release
+# A release run compares its figures with runs/signoff.csv and records
+# nothing, so it follows a make signoff whose record is committed.
+.PHONY: release
+release: views
+	status=0; \
+	signoff run signoff/src_carrier.toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run signoff/gemshorn_src.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	exit $$status
