@@ -42,6 +42,11 @@ within that time beside them.
 Later runs
 ----------
 
+On 74cd8a5 (the same build inputs, with the drop-map rules changed) it
+passed 16 of 16 again in 44.4 minutes, beside the release run of the
+partition. Partition flow 223 s, top flow 137 s, routed checks 1,125 s
+and 787 s, partition bench, mutants and coverage 1,739 s, top 422 s.
+
 On e9616f8, with the top's clock trunk aligned at FF, the same command
 passed 16 of 16 in 45.4 minutes, beside a clean ``make signoff`` of the
 same commit and a partition build of another working copy. Partition flow
