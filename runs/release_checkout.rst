@@ -126,6 +126,84 @@ and the FFT outputs, which missed by 0.02 ps on dd515d1, have more. The
 cause and the fix, the top's clock trunk aligned at the fast corner, are
 in ``gemshorn_src_hold.rst``.
 
+Release run
+-----------
+
+After the record above was committed, the release checkout was brought
+to 74cd8a5, whose build inputs are those of e9616f8 (``make views`` rebuilt
+nothing), and ``signoff run signoff/LEVEL.toml -j 8 --release`` ran on the
+partition and then on the top (09:56 to 11:55, 83 and 35 minutes). Both
+gave SIGNOFF PASS. A release compares every main figure with
+``runs/signoff.csv`` and allows no open item::
+
+   PASS  drc          3 of 3 items passed, 4761 s
+   PASS  mutants      2 of 2 items passed, 4890 s
+   PASS  ir           2 of 2 items passed, 5000 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS src_carrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+::
+
+   PASS  slack        54 of 54 items passed, 349 s
+   PASS  clocks       24 of 24 items passed, 579 s
+   PASS  bench        16 of 16 items passed, 646 s
+   PASS  mutants      2 of 2 items passed, 1548 s
+   PASS  drc          3 of 3 items passed, 2110 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gemshorn_src: 31 passed; not applicable: frozen, antenna, faults
+
+The DRC windows and the mutants were drawn as in the whole runs (44 of
+220 windows at the partition, the same two partition survivors), so the
+release adds the record check and the rule that nothing may be open. The
+top's one track of global-route overflow is a row of the project's own
+in ``signoff/pending`` and not a sign-off item.
+
+A first try, ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of
+889e0d9 (the partition's hot-spot changes, ``ir_hotspots.rst``), built both
+levels and then stopped at once at each level::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make release`` now runs the release on its own, after ``make signoff``.
+
+Drop maps
+---------
+
+``make all`` then ran in the same checkout (37 minutes, two jobs). It
+rebuilt nothing, ran sign-off's power and drop checks on the virus and on
+the sustained workload at each level, each in a folder of its own, and
+drew the maps and node tables into ``build/LEVEL/views``. The top's runs
+took each copy's power from the partition's run on the same workload
+(81.12 and 61.51 mW).
+
+.. list-table:: Worst static drop, ``make all``
+   :header-rows: 1
+
+   * - level, workload
+     - power
+     - VDD
+     - VSS
+   * - partition, virus
+     - 81.1 mW
+     - 1.53 mV (0.219%) at ``clkbuf_1_0__f_clk``
+     - 1.49 mV (0.213%) at layer 1's history macro
+   * - partition, sustained workload
+     - 61.5 mW
+     - 1.44 mV (0.205%) at ``input730`` (37.8, 106.1)
+     - 1.49 mV (0.213%) at layer 1's history macro
+   * - top, virus
+     - 386.0 mW
+     - 9.40 mV (1.343%) at ``u_carrier2``
+     - 8.97 mV (1.281%) at ``u_carrier0``
+   * - top, sustained workload
+     - 307.5 mW
+     - 7.20 mV (1.029%) at ``u_carrier2``
+     - 6.82 mV (0.974%) at ``u_carrier0``
+
+On the sustained workload the two levels add to 1.234% (VDD) and 1.187%
+(VSS), against 1.562% and 1.494% on the virus.
+
 Earlier clean runs
 ------------------
 
@@ -174,5 +252,4 @@ The three partition runs together covered 101 distinct windows of 220,
 and the top's two finished runs 357 of 1274.
 Windows that no run drew were not checked.
 
-Not run in this checkout: ``signoff run --release`` at either level, and
-``make all`` (the drop maps of both workloads).
+Not run: sign-off's DRC at other seeds on the top's current GDS.

@@ -454,3 +454,21 @@ Runs
      - 1 (1 after the repairs)
      - 0 (255 of 1274 windows)
      - 124,472 die, 5,916 cells
+   * - release run of 74cd8a5 (build inputs of e9616f8), signoff run --release (release_checkout.rst)
+     - src_carrier
+     - GDS, SIGNOFF PASS with the release bars
+     - +7.9
+     - 0
+     - +2.7
+     - 0
+     - 0 (44 of 220 windows)
+     - 20,981 die, 10,922 cells
+   * - release run of 74cd8a5 (build inputs of e9616f8), signoff run --release (release_checkout.rst)
+     - gemshorn_src
+     - GDS, SIGNOFF PASS with the release bars
+     - +68.5
+     - 0
+     - +4.1
+     - 1 (1 after the repairs)
+     - 0 (255 of 1274 windows)
+     - 124,472 die, 5,916 cells
