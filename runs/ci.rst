@@ -42,6 +42,9 @@ within that time beside them.
 Later runs
 ----------
 
+On ea0e2f5, with the release target added, it passed 16 of 16 in 41.4
+minutes on an otherwise idle machine.
+
 On 74cd8a5 (the same build inputs, with the drop-map rules changed) it
 passed 16 of 16 again in 44.4 minutes, beside the release run of the
 partition. Partition flow 223 s, top flow 137 s, routed checks 1,125 s
