@@ -20,15 +20,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # History macros
-# Their supply pins are M4 rails, and each draws 9 mW through its V4 cuts.
-# The macro grid puts an M5 pair on every 1.08 um, the core grid's own
-# pairs and one midway between each two, which nearly doubles the cuts.
-# Once the macro grid has M5 straps, pdngen cuts the core grid's M5 over
-# the grid's area and halo. The halo is therefore 0, so that the rails in
-# the rows beside the macros keep their stacks.
+# Their supply pins are M4 rails. The core grid's M5 straps cross them,
+# so the macro grid only adds the vias.
 define_pdn_grid -name history -voltage_domains CORE -macro -cells $::env(HISTORY_RAM) \
-    -halo "0 0"
-add_pdn_stripe -grid history -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.08 \
-    -starts_with GROUND
+    -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid history -layers {M4 M5}
-add_pdn_connect -grid history -layers {M5 M6}
