@@ -88,6 +88,6 @@ export VT_RECOVERY_BATCH      = 100
 export CLOCK_BUFFER_PADDING   = 20
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/late_straps.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/history_straps.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_slvt.tcl
 export ROUTE_SLVT_REACH       = 50
