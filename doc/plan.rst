@@ -507,14 +507,26 @@ rail are scarce. Each of these is reinforced locally:
      - every clock buffer and inverter
      - 20 free sites on either side
      - the roots of gated branches stood in clumps beside their gates
+   * - partition
+     - both history macros
+     - an M5 pair midway between each two of the grid's, added at the
+       start of global routing
+     - each macro draws 9 mW through its V4 cuts. Added in the floorplan,
+       the pairs changed the placer's routing estimate and with it the
+       whole placement and clock tree.
+   * - partition
+     - every clock buffer of x12 and up
+     - centred on its nearest M5 pair after the tree is built
+     - a buffer between two pairs sends its current along 18 nm rails to
+       the stacks on either side
 
 Hot spots under the virus are found in sign-off's node voltages, and the
 worst drop per rail and its location are recorded before and after each
 fix, with the routing that each added strap costs and the timing and skew
 beside it (``runs/ir_hotspots.rst``). A strap on M1 to M7 changes the
 global router's capacity, and with it the placement and both clock trees.
-Extra M7 over the copies and extra M5 pairs in the partition were tried
-and not kept for that reason.
+Extra M7 over the copies and extra M5 columns in the partition were
+tried and not kept for that reason.
 
 Clock trees
 -----------

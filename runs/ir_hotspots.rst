@@ -249,6 +249,54 @@ Fixes
        +10.5 ps. Flow setup +1.7 to +8.2 ps. Sign-off's slack and clocks
        not run
      - no
+   * - P2: an M5 pair midway between each two over both history macros,
+       as the macros' grid in the floorplan (``hs_fix1a``)
+     - not measured
+     - not measured
+     - M5 capacity 433,528 to 414,156 (-4.5%), all over the macros, where
+       M5 carries 0.3% and 3.2% of its tracks. No overflow, no router
+       violation
+     - placement and tree different throughout. Own clock check 35.0 to
+       45.6 ps (SS), port registers +11.0 to -11.1 ps. Sign-off's slack
+       and clocks not run
+     - no
+   * - P2a: the same pairs, added at the start of global routing
+       (``hs_fix1b``)
+     - 1.53 mV at ``clkbuf_1_0__f_clk`` (98.1, 62.4) to 1.52 mV (0.216%),
+       same node. Macros 1.34 and 1.31 to 0.99 and 0.96 mV
+     - 1.49 mV at layer 1's history macro (17.7, 82.8) to 1.43 mV (0.204%)
+       at ``macro_clock8973`` (37.9, 106.4). Macros 1.49 and 1.46 to 1.08
+       and 1.05 mV
+     - M5 capacity 433,528 to 413,489 (-4.6%), over the macros only. No
+       overflow, no router violation
+     - placement and tree as the base run, cell for cell. Own clock check
+       34.9 ps (SS), port registers +11.4 ps. Sign-off's slack and clocks
+       not run
+     - yes
+   * - P3: P2a and every clock buffer of x12 and up centred on its nearest
+       M5 pair after the tree (``hs_fix2``)
+     - 1.52 mV at ``clkbuf_1_0__f_clk`` to 1.45 mV (0.207%) at
+       ``macro_clock8973`` (37.9, 106.1). The first split 1.08 mV, the
+       gated roots over lane 0 0.99 and 0.97 mV
+     - 1.43 mV to 1.43 mV (0.204%), both at ``macro_clock8973``. Next
+       ``clkbuf_leaf_1__011566_`` at 1.30 mV
+     - no change in capacity. Over the first split M5 27.2% to 30.0% of its
+       tracks, M4 63.4% to 70.1%. Tightest area 82% to 85%. No overflow,
+       no router violation
+     - sign-off setup +7.9 to +8.2 ps, hold +2.7 to +3.2 ps, all 54 slack
+       items pass. Own clock check 35.0 to 35.8 ps (SS), port registers
+       +11.0 to +12.5 ps
+     - yes
+   * - P4: P2a and a short M5 pair with its stacks under each large clock
+       buffer clear of a pair and of other large buffers (``hs_fix3``)
+     - 1.52 mV to 1.45 mV (0.206%) at ``macro_clock8973``. The first split
+       0.85 mV, the gated roots over lane 0 1.00 and 0.75 mV
+     - 1.43 mV to 1.49 mV (0.213%) at ``clkbuf_2_2__f__011577_``
+       (121.9, 47.5), a buffer of a clump without a pair
+     - M5 capacity 413,489 to 410,002 (-0.8%), M3 and M4 -0.3% each. With
+       pairs over the clumps too, 1 track of overflow on M5
+     - placement and tree as the base run. Timing not recorded here
+     - no
 
 T1, M7 over the copies. M7 is the only layer between the copy's M6 pins
 and the mesh, and it is vertical, so it also links the M8 straps above a
@@ -305,6 +353,77 @@ at 1.50 mV. P1 was not kept, and the partition keeps its grid. A new partition w
 top, since the top's synthesis and placement read the partition's timing
 views.
 
+P2 to P4 were built one after another in one work tree from commit
+e9616f8, and each layout was copied aside before the next build. Sign-off
+ran on each copy with a configuration in the build folder that is
+``signoff/src_carrier.toml`` with the copy's file names, under the runs
+``hs_base``, ``hs_fix1a`` (P2), ``hs_fix1b`` (P2a), ``hs_fix2`` (P3) and
+``hs_fix3`` (P4). The base layout, rebuilt from e9616f8, read exactly the
+whole run's 1.53 and 1.49 mV, setup +7.9 ps and hold +2.7 ps. Usage over
+a spot counts the global router's guides (``route.guide``) in a 4.32 um
+square around the spot, or over a macro, against the tracks that the grid
+leaves free there.
+
+P2 and P2a, the macros alone. Each history macro is fed through the V4
+cuts where the core grid's M5 pairs cross its M4 supply rails. P2 gave the
+macros a grid of their own with a pair every 1.08 um, the core grid's
+pairs and one midway between each two, with V5 up to M6. Once a macro grid
+has M5 straps, pdngen takes the core grid's M5 out of its area and halo,
+so the halo is 0, or the rails in the row gap between the macros lose
+their stacks. The V4 cuts over the macros went from 2,100 to 3,930 a rail.
+No strap was added in the logic area, yet 53,961 of 66,668 cells came out
+elsewhere and the first split moved from (97.5, 62.1) to (110.3, 52.9).
+The placer's routing estimate reads the grid, and this is all that
+changed in its log::
+
+    base  [INFO GPL-0047] Routing estimate: top 1% at 0.825 of the target, ...
+    P2    [INFO GPL-0047] Routing estimate: top 1% at 0.824 of the target, ...
+
+The flow itself repeats exactly: P2a, built from the same netlist with the
+base grid in the floorplan, placed every cell and built the tree as the
+base run did. P2a adds the same pairs in ``history_straps.tcl``, which
+global routing sources first (``PRE_GLOBAL_ROUTE_TCL``). A grid defined
+with ``-existing`` keeps the core grid as it is, and pdngen adds only the
+midway pairs, 3,929 V4 cuts a rail in all. It warns of 90 vias that it did
+not insert (``PDN-0110``), all on the core grid's own straps, where the
+cuts are already in place. The macros' nodes fall by a quarter on both
+rails. The pairs take a sixth of M5 over the macros, where almost no
+signal runs.
+
+P3, large clock buffers on the pairs. A clock buffer of x12 and up is 0.86
+to 1.62 um wide, under the 2.16 um between two M5 pairs, and most stood
+between two pairs, with their rail current running sideways to the stacks
+on either side. Sign-off counts 17.2 ohm for each V2 or V3 cut and 0.83
+and 1.27 ohm a square for M2 and M1, so half a micron of 18 nm rail costs
+about as much as a cut. Once the tree is built and hold repaired, ``cts_finish.tcl`` moves
+each such buffer to the site that centres it on its nearest pair, locks it
+while the rest is legalized, and unlocks it. A locked buffer is not moved
+for padding, so one whose padding would hold a fixed cell or a buffer
+already moved goes to the next pair. All 206 moved, by 0.69 um on average
+and 4.27 um at most (``FLW-0937`` in the tree's log), and 6,172 other
+cells moved in the legalization. The three named buffers fell by a third.
+The worst node on both rails is now ``macro_clock8973``, the BUFx5 that
+clocks layer 1's history macro from the top row. It lies above the last
+M6 pair, so its current reaches M6 only downwards, and the rule leaves out
+buffers under x12.
+
+P4, stacks under the buffers (commit f5f4ad8, taken back in the next
+one). Instead of moving the buffers, a short M5
+pair centred on each large buffer that stands clear of a pair runs from
+the M6 pair below its row to the one above, with a stack on every rail of
+its net and V5 to both M6 pairs. The stacks take pdngen's own vias and its
+M3 patch, without which the router reported 2,460 violations of M3's
+rectangles-only rule. Over the clumps of gated roots (near (56, 72) and
+(66, 23)) the pairs took the M5 tracks on which the clock nets rise, and
+global routing kept 1 track of overflow, so a buffer with another large
+buffer within 3 um gets no pair. That left 46 buffers with pairs. Their
+nodes fell further than with P3, but the worst VSS node moved to
+``clkbuf_2_2__f__011577_``, a clumped buffer that got no pair, at 1.49 mV
+against 1.31 mV in the base run. It stands where it stood and draws what
+it drew, so its neighbours differ: the flow's own repair after global
+routing moves cells off the rails that sag most (``RSZ-9496``), and it
+moved 28 cells in P4 against 58 in the base run. P4 was not kept.
+
 Result
 ------
 
@@ -319,16 +438,16 @@ Result
      - run
    * - ``src_carrier``
      - VDD
-     - 1.53 mV, 0.219%
-     - ``clkbuf_1_0__f_clk`` (98.1, 62.4)
+     - 1.45 mV, 0.207%
+     - ``macro_clock8973`` (37.9, 106.1)
      - 0.6%
-     - ``src_carrier`` (layout unchanged)
+     - ``hs_fix2``
    * - ``src_carrier``
      - VSS
-     - 1.49 mV, 0.213%
-     - layer 1's history macro (17.7, 82.8)
+     - 1.43 mV, 0.204%
+     - ``macro_clock8973`` (37.9, 106.4)
      - 0.6%
-     - ``src_carrier`` (layout unchanged)
+     - ``hs_fix2``
    * - ``gemshorn_src``
      - VDD
      - 9.46 mV, 1.351%
@@ -373,13 +492,15 @@ the virus is 1.2 times the figure at the virus. Sign-off was not run at
 The map above (``make ir-map-gemshorn_src`` on ``ir_gemshorn_src_3``)
 uses the colour scale of the map before the fixes in ``ir_drop.rst``
 (red at 10.49 mV), VDD above VSS. The squares of the copies, P2 and P3 on
-VDD and P0 and P1 on VSS, went from red to orange. The partition's map is
-the one in ``ir_drop.rst``, since its layout did not change.
+VDD and P0 and P1 on VSS, went from red to orange. The partition's map
+was not redrawn for P3, and the one in ``ir_drop.rst`` is that of the
+base layout.
 
 On the sustained workload (``signoff/gemshorn_src.workload.toml``, each
 copy at the partition's 61.51 mW, run ``workload_gemshorn_src_3``) the
-top draws 311.6 mW. The partition's layout is the one whose workload run
-``ir_drop.rst`` records.
+top draws 311.6 mW. The partition's figures are those of the base layout,
+whose workload run ``ir_drop.rst`` records, since P3 was not run on the
+sustained workload.
 
 .. list-table:: Worst static drop on the sustained workload
    :header-rows: 1
@@ -420,11 +541,15 @@ The workload map uses the virus's colour scale as well.
 Not done
 --------
 
-- The partition's hot spots stay. Its clock buffers and macros peak at
-  about 1.5 mV, a quarter of its 0.6%, and no local strap was found that
-  leaves its placement and clock tree alone. Spreading the clock buffers
-  further (``CLOCK_BUFFER_PADDING``) was not tried, because the worst
-  nodes are single large buffers whose own current makes the drop.
+- The partition's worst node is now ``macro_clock8973``, a BUFx5 in the
+  top row above the last M6 pair (1.45 mV and 1.43 mV). The clock buffers
+  under x12 and the rows above the last M6 pair were not treated.
+- P3's layout was not run through sign-off's other checks (DRC, LVS,
+  equivalence, the whole run), and the top was not rebuilt on it, so the
+  top's figures above still rest on the base partition. The sums of both
+  levels still take the partition's base figures of 1.53 and 1.49 mV.
+- Sign-off's ``slack`` and ``clocks`` were not run on P2 and P2a, and
+  P4's timing is not recorded. P2's drop was not measured.
 - The top's cells peak at the clock buffer clumps and link registers in
   the channels (6.8 mV), which were not touched. Padding the top's clock
   buffers is a clock tree setting of the top's configuration, which is
