@@ -284,8 +284,9 @@ Fixes
        tracks, M4 63.4% to 70.1%. Tightest area 82% to 85%. No overflow,
        no router violation
      - sign-off setup +7.9 to +8.2 ps, hold +2.7 to +3.2 ps, all 54 slack
-       items pass. Own clock check 35.0 to 35.8 ps (SS), port registers
-       +11.0 to +12.5 ps
+       and 15 clock items pass, skew 20.4 to 24.1 ps, port registers within
+       10.2 to 10.0 ps, clock slew 30.4 to 31.4 ps. Own clock check 35.0 to
+       35.8 ps (SS), port registers +11.0 to +12.5 ps
      - yes
    * - P4: P2a and a short M5 pair with its stacks under each large clock
        buffer clear of a pair and of other large buffers (``hs_fix3``)
@@ -295,7 +296,9 @@ Fixes
        (121.9, 47.5), a buffer of a clump without a pair
      - M5 capacity 413,489 to 410,002 (-0.8%), M3 and M4 -0.3% each. With
        pairs over the clumps too, 1 track of overflow on M5
-     - placement and tree as the base run. Timing not recorded here
+     - placement and tree as the base run. Sign-off setup +10.0 ps, hold
+       +2.0 ps, all 54 slack items pass, its clocks check not finished.
+       Own clock check 35.8 ps (SS), port registers +11.6 ps
      - no
 
 T1, M7 over the copies. M7 is the only layer between the copy's M6 pins
@@ -422,7 +425,9 @@ nodes fell further than with P3, but the worst VSS node moved to
 against 1.31 mV in the base run. It stands where it stood and draws what
 it drew, so its neighbours differ: the flow's own repair after global
 routing moves cells off the rails that sag most (``RSZ-9496``), and it
-moved 28 cells in P4 against 58 in the base run. P4 was not kept.
+moved 28 cells in P4 against 58 in the base run. P4 was not kept. Note
+that its own clock check also read 35.8 ps, with the base run's placement
+and tree, so P3's 0.8 ps of skew is no more than the routing gives.
 
 Result
 ------
@@ -548,8 +553,9 @@ Not done
   equivalence, the whole run), and the top was not rebuilt on it, so the
   top's figures above still rest on the base partition. The sums of both
   levels still take the partition's base figures of 1.53 and 1.49 mV.
-- Sign-off's ``slack`` and ``clocks`` were not run on P2 and P2a, and
-  P4's timing is not recorded. P2's drop was not measured.
+- Sign-off's ``slack`` and ``clocks`` were not run on P2, and its drop
+  was not measured. On P2a they were started late and are not recorded
+  here, and on P4 the ``clocks`` check did not finish.
 - The top's cells peak at the clock buffer clumps and link registers in
   the channels (6.8 mV), which were not touched. Padding the top's clock
   buffers is a clock tree setting of the top's configuration, which is
