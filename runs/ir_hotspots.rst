@@ -297,8 +297,9 @@ Fixes
      - M5 capacity 413,489 to 410,002 (-0.8%), M3 and M4 -0.3% each. With
        pairs over the clumps too, 1 track of overflow on M5
      - placement and tree as the base run. Sign-off setup +10.0 ps, hold
-       +2.0 ps, all 54 slack items pass, its clocks check not finished.
-       Own clock check 35.8 ps (SS), port registers +11.6 ps
+       +2.0 ps, all 54 slack and 15 clock items pass, skew 21.5 ps, port
+       registers within 10.5 ps. Own clock check 35.8 ps (SS), port
+       registers +11.6 ps
      - no
 
 T1, M7 over the copies. M7 is the only layer between the copy's M6 pins
@@ -555,7 +556,7 @@ Not done
   levels still take the partition's base figures of 1.53 and 1.49 mV.
 - Sign-off's ``slack`` and ``clocks`` were not run on P2, and its drop
   was not measured. On P2a they were started late and are not recorded
-  here, and on P4 the ``clocks`` check did not finish.
+  here.
 - The top's cells peak at the clock buffer clumps and link registers in
   the channels (6.8 mV), which were not touched. Padding the top's clock
   buffers is a clock tree setting of the top's configuration, which is
