@@ -269,9 +269,9 @@ Fixes
        and 1.05 mV
      - M5 capacity 433,528 to 413,489 (-4.6%), over the macros only. No
        overflow, no router violation
-     - placement and tree as the base run, cell for cell. Own clock check
-       34.9 ps (SS), port registers +11.4 ps. Sign-off's slack and clocks
-       not run
+     - placement and tree as the base run, cell for cell. Sign-off setup
+       +7.9 ps, hold +3.1 ps, all 54 slack items pass, its clocks check
+       not finished. Own clock check 34.9 ps (SS), port registers +11.4 ps
      - yes
    * - P3: P2a and every clock buffer of x12 and up centred on its nearest
        M5 pair after the tree (``hs_fix2``)
@@ -550,13 +550,13 @@ Not done
 - The partition's worst node is now ``macro_clock8973``, a BUFx5 in the
   top row above the last M6 pair (1.45 mV and 1.43 mV). The clock buffers
   under x12 and the rows above the last M6 pair were not treated.
-- P3's layout was not run through sign-off's other checks (DRC, LVS,
-  equivalence, the whole run), and the top was not rebuilt on it, so the
-  top's figures above still rest on the base partition. The sums of both
+- P3's layout passed sign-off's grid, macros and routing checks
+  (``hs_fix2_routed``), but its DRC, LVS, equivalence and the whole run
+  were not run, and the top was not rebuilt on it, so the top's figures
+  above still rest on the base partition. The sums of both
   levels still take the partition's base figures of 1.53 and 1.49 mV.
 - Sign-off's ``slack`` and ``clocks`` were not run on P2, and its drop
-  was not measured. On P2a they were started late and are not recorded
-  here.
+  was not measured. On P2a the ``clocks`` check did not finish.
 - The top's cells peak at the clock buffer clumps and link registers in
   the channels (6.8 mV), which were not touched. Padding the top's clock
   buffers is a clock tree setting of the top's configuration, which is
