@@ -270,8 +270,9 @@ Fixes
      - M5 capacity 433,528 to 413,489 (-4.6%), over the macros only. No
        overflow, no router violation
      - placement and tree as the base run, cell for cell. Sign-off setup
-       +7.9 ps, hold +3.1 ps, all 54 slack items pass, its clocks check
-       not finished. Own clock check 34.9 ps (SS), port registers +11.4 ps
+       +7.9 ps, hold +3.1 ps, all 54 slack and 15 clock items pass, skew
+       20.3 ps, port registers within 10.0 ps. Own clock check 34.9 ps
+       (SS), port registers +11.4 ps
      - yes
    * - P3: P2a and every clock buffer of x12 and up centred on its nearest
        M5 pair after the tree (``hs_fix2``)
@@ -556,7 +557,7 @@ Not done
   above still rest on the base partition. The sums of both
   levels still take the partition's base figures of 1.53 and 1.49 mV.
 - Sign-off's ``slack`` and ``clocks`` were not run on P2, and its drop
-  was not measured. On P2a the ``clocks`` check did not finish.
+  was not measured.
 - The top's cells peak at the clock buffer clumps and link registers in
   the channels (6.8 mV), which were not touched. Padding the top's clock
   buffers is a clock tree setting of the top's configuration, which is
