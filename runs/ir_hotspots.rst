@@ -551,8 +551,8 @@ Not done
 - The partition's worst node is now ``macro_clock8973``, a BUFx5 in the
   top row above the last M6 pair (1.45 mV and 1.43 mV). The clock buffers
   under x12 and the rows above the last M6 pair were not treated.
-- P3's layout passed sign-off's grid, macros and routing checks
-  (``hs_fix2_routed``), but its DRC, LVS, equivalence and the whole run
+- P3's layout passed sign-off's grid, macros, routing, constrained and sdc
+  checks (``hs_fix2_routed``), but its DRC, LVS, equivalence and the whole run
   were not run, and the top was not rebuilt on it, so the top's figures
   above still rest on the base partition. The sums of both
   levels still take the partition's base figures of 1.53 and 1.49 mV.
