@@ -385,90 +385,93 @@ utl::info FLW 938 "[llength $clock_buffers] clock buffers padded by $::env(CLOCK
 # while the rest is legalized around it. A locked buffer is not moved for
 # padding, so where a fixed cell or a buffer already moved lies within its
 # padding it goes to the next pair.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set strap_centres {}
-foreach net_name {VSS VDD} {
-    set centres {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
-            if {[$box getDX] >= [$box getDY]} continue
-            lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+# CLOCK_BUFFERS_ON_PAIRS turns this on for a level.
+set anchored {}
+if {[info exists ::env(CLOCK_BUFFERS_ON_PAIRS)] && $::env(CLOCK_BUFFERS_ON_PAIRS)} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set strap_centres {}
+    foreach net_name {VSS VDD} {
+        set centres {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                if {[$box getDX] >= [$box getDY]} continue
+                lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+        dict set strap_centres $net_name [lsort -integer -unique $centres]
+    }
+    set pair_centres {}
+    foreach ground [dict get $strap_centres VSS] {
+        set partner ""
+        foreach power [dict get $strap_centres VDD] {
+            if {$partner eq "" || abs($power - $ground) < abs($partner - $ground)} {
+                set partner $power
+            }
+        }
+        lappend pair_centres [expr {($ground + $partner) / 2}]
+    }
+    set pair_centres [lsort -integer -unique $pair_centres]
+
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+            set box [$inst getBBox]
+            dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
         }
     }
-    dict set strap_centres $net_name [lsort -integer -unique $centres]
-}
-set pair_centres {}
-foreach ground [dict get $strap_centres VSS] {
-    set partner ""
-    foreach power [dict get $strap_centres VDD] {
-        if {$partner eq "" || abs($power - $ground) < abs($partner - $ground)} {
-            set partner $power
+
+    proc site_free {taken y low high} {
+        if {![dict exists $taken $y]} {
+            return 1
         }
-    }
-    lappend pair_centres [expr {($ground + $partner) / 2}]
-}
-set pair_centres [lsort -integer -unique $pair_centres]
-
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set taken {}
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
-        set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-
-proc site_free {taken y low high} {
-    if {![dict exists $taken $y]} {
+        foreach span [dict get $taken $y] {
+            lassign $span left right
+            if {$low < $right && $high > $left} {
+                return 0
+            }
+        }
         return 1
     }
-    foreach span [dict get $taken $y] {
-        lassign $span left right
-        if {$low < $right && $high > $left} {
-            return 0
-        }
-    }
-    return 1
-}
 
-set anchored {}
-foreach sta_inst $clock_buffers {
-    set inst [sta::sta_to_db_inst $sta_inst]
-    if {![regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> drive] || $drive < 12} continue
-    set box [$inst getBBox]
-    set width [$box getDX]
-    set y [$box yMin]
-    set row ""
-    foreach entry [$block getRows] {
-        if {[[$entry getBBox] yMin] == $y} {
-            set row $entry
+    foreach sta_inst $clock_buffers {
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {![regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> drive] || $drive < 12} continue
+        set box [$inst getBBox]
+        set width [$box getDX]
+        set y [$box yMin]
+        set row ""
+        foreach entry [$block getRows] {
+            if {[[$entry getBBox] yMin] == $y} {
+                set row $entry
+                break
+            }
+        }
+        if {$row eq ""} continue
+        set row_box [$row getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set ranked [lsort -integer -index 0 [lmap pair $pair_centres {
+            list [expr {abs($pair - $centre)}] $pair
+        }]]
+        foreach candidate [lrange $ranked 0 3] {
+            set pair [lindex $candidate 1]
+            set x [expr {[$row_box xMin] + round(double($pair - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
+            if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+            set padding [expr {$::env(CLOCK_BUFFER_PADDING) * $site_width}]
+            if {![site_free $taken $y [expr {$x - $padding}] [expr {$x + $width + $padding}]]} continue
+            utl::info FLW 947 [format "%s (%s) moved %+.3f um onto the strap pair at %.3f um" \
+                [$inst getName] [[$inst getMaster] getName] [expr {double($x - [$box xMin]) / $dbu}] \
+                [expr {double($pair) / $dbu}]]
+            $inst setLocation $x $y
+            $inst setPlacementStatus LOCKED
+            dict lappend taken $y [list [expr {$x - $padding}] [expr {$x + $width + $padding}]]
+            lappend anchored $inst
             break
         }
     }
-    if {$row eq ""} continue
-    set row_box [$row getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set ranked [lsort -integer -index 0 [lmap pair $pair_centres {
-        list [expr {abs($pair - $centre)}] $pair
-    }]]
-    foreach candidate [lrange $ranked 0 3] {
-        set pair [lindex $candidate 1]
-        set x [expr {[$row_box xMin] + round(double($pair - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
-        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
-        set padding [expr {$::env(CLOCK_BUFFER_PADDING) * $site_width}]
-        if {![site_free $taken $y [expr {$x - $padding}] [expr {$x + $width + $padding}]]} continue
-        utl::info FLW 937 [format "%s (%s) moved %+.3f um onto the strap pair at %.3f um" \
-            [$inst getName] [[$inst getMaster] getName] [expr {double($x - [$box xMin]) / $dbu}] \
-            [expr {double($pair) / $dbu}]]
-        $inst setLocation $x $y
-        $inst setPlacementStatus LOCKED
-        dict lappend taken $y [list [expr {$x - $padding}] [expr {$x + $width + $padding}]]
-        lappend anchored $inst
-        break
-    }
+    utl::info FLW 948 "[llength $anchored] large clock buffers placed on strap pairs"
 }
-utl::info FLW 936 "[llength $anchored] large clock buffers placed on strap pairs"
 
 # Legal places for all that was added
 detailed_placement

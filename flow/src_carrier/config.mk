@@ -86,6 +86,7 @@ export VT_RECOVERY_SLACK      = 20
 export VT_RECOVERY_MARGIN     = 0
 export VT_RECOVERY_BATCH      = 100
 export CLOCK_BUFFER_PADDING   = 20
+export CLOCK_BUFFERS_ON_PAIRS = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/history_straps.tcl
