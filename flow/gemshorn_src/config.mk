@@ -111,6 +111,11 @@ export PORT_SKEW_LIMIT        = 25
 export PORT_SKEW_BIAS         = 8
 export PORT_SKEW_SKIP         = clk apb_clk scan_* test_mode rst_n apb_rst_n mbist_start
 export PORT_SKEW_DELAY_CELL   = BUFx2_ASAP7_75t_L
+# A late port register moves up the tree only where the upper net's driver
+# stands within 25 um: one that hung 13 DDC input registers of P3's north
+# channel on a net driven from the south edge left them at 83 ps of clock
+# slew (limit 60 ps).
+export PORT_SKEW_RAISE_REACH  = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_finish.tcl
 export HOLD_SLACK_MARGIN      = 6

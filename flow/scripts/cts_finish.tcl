@@ -146,6 +146,17 @@ proc balance_port_registers {registers} {
                 if {$leaf eq "" || [liberty_kind [$leaf getInst]] ne "is_buffer"} continue
                 set upper_input [cell_input [$leaf getInst]]
                 set fits 1
+                # The upper net's driver may stand far from the register,
+                # and the whole wire then hangs on the register's clock pin.
+                # With PORT_SKEW_RAISE_REACH set, a register moves up only
+                # where that driver lies within the reach (um).
+                set upper_driver [net_driver [$upper_input getNet]]
+                if {[info exists ::env(PORT_SKEW_RAISE_REACH)]
+                    && ($upper_driver eq ""
+                        || [distance $upper_driver $clock_pin]
+                           > $::env(PORT_SKEW_RAISE_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])} {
+                    set fits 0
+                }
                 foreach reference $references offset $offsets window $windows {
                     set corner [lindex $reference 0]
                     set gain [expr {[pin_arrival $corner $clock_pin] - [pin_arrival $corner $upper_input]}]
