@@ -179,10 +179,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 # Routed sign-off checks
-# The sign-off command's macro, supply, routing, constraint and slack checks
-# on a routed level, as CI runs them after the flow. Misses that
+# The sign-off command's macro, supply, routing, constraint, slack and clock
+# checks on a routed level, as CI runs them after the flow. Misses that
 # signoff/pending lists leave the verdict open.
-ROUTED_CHECKS = macros,grid,routing,constrained,sdc,slack
+ROUTED_CHECKS = macros,grid,routing,constrained,sdc,slack,clocks
 SIGNOFF_CORES = 4
 
 define routed_rules
@@ -344,10 +344,13 @@ signoff: views
 
 # Release
 # A release run compares its figures with runs/signoff.csv and records
-# nothing, so it follows a make signoff whose record is committed.
+# nothing, so it follows a make signoff whose record is committed. Each
+# level's release run has a folder of its own (build/signoff/release), so
+# that the whole runs of make signoff stay beside it.
+RELEASE_DIR = $(BUILD)/signoff/release
 .PHONY: release
 release: views
 	status=0; \
-	signoff run signoff/src_carrier.toml -j $(SIGNOFF_JOBS) --release || status=1; \
-	signoff run signoff/gemshorn_src.toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run signoff/src_carrier.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/src_carrier || status=1; \
+	signoff run signoff/gemshorn_src.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/gemshorn_src || status=1; \
 	exit $$status

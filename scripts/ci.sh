@@ -80,7 +80,7 @@ step early-gemshorn_src $MAKE early-gemshorn_src
 step equiv-src_carrier $MAKE equiv-src_carrier
 step equiv-gemshorn_src $MAKE equiv-gemshorn_src
 
-# Sign-off's routing, supply, constraint and slack checks on each routed level
+# Sign-off's routing, supply, constraint, slack and clock checks on each routed level
 for level in $($MAKE -s print-CI_ROUTED_LEVELS); do
     step "routed-$level" $MAKE "routed-$level"
 done
