@@ -395,6 +395,68 @@ registers now come earlier than the top's at SS; it stays within the
 plan's 120 ps. The whole run of both levels is recorded in
 ``runs/release_checkout.rst``.
 
+The top on the partition with the hot-spot fixes
+------------------------------------------------
+
+The partition's hot-spot fixes (merged in ce734cc, ``ir_hotspots.rst``)
+moved its large clock buffers and with them its timing views, and the top
+was rebuilt on them with its own inputs unchanged. Its placement and
+tree came out different. The trunk step put in six stages (estimate +15.2
+ps at SS and +1.0 ps at FF from the copies' registers), the top's worst
+setup path is now the west half of the ``u_align2`` bank's SRAM address
+behind hold padding for the macro's 50 ps (``popping`` to ``addr_in[2]``,
+seven hold buffers), and sign-off's setup fell from +68.5 to +35.0 ps,
+still met; the SRAMs' clock taps were not looked at further.
+
+The whole run of ce734cc (``make signoff`` in a clean checkout) then
+failed sign-off's clock check: 13 DDC input registers of P3 in the north
+channel (``ddc_data_in[192]`` to ``[255]``) saw 83.2 ps of clock slew at TT
+(limit 60 ps). The port-register balancing had moved them up the tree,
+from their late leaf buffer onto its input net, and that net is driven
+from the south edge (``clkbuf_9_7__f_clk`` at y 7.8 um), 112 um away
+across P3. The routed checks that had been run on that layout (``make
+routed-gemshorn_src`` and the own clock check) do not look at slew.
+Commit ecc5ae0 sets ``PORT_SKEW_RAISE_REACH = 25`` at the top: a late
+register moves up only where the upper net's driver stands within 25 um,
+and otherwise to an earlier leaf within 25 um, as before. The
+partition leaves the setting out, and its routed DEF came out identical
+(same MD5). Since cd66525, CI's routed checks include sign-off's clock check.
+
+.. list-table:: The top on the merged partition, before and after the reach
+   :header-rows: 1
+
+   * - figure
+     - ce734cc
+     - ecc5ae0
+   * - port registers moved up the tree, to an earlier leaf (FLW-0944)
+     - 13, 6
+     - 0, 6
+   * - sign-off clock check
+     - fails, 83.2 ps slew at TT on 13 pins
+     - 24 of 24 items pass
+   * - sign-off top setup / hold (func)
+     - +35.0 / +6.0 ps
+     - +34.6 / +9.6 ps
+   * - flat setup SS, hold FF / SS
+     - +2.7, +6.2 / +4.8 ps
+     - +2.7, +6.2 / +17.9 ps
+   * - own clock check: skew SS / FF (limit 120)
+     - 71.7 / 43.0 ps
+     - 70.4 / 39.8 ps
+   * - own clock check: port registers from their mean SS / FF (limit 25)
+     - 22.3 / 23.3 ps
+     - 21.5 / 19.4 ps
+
+The ce734cc figures come from sign-off's ``--only
+macros,grid,routing,constrained,sdc,slack`` and its whole run, those of
+ecc5ae0 from ``--only clocks,slack`` on the rebuilt layout, and both sets
+of flat and own clock figures from ``make flat-timing`` and ``make
+clock-skew-gemshorn_src`` on the flow's parasitics. The figures of
+record are those of the clean ``make signoff`` (``release_checkout.rst``).
+Flat setup at SS is the partition's own worst path inside a copy
+(``u_phase.diff_base[11]``), which reads +8.2 ps when the partition is
+timed alone.
+
 Not done
 --------
 

@@ -273,7 +273,7 @@ Fixes
        +7.9 ps, hold +3.1 ps, all 54 slack and 15 clock items pass, skew
        20.3 ps, port registers within 10.0 ps. Own clock check 34.9 ps
        (SS), port registers +11.4 ps
-     - on the branch ``hotspot``, not yet in a whole run
+     - yes, in the layout of ecc5ae0
    * - P3: P2a and every clock buffer of x12 and up centred on its nearest
        M5 pair after the tree (``hs_fix2``)
      - 1.52 mV at ``clkbuf_1_0__f_clk`` to 1.45 mV (0.207%) at
@@ -288,7 +288,7 @@ Fixes
        and 15 clock items pass, skew 20.4 to 24.1 ps, port registers within
        10.2 to 10.0 ps, clock slew 30.4 to 31.4 ps. Own clock check 35.0 to
        35.8 ps (SS), port registers +11.0 to +12.5 ps
-     - on the branch ``hotspot``, not yet in a whole run
+     - yes, in the layout of ecc5ae0
    * - P4: P2a and a short M5 pair with its stacks under each large clock
        buffer clear of a pair and of other large buffers (``hs_fix3``)
      - 1.52 mV to 1.45 mV (0.206%) at ``macro_clock8973``. The first split
@@ -301,6 +301,22 @@ Fixes
        +2.0 ps, all 54 slack and 15 clock items pass, skew 21.5 ps, port
        registers within 10.5 ps. Own clock check 35.8 ps (SS), port
        registers +11.6 ps
+     - no
+   * - T3: the top's clock buffers of x12 and up centred on their nearest
+       M5 pair after the tree, as P3 (``cmp/virus`` in both builds)
+     - top cells 6.39 mV at ``clkbuf_5_2_0_clk`` (572.0, 28.9) to 6.35 mV
+       (0.907%) at ``clkbuf_leaf_295_clk`` (568.9, 2.4). Copies unchanged,
+       9.41 mV at ``u_carrier2``
+     - top cells 7.03 mV to 6.55 mV (0.936%), both at
+       ``clkbuf_leaf_9_clk`` (402.7, 23.8). Copies unchanged, 8.96 mV at
+       ``u_carrier0``
+     - 61 buffers moved, 0.66 um on average and 2.59 um at most. Global
+       route ended at 1 track of overflow before and after; usage over the
+       spots was not counted
+     - sign-off setup +35.0 to +40.5 ps, hold +6.0 to +9.9 ps, all 54 slack
+       items pass. Flat setup +2.7 ps, hold +6.2 ps at FF before and after,
+       +4.8 to +17.9 ps at SS. Own clock check 71.7 to 72.4 ps (SS), port
+       registers within 23.3 and 23.6 ps. Sign-off's clocks check not run
      - no
 
 T1, M7 over the copies. M7 is the only layer between the copy's M6 pins
@@ -430,6 +446,32 @@ routing moves cells off the rails that sag most (``RSZ-9496``), and it
 moved 28 cells in P4 against 58 in the base run. P4 was not kept. Note
 that its own clock check also read 35.8 ps, with the base run's placement
 and tree, so P3's 0.8 ps of skew is no more than the routing gives.
+
+T3, the top's large clock buffers on the pairs. The top's cells peak at
+6.4 mV (VDD) and 7.0 mV (VSS) in the layout of the merge ce734cc, against
+9.4 mV at the copies' pins. Each spot is a clock buffer or a hold buffer
+among dense repair and link logic: in the channel north of P3 around the
+trunk's split, in the south band of the centre beside the alignment banks
+and the pilot input registers, and at the west bank's clock tree. The
+median node within 2 to 6 um of each spot lies 0.6 to 1.3 mV below it, and
+the median 6 to 15 um away another 0.1 to 0.5 mV lower (the six worst
+spots of each rail, read from the nodes of ``cmp/virus``), so most of each
+spot's drop is that of its region, fed through the top's M8 and M9 mesh,
+and the buffer adds about 1 mV. The top's M5 pairs stand 2.16 um apart, so
+a buffer is never more than 1.08 um from one. T3 turned on the partition's
+rule at the top (``CLOCK_BUFFERS_ON_PAIRS = 1`` in the top's configuration,
+commit cd4b77d on the branch ``top_hotspot``). The trunk's buffers, whose
+nets the trunk step makes, are not clock nets to the rule and stayed where
+they stood. Both runs are sign-off's ``power`` and ``ir`` alone on the
+virus, with a configuration in the build folder that includes
+``signoff/gemshorn_src.toml`` and gives each copy 81.12 mW, the same in
+both, so the two runs compare, though neither gives the copies the
+partition's own figure. T3 took 0.5 mV off the worst VSS cell and almost
+nothing off VDD, and was not kept: it came after the release candidate's
+sign-off had started, and the copies' pins, the worst nodes at the top,
+do not change with it. The top's layout has changed since (ecc5ae0, a
+clock tree repair), so its own cells were not measured again on the
+release candidate's layout beyond the whole run's worst nodes.
 
 Result
 ------
