@@ -42,6 +42,13 @@ within that time beside them.
 Later runs
 ----------
 
+On ef5dc8c, with the partition's hot-spot fixes, the top rebuilt on them
+and sign-off's clock check added to the routed checks, it passed 16 of 16
+in 46.2 minutes, beside a clean ``make signoff`` of ecc5ae0 (the same
+build inputs), the drop-map runs and a DRC run at another seed. Partition
+flow 252 s, top flow 114 s, routed checks (now with ``clocks``) 1,214 s and
+753 s, partition bench, mutants and coverage 1,932 s, top 411 s.
+
 On ea0e2f5, with the release target added, it passed 16 of 16 in 41.4
 minutes on an otherwise idle machine.
 
