@@ -11,25 +11,29 @@ ports and the two supply rails. Behaviour at the ports and the registers is
 specified in the Gemshorn-SRC interface document, and the sizes and their
 derivation are in the Gemshorn-SRC plan.
 
-Every figure below names the run that made it. The top's layout last
-changed in e9616f8, whose clock trunk closes the gap to the partitions'
-registers at the fast corner. The clock figures, the cell counts, the
-design's worst slacks and the flat timing come from the clean ``make
-signoff`` of e9616f8 (``runs/release_checkout.rst``). The slacks by
-interface, the power and drop tables and the scan chains were measured on
-the build of fe09ab2, one top layout earlier, with sign-off's slack,
-clocks, power and drop checks (in ``build/signoff``, the runs
-``docs_top``, ``docs_top_virus`` and ``docs_top_workload``) and with the
-project's own clock, scan and flat timing checks (``build/checks``), and
-were not measured again.
-The partition's layout has not changed since its whole sign-off run on
-4f7b10c (``runs/src_carrier_signoff.rst``), which gave SIGNOFF PASS. The
-figures of record for both levels are those of the whole sign-off run of
-the release checkout.
+Every figure below names the run that made it. The layout of record is
+ecc5ae0. Its partition has the clock buffers of x12 and up centred on M5
+strap pairs and extra M5 strap pairs over the history macros, and the top
+was rebuilt on that partition, with six delay stages in its clock trunk
+instead of eight. At the top a late port register now moves up the clock
+tree only where the upper net's driver stands within 25 um
+(``PORT_SKEW_RAISE_REACH``), which keeps the clock slew at the DDC input
+registers within its limit. The figures come from the clean ``make
+signoff`` of ecc5ae0 (``runs/release_checkout.rst``), that is from the
+sign-off command's whole runs of the partition and of the top
+(``build/signoff/src_carrier`` and ``build/signoff/gemshorn_src``), which
+give the figures of record, and from the project's own checks that
+followed them (``build/checks``). Both whole runs gave SIGNOFF PASS.
 
-The sign-off runs were made from the project's root with a copy of that
-build under ``build/``, for example ``signoff run signoff/gemshorn_src.toml
---only slack,clocks,power,ir -j 4 --out build/signoff/docs_top``.
+The sustained workload is not part of ``make signoff``. Its power and drop
+come from sign-off's power and drop checks run by ``make all`` in a second
+build of ecc5ae0's inputs, in ``build/signoff/workload/src_carrier`` and
+``build/signoff/workload/gemshorn_src``. That build holds the same layout,
+since the routed DEFs of both levels have the same MD5 as in the release
+checkout. The runs were made from the project's root by ``make
+ir-map-LEVEL``, for example ``signoff run
+build/signoff/workload/gemshorn_src.toml --only power,ir -j 4 --out
+build/signoff/workload/gemshorn_src``.
 
 Outline and pins
 ----------------
@@ -39,11 +43,11 @@ routed on M1 to M7, and M8 and M9 carry only the supply meshes. The LEF
 blocks every layer from M1 to M9 over the whole outline, so chip wiring
 goes around the block. The partitions sit in a row from west to east (P0,
 P1, centre, P2, P3), and the centre holds the SRAM banks and the top's
-logic. Besides the copies and the eight SRAMs, the top has 39,390 placed
-cells of its own, not counting taps, fillers and decaps, and 4,970 of them
-are hold buffers (routed DEF of e9616f8's build). Pins on the north and
-south edges are on M5, those on the west edge on M4, and the east edge has
-none.
+logic. Besides the copies and the eight SRAMs, the top has 41,482 placed
+cells of its own, not counting taps, fillers and decaps (the top's whole
+run), and 6,508 of them are hold buffers (routed DEF of the release
+checkout). Pins on the north and south edges are on M5, those on the west
+edge on M4, and the east edge has none.
 
 .. list-table:: Pins by edge, positions along the edge from the west or south corner
    :header-rows: 1
@@ -56,45 +60,47 @@ none.
      - 37.3 to 94.6, above P0
    * - north
      - ``ddc1_data``, ``ddc1_valid``
-     - 239.1 to 294.1, above P1
+     - 238.1 to 294.1, above P1
    * - north
      - ``clk``, ``rst_n``
-     - 485.4 and 485.5, the middle of the edge
+     - 485.4 and 489.2, the middle of the edge
    * - north
      - ``ddc2_data``, ``ddc2_valid``
-     - 680.7 to 736.8, above P2
+     - 680.7 to 736.7, above P2
    * - north
      - ``ddc3_data``, ``ddc3_valid``
      - 880.0 to 937.4, above P3
    * - south
      - ``pilot1_*``, ``pilot0_*``
-     - 400.8 to 420.2
+     - 400.3 to 421.3
    * - south
      - ``fft_data``, ``fft_valid``
-     - 431.0 to 533.1
+     - 446.8 to 533.9
    * - south
      - ``pilot3_*``, ``pilot2_*``
-     - 553.0 to 571.3
+     - 552.1 to 571.2
    * - west
-     - ``scan_in``, ``mbist_start``, ``apb_penable``
-     - 2.1 to 11.5
+     - ``scan_in``, ``mbist_start``
+     - 2.1 to 12.9
    * - west
-     - ``mbist_fail``, ``mbist_done``
-     - 35.4 and 43.9
+     - ``apb_clk``, ``apb_rst_n``, ``apb_penable``, ``apb_psel``,
+       ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_pwdata``,
+       ``apb_prdata``, ``apb_paddr[11:2]``
+     - 2.6 to 14.8
    * - west
-     - ``scan_out``, ``test_mode``, ``scan_en``, ``apb_clk``
-     - 44.0 to 74.9
+     - ``mbist_fail``, ``mbist_done``, ``test_mode``
+     - 14.2, 14.6 and 16.0
    * - west
-     - ``apb_rst_n``, ``apb_pwrite``, ``apb_psel``, ``apb_pready``,
-       ``apb_pslverr``
-     - 114.2 to 125.7
+     - ``scan_out``, ``scan_en``
+     - 43.1 to 79.8
    * - west
-     - ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``
-     - spread over 2.6 to 125.6
+     - ``apb_paddr[1]``, ``apb_paddr[0]``
+     - 125.6 and 125.7
 
 The positions are the centres of the pin shapes in the block's LEF
-(``make views-gemshorn_src``, fe09ab2's build). The pilot and FFT ports lie
-in the middle third of the south edge, as the specification asks.
+(``make views-gemshorn_src`` in the release checkout). The pilot and FFT
+ports lie in the middle third of the south edge, as the specification
+asks.
 
 Supply and bumps
 ----------------
@@ -124,39 +130,46 @@ current.
      - worst static drop, VDD and VSS
      - run
    * - virus
-     - 386.0 mW
-     - 551 mA
+     - 387.3 mW
+     - 553 mA
      - 18.4 mA
-     - 116 mA (81.12 mW)
-     - 1.34% and 1.28% (limit 1.9%)
-     - ``build/signoff/docs_top_virus``
+     - 116 mA (81.17 mW)
+     - 1.35% and 1.28% (limit 1.9%)
+     - the whole runs, ``build/signoff/gemshorn_src`` and
+       ``build/signoff/src_carrier``
    * - virus x 1.2
-     - 463.2 mW
-     - 662 mA
+     - 464.7 mW
+     - 664 mA
      - 22.1 mA
      - 139 mA
      - 1.61% and 1.54%, by scaling
      - the specification's design point
    * - sustained workload
-     - 307.5 mW
-     - 439 mA
-     - 14.6 mA
-     - 88 mA (61.51 mW)
-     - 1.03% and 0.97%
-     - ``build/signoff/docs_top_workload``
+     - 308.7 mW
+     - 441 mA
+     - 14.7 mA
+     - 88 mA (61.54 mW)
+     - 1.03% and 0.98%
+     - ``build/signoff/workload/gemshorn_src`` and
+       ``build/signoff/workload/src_carrier``, same layout
 
 The worst drop at the top is at a partition copy's supply pins
 (``u_carrier2`` on VDD, ``u_carrier0`` on VSS), and under the virus a copy
-adds 0.22% inside itself (partition's whole run). The top's own cells drop
-at most 0.93% on VDD and 0.96% on VSS under the virus, at clock buffers
-beside the pilot input registers on the south edge. Each of the top's runs gives every copy the partition's power on the
-same workload (81.12 mW on the virus, 61.51 mW on the sustained workload)
-through a configuration in ``build/`` that ``make ir-map-gemshorn_src``
-writes from the partition's run. It includes the top's sign-off
-configuration for the virus, or ``signoff/gemshorn_src.workload.toml`` for
-the workload, and sets ``macro_mw.src_carrier``. The drop is static, and the SRAMs'
-share of the power is an estimate (see below). The drop maps and node
-tables of both workloads are among the hand-off views.
+adds 0.21% on VDD and 0.20% on VSS inside itself (partition's whole run).
+The top's own cells drop at most 0.91% on VDD and 1.00% on VSS under the
+virus, at clock buffers beside the pilot input registers near the south
+edge (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the top's whole
+run). The top's whole run counts each copy with the power of the
+partition's whole run. The drop-map runs that ``make ir-map-gemshorn_src``
+makes (``build/signoff/WORKLOAD/gemshorn_src``) give every copy the
+partition's power on the same workload (81.17 mW on the virus, 61.54 mW on
+the sustained workload) through a configuration in ``build/`` written from
+the partition's run. It includes the top's sign-off configuration for the
+virus, or ``signoff/gemshorn_src.workload.toml`` for the workload, and sets
+``macro_mw.src_carrier``. On the virus that run gave the same power and
+drop as the whole run. The drop is static, and the SRAMs' share of the
+power is an estimate (see below). The drop maps and node tables of both
+workloads are among the hand-off views.
 
 Clocks
 ------
@@ -181,8 +194,8 @@ Setup and hold were signed off at SS (0.63 V, 100 C), TT and FF, with 5%
 of OCV on cells and wires. The uncertainties above are inside the
 sign-off, so the chip's own jitter and skew to the block must fit in them.
 The tightest clock check is the partitions' minimum period at their
-``clk`` pins, with 1.7 ps to spare at SS (``build/signoff/docs_top``), so
-``clk`` has almost no margin above 1474.56 MHz.
+``clk`` pins, with 3.5 ps to spare at SS (``u_carrier0``, the top's whole
+run), so ``clk`` has almost no margin above 1474.56 MHz.
 
 Both clocks are buffered inside the block. The insertion delay below is
 the mean arrival at the port registers, from the clock pin, and is the
@@ -199,44 +212,44 @@ their arcs.
      - skew, all registers
    * - ``clk``
      - SS
-     - 457.7 ps
-     - 21.5 ps
-     - 65.3 ps through the partitions (limit 120)
+     - 457.5 ps
+     - 21.9 ps
+     - 70.4 ps through the partitions (limit 120)
    * - ``clk``
      - TT
      - 340.6 ps
-     - 16.0 ps
+     - 17.4 ps
      - 
    * - ``clk``
      - FF
-     - 273.7 ps
-     - 13.6 ps
-     - 33.9 ps through the partitions
+     - 274.1 ps
+     - 16.5 ps
+     - 39.8 ps through the partitions
    * - ``apb_clk``
      - SS
-     - 381.1 ps
-     - 4.6 ps
-     - 7.4 ps
+     - 312.8 ps
+     - 7.5 ps
+     - 11.2 ps
    * - ``apb_clk``
      - TT
-     - 293.8 ps
-     - 6.0 ps
+     - 240.1 ps
+     - 8.5 ps
      - 
    * - ``apb_clk``
      - FF
-     - 243.9 ps
-     - 6.8 ps
-     - 11.4 ps
+     - 198.7 ps
+     - 9.0 ps
+     - 14.4 ps
 
 Insertion delay and the port window come from sign-off's clocks check in
-the clean ``make signoff`` of e9616f8 (``runs/release_checkout.rst``),
-which holds the ``clk`` port registers to 33.9 ps of their mean. The
-worst of them is an FFT output register at SS and TT and a DDC input
-register at FF. The skew comes from the project's clock check in the same
-run, which also counts each copy's registers behind its pin. The
-partition pins see ``clk`` at 202.4 to 208.4 ps (SS) and 130.1 to
-135.3 ps (FF). The worst clock slew at a register is 47.9 ps at TT (limit
-60 ps).
+the top's whole run (``build/signoff/gemshorn_src``), which holds the
+``clk`` port registers to 33.9 ps of their mean. The worst of them is an
+FFT output register at SS and TT and a DDC input register at FF. The skew
+comes from the project's clock check in the same ``make signoff``
+(``make clock-skew-gemshorn_src``), which also counts each copy's
+registers behind its pin. The partition pins see ``clk`` at 204.6 to
+208.2 ps (SS) and 131.1 to 134.7 ps (FF). The worst clock slew at a
+register is 24.3 ps at TT (limit 60 ps), in the whole run.
 
 Resets
 ------
@@ -293,52 +306,54 @@ exactly the budget.
      - hold slack at FF
    * - ``ddcN_data``, ``ddcN_valid``
      - input delay 240 ps
-     - +97.1 ps
-     - +13.2 ps
+     - +105.5 ps
+     - +14.9 ps
    * - ``pilotN_slope``, ``pilotN_valid``
      - input delay 300 ps
-     - +70.1 ps
-     - +25.3 ps
+     - +60.2 ps
+     - +20.9 ps
    * - ``fft_data``, ``fft_valid``
      - output delay 270 ps
-     - +220.4 ps
-     - +46.8 ps
+     - +211.9 ps
+     - +47.8 ps
    * - ``mbist_done``, ``mbist_fail``
      - output delay 270 ps
-     - +115.8 ps
-     - +131.3 ps
+     - +94.4 ps
+     - +144.4 ps
    * - APB inputs
      - input delay 5 ns on ``apb_clk``
-     - +4.12 ns
+     - +4.07 ns
      - 
    * - APB outputs
      - output delay 5 ns on ``apb_clk``
-     - +3.81 ns
-     - +115.1 ps
+     - +3.96 ns
+     - +41.1 ps
    * - ``rst_n``, ``mbist_start``
      - one ``clk`` period to the first synchronizer stage, no hold check
-     - +608 ps, +249 ps
+     - +573 ps, +219 ps
      - 
    * - ``apb_rst_n``
      - one ``apb_clk`` period, no hold check
-     - +9.44 ns
+     - +9.48 ns
      - 
    * - ``scan_in``, ``scan_out``
      - at most 10 ns, and at least 80 ps from ``scan_in``
-     - +8.75 ns, +8.41 ns
-     - +39.2 ps
+     - +8.56 ns, +8.37 ns
+     - +45.8 ps
 
 In shift every port has 5 ns in and out against its clock. The slacks are
-the worst of each group over the endpoints in the timing tables of
-sign-off's slack check (``build/signoff/docs_top``, ``timing/func``). In
-that run the whole design meets setup by +59.9 ps at SS in func and
-capture, and hold by +8.1 ps at FF in every mode. In the clean ``make
-signoff`` of e9616f8 it meets setup by +68.5 ps and hold by +4.1 ps, the
-hold on a DDC input (``ddc0_data[15]`` at FF). The specification gives
-no budget for the BIST status, so it takes the FFT bus's. In capture mode
-the resets bypass their synchronizers, and at SS ``rst_n`` keeps +233.5 ps
-to the registers that reset the copies and ``apb_rst_n`` +3.38 ns to the
-APB outputs.
+the worst of each group over the endpoints in the timing tables of the
+top's whole run, as ``python3 scripts/port_slacks.py
+build/signoff/gemshorn_src --mode func --mode shift --mode capture`` reads
+them (``timing/MODE/CORNER/sta.tsv``). In that run the whole design meets
+setup by +34.6 ps at SS in func and capture, on the address of an
+alignment SRAM (``u_align2.popping`` to
+``u_align2.u_layer0.u_sram.u_macro/addr_in[2]``), and hold by +9.6 ps at
+FF in every mode, into the scan input of a register of the output link
+(``g_lane[0].u_output_link1``). The specification gives no budget for the
+BIST status, so it takes the FFT bus's. In capture mode the resets bypass
+their synchronizers, and at SS ``rst_n`` keeps +168.2 ps to the registers
+that reset the copies and ``apb_rst_n`` +3.56 ns to the APB outputs.
 
 Scan
 ----
@@ -377,9 +392,9 @@ An inverting chain shifts its pattern out complemented. The longest chain
 sets a load at 2,202 shift cycles (22.0 us at 100 MHz). The chains are
 stitched in the layout, so ``scan_out`` is tied low in the RTL and only the
 netlist shifts. The project's scan shift check found these chains in the
-routed netlist of fe09ab2's build (``make scan-shift-gemshorn_src``), where
-the top's core chains take the flops of one clock gate after another, in
-bands of ten placement rows.
+routed netlist of the release checkout (``make scan-shift-gemshorn_src`` in
+its ``make signoff``), where the top's core chains take the flops of one
+clock gate after another, in bands of ten placement rows.
 
 Memory BIST
 -----------
@@ -411,12 +426,12 @@ put the real memories in their place. Both Liberty views carry a
 placeholder power of about 4.1 mW at 1474.56 MHz, and sign-off added the
 rest of the specification's 9 mW and 5 mW at full access. On the virus the
 project's SRAM power check read 9.04 and 9.03 mW for the history macros
-(partition's whole run) and 5.02 mW for each alignment macro
-(``build/signoff/docs_top_virus``). Power and drop therefore rest on
-estimates. Each macro has one typical timing view (218 ps clock to output,
-50 ps setup and hold), used at every corner with a 10% derate in the
-constraints. Real memories must be timed again on every path to and from
-them.
+(partition's whole run) and 5.02 mW for each alignment macro (the top's
+whole run), both in the ``make signoff`` of ecc5ae0. Power and drop
+therefore rest on estimates. Each macro has one typical timing view
+(218 ps clock to output, 50 ps setup and hold), used at every corner with
+a 10% derate in the constraints. Real memories must be timed again on
+every path to and from them.
 
 What is not signed off
 ----------------------
@@ -424,19 +439,19 @@ What is not signed off
 - The SRAMs, whose power, timing and layout are placeholders as above.
 - Dynamic drop and electromigration. Only the static drop was analysed.
 - DRC on the whole die. Sign-off's deck runs on a sample of windows (44
-  of 220 at the partition, and at the top as many as the whole sign-off
-  run of the release checkout gives), with markers in rules that stock
-  blocks also break left unjudged.
+  of 220 at the partition and 255 of 1,274 at the top, in the whole runs
+  of the release checkout), with markers in rules that stock blocks also
+  break left unjudged.
 - LVS by device extraction. The kit has no LVS deck, so sign-off traced
   the metal and vias to the cells' pins, and took the SRAMs and, at the
   top, the partitions as their pins.
 - Antennas, for which the kit has no rules.
 - Timing across the hierarchy in one session. Sign-off times the top on
   the partition's Liberty views. The project's flat timing of both routed
-  netlists with sign-off's parasitics (the clean ``make signoff`` of
-  e9616f8) passed every mode, with setup +7.7 ps at SS inside a copy and
-  hold +4.6 ps at FF on a DDC input. By the views the top reads +68.5 ps
-  and +4.1 ps.
+  netlists with the whole runs' parasitics (the clean ``make signoff`` of
+  ecc5ae0, ``build/checks/flat_timing``) passed every mode, with setup
+  +5.6 ps at SS and hold +5.4 ps at FF, both inside a copy (``u_carrier1``
+  and ``u_carrier2``). By the views the top reads +34.6 ps and +9.6 ps.
 - Glitch power, which the zero-delay activity leaves out.
 - The hand-off Liberty against the layout, which sign-off does not judge.
 
@@ -497,11 +512,11 @@ as signed off, written out as plain SDC against the routed tree, with the
 port drivers and loads. Each budget names one port register near the mean
 arrival as its reference, and the one chosen in the hand-off session can
 differ from sign-off's, which picks one a corner. The top's SDC names
-``u_align0.u_valid_delay.g_group[31].entries[14]`` on ``clk`` and
-``u_apb_bridge.hold_addr[1]`` on ``apb_clk``. In sign-off's timing tables
-(``build/signoff/docs_top``) these arrive 0.8, 0.5 and 0.1 ps before
-sign-off's own references on ``clk`` at SS, TT and FF, and 0.4 ps before,
-1.2 ps after and 2.5 ps after them on ``apb_clk``.
+``u_align2.u_valid_delay.g_group[42].entries[13]`` on ``clk`` and
+``u_apb_bridge.hold_wdata[11]`` on ``apb_clk``. In the timing tables of the
+top's whole run (``build/signoff/gemshorn_src``) these arrive 1.2, 2.1 and
+3.2 ps before sign-off's own references on ``clk`` at SS, TT and FF, and
+3.2, 2.9 and 4.9 ps after them on ``apb_clk``.
 
 The drop comes from sign-off's own power and drop checks on each workload,
 run in ``build/signoff/WORKLOAD/LEVEL`` (``make ir-map-LEVEL`` runs both).

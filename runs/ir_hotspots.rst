@@ -476,6 +476,11 @@ release candidate's layout beyond the whole run's worst nodes.
 Result
 ------
 
+The fixes kept are T1a and T2 at the top and P2a and P3 in the partition.
+The figures below come from the whole runs of the clean ``make signoff``
+of ecc5ae0, which holds all four (``release_checkout.rst``), and its
+copies count with the partition's 81.17 mW.
+
 .. list-table:: Worst static drop under the virus, after the fixes kept
    :header-rows: 1
 
@@ -487,32 +492,30 @@ Result
      - run
    * - ``src_carrier``
      - VDD
-     - 1.53 mV, 0.219%
-     - ``clkbuf_1_0__f_clk`` (98.1, 62.4)
+     - 1.45 mV, 0.207%
+     - ``macro_clock8973`` (37.9, 106.1)
      - 0.6%
-     - ``src_carrier``, the signed-off layout (1.45 mV at
-       ``macro_clock8973`` with P3, ``hs_fix2``)
+     - ``src_carrier``, whole run of ecc5ae0
    * - ``src_carrier``
      - VSS
-     - 1.49 mV, 0.213%
-     - layer 1's history macro (17.7, 82.8)
+     - 1.43 mV, 0.204%
+     - ``macro_clock8973`` (37.9, 106.4)
      - 0.6%
-     - ``src_carrier``, the signed-off layout (1.43 mV at
-       ``macro_clock8973`` with P3, ``hs_fix2``)
+     - ``src_carrier``, whole run of ecc5ae0
    * - ``gemshorn_src``
      - VDD
-     - 9.46 mV, 1.351%
+     - 9.42 mV, 1.345%
      - ``u_carrier2``'s supply pins (672.9, 63.7), worst top cell
-       ``clkbuf_leaf_241_clk`` (567.2, 1.4) at 6.77 mV, 0.968%
+       ``clkbuf_5_2_0_clk`` (572.0, 28.9) at 6.39 mV, 0.913%
      - 1.9%
-     - ``ir_gemshorn_src_3``
+     - ``gemshorn_src``, whole run of ecc5ae0
    * - ``gemshorn_src``
      - VSS
-     - 8.98 mV, 1.283%
+     - 8.97 mV, 1.281%
      - ``u_carrier0``'s supply pins (102.2, 63.5), worst top cell
-       ``input387`` (404.6, 1.6) at 6.77 mV, 0.966%
+       ``clkbuf_leaf_9_clk`` (402.7, 23.8) at 7.03 mV, 1.004%
      - 1.9%
-     - ``ir_gemshorn_src_3``
+     - ``gemshorn_src``, whole run of ecc5ae0
 
 .. list-table:: The two levels added, against the specification's 3% at 1.2 times the virus
    :header-rows: 1
@@ -524,34 +527,40 @@ Result
      - at 1.2 times the virus, after
    * - VDD
      - 1.717%
-     - 1.570%
+     - 1.552%
      - 2.06%
-     - 1.88%
+     - 1.86%
    * - VSS
      - 1.601%
-     - 1.496%
+     - 1.485%
      - 1.92%
-     - 1.80%
+     - 1.78%
 
-The sum takes each level's worst node, wherever it lies, so it is an upper
-bound. Static drop is linear in the current, so the figure at 1.2 times
-the virus is 1.2 times the figure at the virus. Sign-off was not run at
-1.2 times the virus power.
+"Before" is the first whole runs of both levels (4f7b10c and 85fd7a3).
+The sum takes each level's worst node, wherever it lies, so it is an
+upper bound. Static drop is linear in the current, so the figure at 1.2
+times the virus is 1.2 times the figure at the virus. Sign-off was not
+run at 1.2 times the virus power.
 
 .. image:: gemshorn_src_ir_fixed.png
 
 The map above (``make ir-map-gemshorn_src`` on ``ir_gemshorn_src_3``)
 uses the colour scale of the map before the fixes in ``ir_drop.rst``
 (red at 10.49 mV), VDD above VSS. The squares of the copies, P2 and P3 on
-VDD and P0 and P1 on VSS, went from red to orange. The partition's map is
-the one in ``ir_drop.rst``, that of the signed-off layout, and was not
-redrawn for P3.
+VDD and P0 and P1 on VSS, went from red to orange. The top's grid has not
+changed since, and the whole run of ecc5ae0 reads the copies within
+0.05 mV of ``ir_gemshorn_src_3``.
 
-On the sustained workload (``signoff/gemshorn_src.workload.toml``, each
-copy at the partition's 61.51 mW, run ``workload_gemshorn_src_3``) the
-top draws 311.6 mW. The partition's figures are those of the signed-off
-layout, whose workload run ``ir_drop.rst`` records. P3 was not run on the
-sustained workload.
+.. image:: src_carrier_ir_virus_fixed.png
+
+The partition's map with P2a and P3 (``make all`` on the layout of
+ecc5ae0, its own colour scale) has no single hot square left over the
+lanes. The worst squares are the top row at the history macro's clock
+buffer and the macros' columns.
+
+On the sustained workload the figures come from ``make all`` on the
+layout of ecc5ae0 (``release_checkout.rst``), with each copy at the
+partition's own 61.54 mW. "Before" is as in the table above.
 
 .. list-table:: Worst static drop on the sustained workload
    :header-rows: 1
@@ -563,31 +572,32 @@ sustained workload.
    * - ``src_carrier``
      - VDD
      - 1.44 mV, 0.205%
-     - unchanged
+     - 1.44 mV, 0.206% at ``input730``, beside ``macro_clock8973``
    * - ``src_carrier``
      - VSS
      - 1.49 mV, 0.213%
-     - unchanged
+     - 1.42 mV, 0.203% beside ``macro_clock8973``
    * - ``gemshorn_src``
      - VDD
      - 8.04 mV, 1.149% at ``u_carrier2``
-     - 7.25 mV, 1.036% at ``u_carrier2``, top cells 0.840%
+     - 7.22 mV, 1.031% at ``u_carrier2``, top cells 0.783%
    * - ``gemshorn_src``
      - VSS
      - 7.41 mV, 1.058% at ``u_carrier1``
-     - 6.86 mV, 0.981% at ``u_carrier1``, top cells 0.825%
+     - 6.83 mV, 0.976% at ``u_carrier1``, top cells 0.845%
    * - both levels added
      - VDD
      - 1.354%
-     - 1.241% (1.49% at 1.2 times)
+     - 1.237% (1.48% at 1.2 times)
    * - both levels added
      - VSS
      - 1.271%
-     - 1.194% (1.43% at 1.2 times)
+     - 1.179% (1.41% at 1.2 times)
 
 .. image:: gemshorn_src_ir_workload_fixed.png
 
-The workload map uses the virus's colour scale as well.
+The workload map (``workload_gemshorn_src_3``) uses the virus's colour
+scale as well.
 
 Not done
 --------
@@ -595,39 +605,14 @@ Not done
 - The partition's worst node is now ``macro_clock8973``, a BUFx5 in the
   top row above the last M6 pair (1.45 mV and 1.43 mV). The clock buffers
   under x12 and the rows above the last M6 pair were not treated.
-- P2a and P3 are not in the signed-off layout, whose figures the Result
-  table gives. P3's layout passed sign-off's grid, macros, routing,
-  constrained and sdc checks (``hs_fix2_routed``), but its DRC, LVS,
-  equivalence and a whole run were not run. A clean ``make signoff`` of
-  both changes with ``SIGNOFF_ARGS=--release`` (889e0d9) built both
-  levels and then stopped at once, because sign-off refuses ``--record``
-  in a release run, and the time left went to the release run of the
-  signed-off layout (``release_checkout.rst``). In that build the top's
-  trunk step put in six delay stages (+15.2 ps at SS, +1.0 ps at FF) and
-  the flow's setup came out at +28.8 ps, which was not looked into. The
-  two changes stand on the branch ``hotspot`` (889e0d9) for the next whole
-  run. The sums of both levels take the signed-off figures of 1.53 and
-  1.49 mV.
+- The top's own cells peak at 6.39 mV (VDD) and 7.03 mV (VSS), about 1 mV
+  above their surroundings (T3). They were not spread further, and the
+  trunk's buffers were not moved.
 - Sign-off's ``slack`` and ``clocks`` were not run on P2, and its drop
   was not measured.
-- The top's cells peak at the clock buffer clumps and link registers in
-  the channels (6.8 mV), which were not touched. Padding the top's clock
-  buffers is a clock tree setting of the top's configuration, which is
-  being changed for the channel routing at the same time.
-- The copy power at the top comes from a configuration in the build
-  folder that includes ``signoff/gemshorn_src.toml`` and adds
-  ``macro_mw.src_carrier = 81.12``, the partition's virus figure. The
-  partition was rebuilt here with an unchanged DEF, but its GDS differs in
-  its time stamps, so sign-off no longer finds the partition's own run for
-  this GDS (``levels`` fails) and would give each copy 0 mW. A whole
-  sign-off run of the partition on this GDS was not made, and neither was
-  a whole run of the top.
-- Sign-off's ``drc`` check was not run on the wider M8 and M9. The
-  spacing to the other rail (1.33 um on M8, 1.02 um on M9) is above the
-  1 um that the kit's LEF asks of wide M8 and M9, and detailed routing of
-  the top ended with no violation, but sign-off leaves the spacing between
-  supply wires to ``drc``.
 - T1 and P1 were judged by global route, the flow's timing and the own
   clock check. Sign-off's ``slack`` and ``clocks`` were not run on them.
-- The partition's run on the sustained workload was not repeated, since
-  its layout is unchanged. Its figures are those of ``ir_drop.rst``.
+- T3's drop runs give each copy 81.12 mW, the partition's figure before
+  P3, in both runs, and its layout came before the reach rule of ecc5ae0.
+- The partition's map was redrawn on its own colour scale, so it does not
+  compare square for square with the map in ``ir_drop.rst``.

@@ -2,72 +2,75 @@ Sign-off from a clean checkout
 ==============================
 
 ``make signoff`` was run as one command in a fresh clone of commit
-e9616f8, with an empty ``build/`` folder (07:37 to 09:43, 126 minutes,
-beside CI and a partition build of another working copy). It synthesized
-both levels, ran the layout flow to GDS and wrote the hand-off views, then
-ran the sign-off command's whole run on the partition and on the top with
-``-j 8 --record``, and then the project's own checks. Both whole runs gave
-SIGNOFF PASS, every own check passed, and the command ended with exit 0.
-``runs/signoff.csv`` holds what the runs recorded. The routed DEFs of both
-levels came out byte for byte as in the working build that the top's
-changes were judged on (``gemshorn_src_hold.rst``).
+ecc5ae0, with an empty ``build/`` folder (15:31 to 17:33, 122 minutes,
+beside CI, the drop-map runs and DRC runs at other seeds on another
+checkout). It synthesized both levels, ran the layout flow to GDS and
+wrote the hand-off views, then ran the sign-off command's whole run on the
+partition and on the top with ``-j 8 --record``, and then the project's
+own checks. Both whole runs gave SIGNOFF PASS, every own check passed, and
+the command ended with exit 0. ``runs/signoff.csv`` holds what the runs
+recorded (f81afea). The layout holds the partition's hot-spot fixes
+(``ir_hotspots.rst``) and the top rebuilt on them with the reach rule of
+the port-register balancing (``gemshorn_src_hold.rst``). The routed DEFs
+of both levels came out byte for byte as in the working build on which the
+changes were judged (same MD5).
 
-Partition, ``src_carrier`` (79 minutes)::
+Partition, ``src_carrier`` (80 minutes)::
 
-   PASS  slack        54 of 54 items passed, 1900 s
-   PASS  crossings    4 of 4 items passed, 2874 s
-   PASS  bench        14 of 14 items passed, 4289 s
-   PASS  drc          3 of 3 items passed, 4374 s
+   PASS  crossings    4 of 4 items passed, 2634 s
+   PASS  slack        54 of 54 items passed, 4119 s
+   PASS  bench        14 of 14 items passed, 4434 s
+   PASS  ir           2 of 2 items passed, 4478 s
+   PASS  drc          3 of 3 items passed, 4524 s
            note: the deck ran on 44 of the die's 220 windows; --seed draws others
-   PASS  ir           2 of 2 items passed, 4475 s
-   PASS  clocks       15 of 15 items passed, 4521 s
-   PASS  mutants      2 of 2 items passed, 4722 s
+   PASS  mutants      2 of 2 items passed, 4642 s
+   PASS  clocks       15 of 15 items passed, 4817 s
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF PASS src_carrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Top, ``gemshorn_src`` (33 minutes)::
 
-   PASS  crossings    10 of 10 items passed, 132 s
-   PASS  slack        54 of 54 items passed, 173 s
-   PASS  clocks       24 of 24 items passed, 455 s
-   PASS  bench        16 of 16 items passed, 460 s
-   PASS  ir           2 of 2 items passed, 808 s
-   PASS  mutants      2 of 2 items passed, 1402 s
-   PASS  drc          3 of 3 items passed, 1977 s
+   PASS  slack        54 of 54 items passed, 191 s
+   PASS  crossings    10 of 10 items passed, 194 s
+   PASS  bench        16 of 16 items passed, 381 s
+   PASS  clocks       24 of 24 items passed, 558 s
+   PASS  ir           2 of 2 items passed, 692 s
+   PASS  mutants      2 of 2 items passed, 1430 s
+   PASS  drc          3 of 3 items passed, 1988 s
            note: the deck ran on 255 of the die's 1274 windows; --seed draws others
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS gemshorn_src: 30 passed; not applicable: frozen, antenna, faults, record
 
-.. list-table::
+.. list-table:: Figures of the whole runs, with those of e9616f8's clean run before them
    :header-rows: 1
 
    * - figure
      - partition
      - top
    * - setup (SS), hold (FF), every mode
-     - +7.9 ps, +2.7 ps
-     - +68.5 ps, +4.1 ps
+     - +8.2 ps, +3.2 ps (was +7.9, +2.7)
+     - +34.6 ps, +9.6 ps (was +68.5, +4.1)
    * - clock skew, port registers from their mean (SS), sign-off
-     - 20.4 ps, 10.2 ps
-     - 46.1 ps, 21.5 ps
-   * - clock slew, worst
-     - 30.4 ps
-     - 47.9 ps
+     - 24.1 ps, 10.0 ps (was 20.4, 10.2)
+     - 45.2 ps, 21.9 ps (was 46.1, 21.5)
+   * - clock slew, worst (TT)
+     - 31.4 ps
+     - 24.3 ps (was 47.9)
    * - placed cells (synthesized)
-     - 72,712 (61,938)
-     - 39,390 (24,048); 267,698 over all levels
+     - 72,623 (61,938)
+     - 41,482 (24,044); 267,694 logic cells over all levels
    * - die, against the outline goal
      - 20,981 um2 (21,200)
      - 124,472 um2 (125,700)
    * - power on the virus (TT)
-     - 81.1 mW
-     - 386.0 mW
+     - 81.2 mW
+     - 387.3 mW
    * - static drop on the virus, VDD
-     - 0.219%, 1.53 mV at ``clkbuf_1_0__f_clk``
-     - 1.343%, 9.40 mV at ``u_carrier2``
+     - 0.207%, 1.45 mV at ``macro_clock8973`` (was 1.53 mV)
+     - 1.345%, 9.42 mV at ``u_carrier2``
    * - static drop on the virus, VSS
-     - 0.213%, 1.49 mV at layer 1's history macro
+     - 0.204%, 1.43 mV at ``macro_clock8973`` (was 1.49 mV)
      - 1.281%, 8.97 mV at ``u_carrier0``
    * - coverage, lines and branches
      - 99.8%, 99.5%
@@ -79,32 +82,35 @@ Top, ``gemshorn_src`` (33 minutes)::
      - 0, 0
      - 0, 0
 
-The two levels' drops added come to 1.562% (VDD) and 1.494% (VSS) at
-virus power, so 1.87% and 1.79% at 1.2 times that power, against the
+The two levels' drops added come to 1.552% (VDD) and 1.485% (VSS) at
+virus power, so 1.86% and 1.78% at 1.2 times that power, against the
 specification's 3%. The sum takes each level's worst node wherever it
 lies. Power and drop rest on the SRAMs' placeholder power with the
 specification's additions, and are estimates. ``FIGURE carrier_msps`` is
-2946.17 and ``FIGURE loop_latency_cycles`` 31.
+2946.17 and ``FIGURE loop_latency_cycles`` 31. The survivors among the
+mutants are those listed in ``mutants.rst``.
 
-The surviving mutants are ``u_carrier2.u_phase.low_below[0]`` stuck at 0
-and the history wrapper's ``macro_we`` stuck at 0 in its ``read_last``
-term at the top, neither observable at a port or register, and a bit of
-the refill's ``valid_next`` in the partition (``mutants.rst``).
+The top's setup margin halved and its hold buffers rose from 4,970 to
+6,508 in this layout. Its worst setup path is the ``u_align2`` bank's SRAM
+address behind hold padding for the macro (``gemshorn_src_hold.rst``).
+The top's worst hold is now a scan shift path in the output links
+(+9.6 ps), and the DDC inputs have +14.9 ps.
 
 Own checks
 ----------
 
 ``make signoff`` then ran the project's own checks on the routed levels,
 and all passed: the four-state reset run, the scan shift through all 37
-chains, the Vt share (22.5% SLVT in the partition, 0.1% in the top's own
-cells, 19.8% over the design), the clock skew and port-register window at
-every mode and corner, the SRAM power, flat timing and the floorplan and
-scan checks. Flat timing takes both levels' netlists with sign-off's
-parasitics, one session a mode and corner::
+chains, the Vt share (22.6% SLVT in the partition, 1 SLVT cell among the
+top's own 41,482, 19.8% over the design), the clock skew and
+port-register window at every mode and corner, the SRAM power (9.04 and
+9.03 mW a history macro, 5.02 mW each alignment macro), flat timing and
+the floorplan and scan checks. Flat timing takes both levels' netlists
+with sign-off's parasitics, one session a mode and corner::
 
-   FLAT gemshorn_src func slow: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 7.7 ps, hold 8.8 ps
-   FLAT gemshorn_src func fast: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 183.6 ps, hold 4.6 ps
-   FLAT gemshorn_src shift fast: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 4155.3 ps, hold 4.7 ps
+   FLAT gemshorn_src func slow: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 5.6 ps, hold 17.3 ps
+   FLAT gemshorn_src func fast: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 160.9 ps, hold 5.4 ps
+   FLAT gemshorn_src shift fast: copies u_carrier0 u_carrier1 u_carrier2 u_carrier3, setup 4054.9 ps, hold 5.4 ps
    FLAT TIMING PASS
    OWN CHECKS PASS
 
@@ -115,67 +121,33 @@ parasitics, one session a mode and corner::
      - skew (limit)
      - port registers from their mean (limit 25)
    * - partition, SS / FF
-     - 35.0 / 21.0 ps (60)
-     - 11.0 / 7.4 ps
+     - 35.8 / 22.6 ps (60)
+     - 12.5 / 8.7 ps
    * - top, SS / FF
-     - 65.3 / 33.9 ps (120)
-     - 20.8 / 12.7 ps
+     - 70.4 / 39.8 ps (120)
+     - 21.5 / 19.4 ps
 
-The worst flat hold is now on the DDC inputs (``ddc_data_in[15]`` at FF),
-and the FFT outputs, which missed by 0.02 ps on dd515d1, have more. The
-cause and the fix, the top's clock trunk aligned at the fast corner, are
-in ``gemshorn_src_hold.rst``.
+Flat setup at SS is the partition's own worst path inside a copy, which
+reads +8.2 ps when the partition is timed alone.
 
 Release run
 -----------
 
-After the record above was committed, the release checkout was brought
-to 74cd8a5, whose build inputs are those of e9616f8 (``make views`` rebuilt
-nothing), and ``signoff run signoff/LEVEL.toml -j 8 --release`` ran on the
-partition and then on the top (09:56 to 11:55, 83 and 35 minutes). Both
-gave SIGNOFF PASS. A release compares every main figure with
-``runs/signoff.csv`` and allows no open item::
-
-   PASS  drc          3 of 3 items passed, 4761 s
-   PASS  mutants      2 of 2 items passed, 4890 s
-   PASS  ir           2 of 2 items passed, 5000 s
-   PASS  record       16 of 16 items passed, 0 s
-   SIGNOFF PASS src_carrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-::
-
-   PASS  slack        54 of 54 items passed, 349 s
-   PASS  clocks       24 of 24 items passed, 579 s
-   PASS  bench        16 of 16 items passed, 646 s
-   PASS  mutants      2 of 2 items passed, 1548 s
-   PASS  drc          3 of 3 items passed, 2110 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS gemshorn_src: 31 passed; not applicable: frozen, antenna, faults
-
-The DRC windows and the mutants were drawn as in the whole runs (44 of
-220 windows at the partition, the same two partition survivors), so the
-release adds the record check and the rule that nothing may be open. The
-top's one track of global-route overflow is a row of the project's own
-in ``signoff/pending`` and not a sign-off item.
-
-A first try, ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of
-889e0d9 (the partition's hot-spot changes, ``ir_hotspots.rst``), built both
-levels and then stopped at once at each level::
-
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
-
-``make release`` now runs the release on its own, after ``make signoff``.
+After the record above was committed (f81afea), the release checkout was
+brought to that commit, whose build inputs are those of ecc5ae0 (``make
+views`` rebuilt nothing), and ``make release`` started at 17:42. Its
+result is added here when it ends.
 
 Drop maps
 ---------
 
-``make all`` then ran in the same checkout (37 minutes, two jobs). It
-rebuilt nothing, ran sign-off's power and drop checks on the virus and on
-the sustained workload at each level, each in a folder of its own, and
-drew the maps and node tables into ``build/LEVEL/views``. The top's runs
-took each copy's power from the partition's run on the same workload
-(81.12 and 61.51 mW).
+``make all`` ran in the working checkout that holds the same layout
+(routed DEFs of both levels with the same MD5 as the clean checkout's),
+with one job. It rebuilt nothing, ran sign-off's power and drop checks on
+the virus and on the sustained workload at each level, each in a folder of
+its own, and drew the maps and node tables into ``build/LEVEL/views``.
+The top's runs took each copy's power from the partition's run on the same
+workload (81.17 and 61.54 mW).
 
 .. list-table:: Worst static drop, ``make all``
    :header-rows: 1
@@ -185,43 +157,35 @@ took each copy's power from the partition's run on the same workload
      - VDD
      - VSS
    * - partition, virus
-     - 81.1 mW
-     - 1.53 mV (0.219%) at ``clkbuf_1_0__f_clk``
-     - 1.49 mV (0.213%) at layer 1's history macro
+     - 81.2 mW
+     - 1.45 mV (0.207%) at ``macro_clock8973`` (37.9, 106.1)
+     - 1.43 mV (0.204%) at ``macro_clock8973`` (37.9, 106.4)
    * - partition, sustained workload
      - 61.5 mW
-     - 1.44 mV (0.205%) at ``input730`` (37.8, 106.1)
-     - 1.49 mV (0.213%) at layer 1's history macro
+     - 1.44 mV (0.206%) at ``input730`` (37.8, 106.1)
+     - 1.42 mV (0.203%) beside ``macro_clock8973`` (37.8, 106.4)
    * - top, virus
-     - 386.0 mW
-     - 9.40 mV (1.343%) at ``u_carrier2``
+     - 387.3 mW
+     - 9.41 mV (1.345%) at ``u_carrier2``
      - 8.97 mV (1.281%) at ``u_carrier0``
    * - top, sustained workload
-     - 307.5 mW
-     - 7.20 mV (1.029%) at ``u_carrier2``
-     - 6.82 mV (0.974%) at ``u_carrier0``
+     - 308.7 mW
+     - 7.22 mV (1.031%) at ``u_carrier2``
+     - 6.83 mV (0.976%) at ``u_carrier1``
 
-On the sustained workload the two levels add to 1.234% (VDD) and 1.187%
-(VSS), against 1.562% and 1.494% on the virus.
-
-Earlier clean runs
-------------------
-
-On dd515d1 the same command gave SIGNOFF PASS at both levels (top setup
-+59.9 ps, hold +8.1 ps, same partition), but flat timing missed hold at FF
-by 0.02 ps on ``fft_data[9]`` and the command ended with an error. The
-first attempt, on 69cdc69, stopped at the partition's design check
-(``bench/inside``) on a bench check bound into ``src_window``, which
-dd515d1 takes out (``mutants.rst``).
+On the sustained workload the two levels add to 1.237% (VDD) and 1.179%
+(VSS), 1.48% and 1.41% at 1.2 times, against 1.552% and 1.485% on the
+virus.
 
 DRC windows
 -----------
 
-Sign-off's DRC samples windows of about 11 um. Beside dd515d1's whole
-runs, ``signoff run ... --only drc --seed 2`` and ``--seed 3`` ran on the
-same GDS. The partition's GDS is unchanged since, and the top's was not
-checked again at other seeds. The windows of each run, listed by ``scripts/drc_windows.py`` from
-the run's window GDS files, are in ``runs/drc_windows/``.
+Sign-off's DRC samples windows of about 11 um. Beside the whole runs,
+``signoff run ... --only drc --seed 2`` and ``--seed 3`` ran on the same
+layout in the working checkout (the partition's on the GDS of the merge
+ce734cc, whose routed DEF is the same as ecc5ae0's). The windows of each
+run, listed by ``scripts/drc_windows.py`` from the run's window GDS files,
+are in ``runs/drc_windows/``.
 
 .. list-table::
    :header-rows: 1
@@ -229,27 +193,44 @@ the run's window GDS files, are in ``runs/drc_windows/``.
    * - level, seed
      - windows
      - result
-   * - partition, default (whole run of dd515d1)
+   * - partition, default (whole run of ecc5ae0)
      - 44 of 220
-     - pass, 33,863 markers in rules that stock blocks break too
+     - pass, 34,043 markers in rules that stock blocks break too
    * - partition, 2
      - 44 of 220
-     - pass, 33,357 such markers
+     - pass, 33,590 such markers
    * - partition, 3
      - 44 of 220
-     - pass, 34,003 such markers
-   * - top, default (whole run of dd515d1)
+     - pass, 34,442 such markers
+   * - top, default (whole run of ecc5ae0)
      - 255 of 1274
-     - pass, 663,596 such markers
+     - pass, 660,854 such markers
    * - top, 2
      - 255 of 1274
-     - pass, 669,650 such markers
+     - pass, 669,069 such markers
    * - top, 3
-     - 92 of 255 drawn windows written when stopped
-     - not finished: started late beside the top's whole run, and stopped before landing; the windows it had done were not judged
+     - 255 of 1274
+     - running when this was written
 
 The three partition runs together covered 101 distinct windows of 220,
-and the top's two finished runs 357 of 1274.
+and the top's two finished runs 354 of 1274.
 Windows that no run drew were not checked.
 
-Not run: sign-off's DRC at other seeds on the top's current GDS.
+Earlier clean runs
+------------------
+
+On e9616f8 (the partition before its hot-spot fixes) the same command gave
+SIGNOFF PASS at both levels, and the release run of the same build inputs
+(74cd8a5) passed both levels with the release bars (29 and 31 checks).
+On dd515d1 it gave SIGNOFF PASS at both levels (top setup +59.9 ps, hold
++8.1 ps), but flat timing missed hold at FF by 0.02 ps on ``fft_data[9]``
+and the command ended with an error. The first attempt, on 69cdc69,
+stopped at the partition's design check (``bench/inside``) on a bench
+check bound into ``src_window``, which dd515d1 takes out
+(``mutants.rst``). A clean ``make signoff`` of the merge ce734cc passed
+the partition and then failed the top's clock check on 13 DDC input
+registers at 83.2 ps of clock slew, and was stopped there
+(``gemshorn_src_hold.rst``). A ``make signoff SIGNOFF_ARGS=--release`` on
+889e0d9 stopped at once at each level, because sign-off refuses
+``--release`` beside ``--record``, so ``make release`` runs the release
+on its own.
