@@ -551,10 +551,12 @@ A stage delays the clock about 1.8 times as much at SS as at FF while the
 trunk is mostly wire, so the two corners cannot both be matched. FF is the
 corner chosen, because hold is decided there and flat timing of the whole
 hierarchy counts the port budgets from a mean arrival that is mostly the
-partitions'. In the routed top the step put in eight, which leave the
-top's registers 21.2 ps after the copies' at SS and 4.4 ps after them at
-FF by its estimate (clock tree log of e9616f8's layout,
-``runs/gemshorn_src_hold.rst``).
+partitions'. In the routed top the step put in six, which leave the
+top's registers 15.2 ps after the copies' at SS and 1.0 ps after them at
+FF by its estimate (clock tree log of ecc5ae0's layout,
+``runs/gemshorn_src_hold.rst``). The number of stages follows the top's
+own tree, which came out about 30 ps longer at SS on this layout than on
+the one before, where eight were needed.
 
 Port budgets count from the mean clock arrival at the port registers, and
 sign-off holds those registers to about 30 ps of their mean. A partition
@@ -563,11 +565,14 @@ outer edge 60 ps away from the egress and pilot registers at the inner edge.
 The port registers of each level are therefore balanced as one group, within
 25 ps of their mean arrival at every corner. An early port register gets a
 buffer on its clock pin, and a late one moves up to its leaf buffer's input
-or to a neighbouring leaf. At the top, the input port registers are
+or to a neighbouring leaf. At the top a register moves up only where the
+upper net's driver stands within 25 um, because a register hung on a net
+driven from across a partition sees too slow a clock edge. At the top, the
+input port registers are
 balanced around a point 8 ps before the mean of all registers and the
 output port registers around one 8 ps after it, which adds hold margin at
-both kinds of port. The routed top holds 4,970 hold buffers, counted in
-the routed DEF of e9616f8's build. ``apb_clk`` enters on the west edge and
+both kinds of port. The routed top holds 6,508 hold buffers, counted in
+the routed DEF of ecc5ae0's build. ``apb_clk`` enters on the west edge and
 feeds only the bridge.
 
 .. list-table:: Clock trees as built (SS unless stated)
@@ -578,36 +583,37 @@ feeds only the bridge.
      - limit
      - run
    * - partition, mean arrival at the registers
-     - 231 ps (SS), 170 ps (TT), 137 ps (FF)
+     - 230 ps (SS), 170 ps (TT), 136 ps (FF)
      - 
-     - partition's whole sign-off run (4f7b10c)
+     - partition's whole sign-off run in the clean make signoff of ecc5ae0
+       (``runs/release_checkout.rst``)
    * - partition skew
-     - 20.4 ps
+     - 24.1 ps
      - 60 ps
      - as above
    * - partition port registers from their mean
-     - 10.2 ps
+     - 10.0 ps
      - 25 ps
      - as above
    * - top, partition pins
-     - 202.4 to 208.4 ps (SS), 130.1 to 135.3 ps (FF)
+     - 204.6 to 208.2 ps (SS), 131.1 to 134.7 ps (FF)
      - 
-     - own clock check in the clean make signoff of e9616f8
+     - own clock check in the clean make signoff of ecc5ae0
        (``runs/release_checkout.rst``)
    * - top, registers through the hierarchy
-     - 423.2 to 488.5 ps (SS), 258.6 to 292.5 ps (FF)
+     - 424.0 to 494.4 ps (SS), 253.4 to 293.2 ps (FF)
      - 
      - as above
    * - skew through the hierarchy
-     - 65.3 ps (SS), 33.9 ps (FF)
+     - 70.4 ps (SS), 39.8 ps (FF)
      - 120 ps
      - as above
    * - top port registers on ``clk`` from their mean
-     - 20.8 ps
+     - 21.5 ps
      - 25 ps
      - as above
    * - ``apb_clk``, skew and port registers
-     - 7.4 ps, 4.2 ps
+     - 11.2 ps, 7.4 ps
      - 120 ps, 25 ps
      - as above
 
@@ -660,24 +666,25 @@ top's are at the copies' supply pins, which is where the two levels meet.
      - run
    * - ``gemshorn_src``
      - 1.9%
-     - 1.35% (9.46 mV), ``u_carrier2``
-     - 1.28% (8.98 mV), ``u_carrier0``
-     - ``ir_gemshorn_src_3`` (``runs/ir_hotspots.rst``)
+     - 1.345% (9.42 mV), ``u_carrier2``
+     - 1.281% (8.97 mV), ``u_carrier0``
+     - top's whole sign-off run in the clean make signoff of ecc5ae0
    * - ``src_carrier``
      - 0.6%
-     - 0.22% (1.53 mV)
-     - 0.21% (1.49 mV)
-     - partition's whole sign-off run (4f7b10c)
+     - 0.207% (1.45 mV)
+     - 0.204% (1.43 mV)
+     - partition's whole sign-off run, as above
    * - sum
      - 2.5%
-     - 1.57%
-     - 1.50%
+     - 1.552%
+     - 1.485%
      - 
 
-The top's own cells drop at most 0.97% on either rail. The scarce rail's
-wider M8 and M9 straps over each copy (section Reinforcements) took the
-copies from 1.50% and 1.39%. At 1.2 times the virus the sum is 1.88% (VDD)
-and 1.80% (VSS), against the specification's 3%. The SRAM
+The top's own cells drop at most 0.91% (VDD) and 1.00% (VSS). The scarce
+rail's wider M8 and M9 straps over each copy (section Reinforcements) took
+the copies from 1.50% and 1.39%, and the partition's fixes took its worst
+node from 1.53 and 1.49 mV. At 1.2 times the virus the sum is 1.86% (VDD)
+and 1.78% (VSS), against the specification's 3%. The SRAM
 power behind these figures is the views' placeholder plus the
 specification's additions, so they are estimates.
 
