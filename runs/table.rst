@@ -472,3 +472,48 @@ Runs
      - 1 (1 after the repairs)
      - 0 (255 of 1274 windows)
      - 124,472 die, 5,916 cells
+   * - make signoff in a clean checkout of ce734cc (the partition's hot-spot fixes merged), whole sign-off runs (gemshorn_src_hold.rst)
+     - src_carrier
+     - GDS, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +3.2
+     - 0
+     - 0 (44 of 220 windows)
+     - 20,981 die, 10,928 cells
+   * - same run, top (gemshorn_src_hold.rst)
+     - gemshorn_src
+     - GDS; clock check fails (83.2 ps slew on 13 DDC input registers), stopped before the end
+     - +35.0 (routed checks)
+     - 0
+     - +6.0 (routed checks)
+     - 1 (1 after the repairs)
+     - not reached
+     - 124,472 die
+   * - top clock buffers on the M5 pairs, on ce734cc's partition, branch top_hotspot (ir_hotspots.rst, T3)
+     - gemshorn_src
+     - GDS, routed checks pass
+     - +40.5
+     - 0
+     - +9.9
+     - 1 (1 after the repairs)
+     - not run
+     - 124,472 die
+   * - make signoff in a clean checkout of ecc5ae0, whole sign-off runs (release_checkout.rst)
+     - src_carrier
+     - GDS, SIGNOFF PASS; own checks pass
+     - +8.2
+     - 0
+     - +3.2
+     - 0
+     - 0 (44 of 220 windows; seeds 2 and 3 pass)
+     - 20,981 die, 10,928 cells
+   * - make signoff in a clean checkout of ecc5ae0, whole sign-off runs (release_checkout.rst)
+     - gemshorn_src
+     - GDS, SIGNOFF PASS; own checks pass
+     - +34.6
+     - 0
+     - +9.6 (sign-off), +5.4 (flat, fast)
+     - 1 (1 after the repairs)
+     - 0 (255 of 1274 windows; seed 2 passes)
+     - 124,472 die, 6,116 cells
