@@ -210,10 +210,10 @@ are in ``runs/drc_windows/``.
      - pass, 669,069 such markers
    * - top, 3
      - 255 of 1274
-     - running when this was written
+     - pass, 667,991 such markers
 
 The three partition runs together covered 101 distinct windows of 220,
-and the top's two finished runs 354 of 1274.
+and the top's three runs 446 of 1274.
 Windows that no run drew were not checked.
 
 Earlier clean runs

@@ -515,5 +515,5 @@ Runs
      - 0
      - +9.6 (sign-off), +5.4 (flat, fast)
      - 1 (1 after the repairs)
-     - 0 (255 of 1274 windows; seed 2 passes)
+     - 0 (255 of 1274 windows; seeds 2 and 3 pass)
      - 124,472 die, 6,116 cells
