@@ -42,6 +42,10 @@ within that time beside them.
 Later runs
 ----------
 
+On 7f4e4b7 (the sign-off record and documents on top of ef5dc8c) it
+passed 16 of 16 in 43.2 minutes at a lower priority beside the release
+run of the partition and a DRC run at another seed.
+
 On ef5dc8c, with the partition's hot-spot fixes, the top rebuilt on them
 and sign-off's clock check added to the routed checks, it passed 16 of 16
 in 46.2 minutes, beside a clean ``make signoff`` of ecc5ae0 (the same
