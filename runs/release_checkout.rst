@@ -135,8 +135,43 @@ Release run
 
 After the record above was committed (f81afea), the release checkout was
 brought to that commit, whose build inputs are those of ecc5ae0 (``make
-views`` rebuilt nothing), and ``make release`` started at 17:42. Its
-result is added here when it ends.
+views`` rebuilt nothing), and ``make release`` started at 17:42. It ran
+``signoff run signoff/src_carrier.toml -j 8 --release --out
+build/signoff/release/src_carrier``, which gave SIGNOFF PASS with the
+release bars (77 minutes)::
+
+   PASS  slack        54 of 54 items passed, 756 s
+   PASS  clocks       15 of 15 items passed, 2184 s
+   PASS  bench        14 of 14 items passed, 4292 s
+   PASS  drc          3 of 3 items passed, 4321 s
+           note: the deck ran on 44 of the die's 220 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4439 s
+   PASS  ir           2 of 2 items passed, 4612 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS src_carrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+To finish within the working session, ``make release`` was then stopped
+as it started the top's run with 8 cores, and the same command was started
+by hand with 14 cores once CI had finished on the machine (``signoff run
+signoff/gemshorn_src.toml -j 14 --release --out
+build/signoff/release/gemshorn_src_top``, from 18:59).
+
+It gave SIGNOFF PASS with the release bars (19 minutes)::
+
+   PASS  slack        54 of 54 items passed, 96 s
+   PASS  bench        16 of 16 items passed, 229 s
+   PASS  clocks       24 of 24 items passed, 362 s
+   PASS  ir           2 of 2 items passed, 625 s
+   PASS  mutants      2 of 2 items passed, 640 s
+   PASS  drc          3 of 3 items passed, 1136 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gemshorn_src: 31 passed; not applicable: frozen, antenna, faults
+
+Both levels thus pass the release bars on the layout of ecc5ae0, with
+every main figure within 2% of the committed record. The top's one track
+of global-route overflow is a row of the project's own in
+``signoff/pending`` and not a sign-off item.
 
 Drop maps
 ---------

@@ -517,3 +517,21 @@ Runs
      - 1 (1 after the repairs)
      - 0 (255 of 1274 windows; seeds 2 and 3 pass)
      - 124,472 die, 6,116 cells
+   * - release run of f81afea (build inputs of ecc5ae0), signoff run --release (release_checkout.rst)
+     - src_carrier
+     - GDS, SIGNOFF PASS with the release bars
+     - +8.2
+     - 0
+     - +3.2
+     - 0
+     - 0 (44 of 220 windows)
+     - 20,981 die, 10,928 cells
+   * - release run of f81afea (build inputs of ecc5ae0), signoff run --release (release_checkout.rst)
+     - gemshorn_src
+     - GDS, SIGNOFF PASS with the release bars
+     - +34.6
+     - 0
+     - +9.6
+     - 1 (1 after the repairs)
+     - 0 (255 of 1274 windows)
+     - 124,472 die, 6,116 cells
