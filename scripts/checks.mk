@@ -166,6 +166,28 @@ flat-timing:
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner)))) \
 	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; echo "FLAT TIMING PASS"
 
+# Hold buffers
+# A count of a routed level's hold buffers by the repair that put each in and
+# by the interface that it pads, as in runs/gemshorn_src_hold.rst. It is no
+# pass or fail check, so own-checks leaves it out.
+HOLD_CELL_LEFS = $(foreach vt,L SL R,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HOLD_LEFS_src_carrier = $(HOLD_CELL_LEFS) $(CHECK_KIT)/lef/fakeram7_64x256.lef
+HOLD_LEFS_gemshorn_src = $(HOLD_CELL_LEFS) $(CHECK_KIT)/lef/fakeram_256x64.lef $(CHECK_VIEWS)/src_carrier.lef
+
+define hold_rules
+HOLD_REPORT_$(1) = $(CHECK_BUILD)/$(1)/flow/reports/hold_buffers
+
+.PHONY: hold-buffers-$(1)
+hold-buffers-$(1):
+	@mkdir -p $(CHECK_BUILD)/$(1)/flow/reports
+	python3 scripts/hold_buffers.py $(CHECK_BUILD)/$(1)/flow/results \
+	    $(foreach lef,$(HOLD_LEFS_$(1)),--lef $(lef)) --csv $$(HOLD_REPORT_$(1)).csv \
+	    > $$(HOLD_REPORT_$(1)).txt.new || { rm -f $$(HOLD_REPORT_$(1)).txt.new; exit 1; }
+	@mv $$(HOLD_REPORT_$(1)).txt.new $$(HOLD_REPORT_$(1)).txt
+	@cat $$(HOLD_REPORT_$(1)).txt
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call hold_rules,$(level))))
+
 # All of them
 # The partition's clock check comes before the top's, which reads its record.
 OWN_CHECKS = xprop-src_carrier xprop-gemshorn_src scan-shift-src_carrier scan-shift-gemshorn_src \

@@ -49,6 +49,9 @@ export CHANNEL_NORTH_SOUTH = 10
 export CHANNEL_BETWEEN     = 5
 export CENTRE_UTILIZATION  = 64
 export CORE_MARGIN         = 1.08
+# The floorplan's sizing, the tree's and the global route's repairs aim
+# at this setup margin, which sign-off reads about 5 ps higher.
+export SETUP_SLACK_MARGIN  = 60
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M5
@@ -116,12 +119,26 @@ export PORT_SKEW_DELAY_CELL   = BUFx2_ASAP7_75t_L
 # channel on a net driven from the south edge left them at 83 ps of clock
 # slew (limit 60 ps).
 export PORT_SKEW_RAISE_REACH  = 25
+# The alignment macros are clocked ahead of the registers that drive them,
+# so that their 50 ps of hold is met by the clock (cts_finish.tcl).
+export MACRO_CLOCK_LEAD        = 35
+export MACRO_CLOCK_LEAD_CORNER = fast
+export MACRO_CLOCK_CELL        = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_finish.tcl
-export HOLD_SLACK_MARGIN      = 6
-export SETUP_SLACK_MARGIN     = 0
+# Before routing, hold is padded only where the estimated wires miss it by
+# over 2 ps. The routed repair pads every end to 6 ps on extracted wires,
+# so that the estimates' error is not padded as well.
+export HOLD_SLACK_MARGIN      = -2
+# Hold repair may use the kit's delay cells, which the platform bars with
+# the other small cells: an HB4xp67 gives about 2.6 times the delay of a
+# BUFx2 for 1.4 times its area.
+export HOLD_BUFFER_CELLS      = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+                                HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export VT_RECOVERY_TCL        = $(PROJECT_DIR)/flow/scripts/vt_recovery.tcl
-export VT_RECOVERY_SLACK      = 20
+# SLVT cells go back to LVT only where 80 ps of setup slack stay, above
+# the setup margin.
+export VT_RECOVERY_SLACK      = 80
 export VT_RECOVERY_MARGIN     = 0
 export VT_RECOVERY_BATCH      = 100
 export CLOCK_BUFFER_PADDING   = 20
@@ -129,7 +146,7 @@ export CLOCK_BUFFER_PADDING   = 20
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_slvt.tcl
 export ROUTE_SLVT_REACH       = 50
-export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN      = 6
 
 # Finishing

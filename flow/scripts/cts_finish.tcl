@@ -346,6 +346,66 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Macros ahead of their registers
+# A macro asks for 50 ps of hold on every input, more than a register's
+# clock-to-output and wire give, and on the leaf level it came about 15 ps
+# after the registers that drive it, so hold repair padded every input.
+# With MACRO_CLOCK_LEAD set, each macro's own clock buffer becomes
+# MACRO_CLOCK_CELL and moves up the tree, a level at a time, until the
+# macro is clocked at least that many ps (at MACRO_CLOCK_LEAD_CORNER)
+# before the mean arrival of the registers that drive its inputs. The
+# macro's outputs gain the same time, and its inputs lose it at setup.
+proc macro_launch_registers {macro} {
+    set inputs [lmap iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+        sta::db_to_sta_pin $iterm
+    }]
+    set found {}
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] getType] eq "BLOCK" || [liberty_kind $inst] ne "is_sequential"} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+            dict set found [$inst getName] $clock_pin
+        }
+    }
+    dict values $found
+}
+
+if {[info exists ::env(MACRO_CLOCK_LEAD)]} {
+    set lead_corner $::env(MACRO_CLOCK_LEAD_CORNER)
+    set lead_cell [lindex [get_lib_cells */$::env(MACRO_CLOCK_CELL)] 0]
+    foreach entry $::macro_clock_pins {
+        lassign $entry macro iterm root
+        set launch_times [lmap clock_pin [macro_launch_registers $macro] {
+            pin_arrival $lead_corner $clock_pin
+        }]
+        if {![llength $launch_times]} {
+            utl::error FLW 949 "no register drives [$macro getName]"
+        }
+        set launch [expr {[tcl::mathop::+ {*}$launch_times] / [llength $launch_times]}]
+        set buffer [[net_driver [$iterm getNet]] getInst]
+        replace_cell [sta::db_to_sta_inst $buffer] $lead_cell
+        estimate_parasitics -placement
+        set levels 0
+        while {$launch - [pin_arrival $lead_corner $iterm] < $::env(MACRO_CLOCK_LEAD)} {
+            set feed [[cell_input $buffer] getNet]
+            set upper [net_driver $feed]
+            if {$upper eq "" || [liberty_kind [$upper getInst]] ne "is_buffer"} break
+            set next [[cell_input [$upper getInst]] getNet]
+            if {![below_root $next $root]} break
+            [cell_input $buffer] disconnect
+            [cell_input $buffer] connect $next
+            estimate_parasitics -placement
+            incr levels
+        }
+        utl::info FLW 950 [format "%s clocked %.1f ps before its %d launch registers at %s, %d levels up" \
+            [$macro getName] [expr {$launch - [pin_arrival $lead_corner $iterm]}] \
+            [llength $launch_times] $lead_corner $levels]
+    }
+}
+
 # Port registers
 # The registers beside the data ports (ingress at the outer and north
 # edges, egress and pilot at the inner edge) must arrive within
@@ -366,9 +426,18 @@ estimate_parasitics -placement
 # Timing repair on the built tree. Repair may skew registers on purpose, so
 # the port registers are checked again, and hold is repaired for whatever
 # moved.
-repair_timing_helper
-balance_port_registers $registers
-repair_timing_helper -hold
+if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
+    repair_timing_helper -setup
+    unset_dont_use $::env(HOLD_BUFFER_CELLS)
+    repair_timing_helper -hold
+    balance_port_registers $registers
+    repair_timing_helper -hold
+    set_dont_use $::env(HOLD_BUFFER_CELLS)
+} else {
+    repair_timing_helper
+    balance_port_registers $registers
+    repair_timing_helper -hold
+}
 source $::env(VT_RECOVERY_TCL)
 
 # Clock buffers apart
