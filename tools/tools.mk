@@ -17,6 +17,10 @@ PNR_EXE = /usr/local/bin/laypnr
 # it. The flow configuration of each level gives the bound after it.
 PNR_CTS_SKEW = -max_skew
 
+# The router's hold repair also pads ends that meet its margin narrowly.
+# After the hold take-back it pads only those under the margin.
+PNR_HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Simulator
 # Four-state runs, one at a time, on at most four threads
 SIM       = poppy sim
