@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(call flow_config,$(1)) \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	CARRIER_VIEW_STAGE=$(CARRIER_VIEW_STAGE) \
-	PNR_CTS_SKEW='$(PNR_CTS_SKEW)' \
+	PNR_CTS_SKEW='$(PNR_CTS_SKEW)' PNR_HOLD_REPAIR_ARGS='$(PNR_HOLD_REPAIR_ARGS)' \
 	RESULTS_DIR=$(call flow_results,$(1)) \
 	LOG_DIR=$(call flow_out,$(1))/logs \
 	REPORTS_DIR=$(call flow_out,$(1))/reports \
@@ -44,10 +44,12 @@ flow-tools-check:
 # that part names. A stage's part runs up to the label of the next stage's
 # settings, or to the end where that label is missing. A stage writes its database and a DEF of it. Placement
 # ends with the flow's optional setup repair, whose database the clock tree
-# then starts from.
-#   $(1) level, $(2) stage, $(3) database stem, $(4) previous database,
-#   $(5) config.mk label that ends the stage's part, $(6) flow targets,
-#   $(7) a command that runs after them
+# then starts from. Routing ends with the fillers, and the hold take-back
+# writes the routed database that finishing reads.
+#   $(1) level, $(2) stage, $(3) database stem, $(4) previous database and
+#   the stage's own scripts, $(5) config.mk labels that end the stage's part
+#   (the first found of LABEL|LABEL), $(6) flow targets, or run with the
+#   settings of a script of our own, $(7) a command that runs after them
 define flow_stage
 $(call flow_out,$(1))/$(2).inputs: $(4) FORCE | flow-tools-check
 	@mkdir -p $$(dir $$@)
@@ -62,6 +64,17 @@ $(call flow_results,$(1))/$(3).odb: $(call flow_out,$(1))/$(2).inputs
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(call flow_results,$(1))/$(3).odb
 endef
+
+# Hold take-back
+# A level whose config sets HOLD_TAKEBACK = 1 takes back the hold buffers
+# that its routed and extracted design does not need. The others copy the
+# routed database as it is.
+hold_takeback = $(filter 1,$(shell sed -n 's/^export HOLD_TAKEBACK *= *//p' $(call flow_config,$(1))))
+takeback_inputs = $(if $(call hold_takeback,$(1)),$(addprefix $(PROJECT_DIR)/flow/scripts/,\
+	hold_takeback.tcl extract_spef.tcl))
+takeback_targets = $(if $(call hold_takeback,$(1)),run \
+	RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/hold_takeback.tcl RUN_LOG_NAME_STEM=5_4_takeback,\
+	do-5_route do-5_route.sdc)
 
 # Pictures small enough to keep in the repository
 IMAGE_WIDTH_src_carrier  := 700
@@ -99,9 +112,12 @@ $(eval $(call flow_stage,$(1),cts,4_cts,\
 	$(call flow_results,$(1))/3_place.odb,# Routing,do-cts))
 $(eval $(call flow_stage,$(1),grt,5_1_grt,\
 	$(call flow_results,$(1))/4_cts.odb,# Detailed routing,do-5_1_grt))
-$(eval $(call flow_stage,$(1),route,5_route,\
-	$(call flow_results,$(1))/5_1_grt.odb,# Finishing,\
-	do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,$(1),route,5_3_fillcell,\
+	$(call flow_results,$(1))/5_1_grt.odb,# Hold take-back|# Finishing,\
+	do-5_2_route do-5_3_fillcell))
+$(eval $(call flow_stage,$(1),takeback,5_route,\
+	$(call flow_results,$(1))/5_3_fillcell.odb $(call takeback_inputs,$(1)),# Finishing,\
+	$(call takeback_targets,$(1))))
 $(eval $(call flow_stage,$(1),final,6_final,\
 	$(call flow_results,$(1))/5_route.odb,# Views,\
 	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))

@@ -16,7 +16,11 @@ STAGES = [
     ("6_final", "finishing"),
 ]
 OPTIONAL_STAGES = {"5_3_fillcell"}
-STEPS = ["repair after placement", "clock tree step", "global route", "repair on the routed design", "finishing"]
+STEPS = ["repair after placement", "clock tree step", "global route", "repair on the routed design",
+         "hold take-back", "finishing"]
+# Where routing ends with the fillers (5_3_fillcell), 5_route is the hold
+# take-back's database, and a buffer new there is one that it put in.
+TAKEBACK_STAGE = "5_route"
 
 INTERFACES = [
     "scan inputs (chain steps)",
@@ -423,6 +427,8 @@ def main():
         path = results / f"{stage}.def"
         if stage in OPTIONAL_STAGES and not path.exists():
             continue
+        if stage == TAKEBACK_STAGE and any(entry[0] == "5_3_fillcell" for entry in stages):
+            step = "hold take-back"
         stages.append((stage, step, path))
     present = {}
     for stage, _, path in stages[:-1]:
@@ -479,10 +485,10 @@ def main():
 
     print(f"Hold buffers in {final}: {len(holds)}")
     print()
-    steps = [step for step in STEPS if step != "finishing" or by_step[step]]
+    steps = [step for step in STEPS if step not in ("hold take-back", "finishing") or by_step[step]]
     width = max(len(group) for group in INTERFACES)
     short = {"repair after placement": "place", "clock tree step": "cts", "global route": "grt",
-             "repair on the routed design": "route", "finishing": "final"}
+             "repair on the routed design": "route", "hold take-back": "back", "finishing": "final"}
     print(f"{'interface':<{width}} {'all':>6} " + " ".join(f"{short[step]:>6}" for step in steps))
     for group in INTERFACES:
         print(f"{group:<{width}} {by_interface[group]:>6} "

@@ -146,8 +146,32 @@ export CLOCK_BUFFER_PADDING   = 20
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/route_slvt.tcl
 export ROUTE_SLVT_REACH       = 50
+
+# Detailed routing
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN      = 6
+
+# Hold take-back
+# The tree's, the global route's and the routed design's repairs each pad
+# hold on their own wire estimates, and none takes padding back. This stage
+# removes, in rounds judged on a new extraction each, the hold buffers that
+# the routed design does not need: a buffer goes where the worst hold path
+# through it keeps the margin and the guard at both corners without it. The
+# guard covers what the router changes when it routes the merged nets and
+# moves the wires beside them. The largest fall seen from the figure that
+# judged a removal to the routed and extracted one was 1.3 ps, at a scan
+# input whose buffer stood off the line between two flops, and ends that no
+# removal touched moved by up to 1 ps.
+export HOLD_TAKEBACK             = 1
+export HOLD_TAKEBACK_MARGIN      = $(ROUTE_HOLD_MARGIN)
+export HOLD_TAKEBACK_GUARD       = 1.5
+# Paths from the DDC and pilot inputs keep 5 ps more. Flat timing counts
+# their budgets from the mean over the whole hierarchy, about 5 ps before
+# the top's own registers at FF where the trunk leaves the copies' 5.6 ps
+# ahead, and there a DDC input kept 4.0 ps without it.
+export HOLD_TAKEBACK_PORT_EXTRA  = 5
+export HOLD_TAKEBACK_ROUNDS      = 12
+export HOLD_TAKEBACK_REPAIR_ARGS = $(PNR_HOLD_REPAIR_ARGS)
 
 # Finishing
 export ADDITIONAL_GDS       = $(BUILD_DIR)/src_carrier/views/src_carrier.gds

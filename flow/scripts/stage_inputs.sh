@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Writes a stage's input record, and touches it only when its content changes
-#   stage_inputs.sh CONFIG END_LABEL RECORD PROJECT_DIR BUILD_DIR [FILE...]
+#   stage_inputs.sh CONFIG END_LABELS RECORD PROJECT_DIR BUILD_DIR [FILE...]
 set -euo pipefail
 
 config=$1
-end_label=$2
+end_labels=$2
 record=$3
 project_dir=$4
 build_dir=$5
@@ -12,8 +12,12 @@ shift 5
 
 # The part of config.mk up to the label of the next stage. Settings are
 # kept by stage, so this part holds all that the stage and those before it
-# read.
-settings=$(awk -v stop="$end_label" 'stop != "" && $0 == stop { exit } { print }' "$config")
+# read. Labels separated by | end the part at the first of them that the
+# file has, for a stage that some levels leave out.
+settings=$(awk -v stop="$end_labels" '
+    BEGIN { count = split(stop, labels, "|"); for (i = 1; i <= count; i++) ends[labels[i]] = 1 }
+    $0 != "" && $0 in ends { exit }
+    { print }' "$config")
 
 # Project and build files named in that part, and the SDC files that a
 # named SDC sources from its own folder or from the project
