@@ -433,6 +433,18 @@ therefore rest on estimates. Each macro has one typical timing view
 a 10% derate in the constraints. Real memories must be timed again on
 every path to and from them.
 
+The alignment SRAMs are clocked ahead of the registers that drive them, by
+35 to 45 ps at FF and about 85 to 100 ps at SS, so that their 50 ps of
+hold is met by the clock rather than by buffers (the plan's clock-tree
+section derives the lead). This rests on the placeholder's figures. A real
+macro whose hold is up to about 70 ps still meets hold at FF with the
+routed top's least hold slack at a macro input (about 23 ps in the flow's
+extraction). A real macro with a setup time above about 150 ps at SS, or an
+access time above about 640 ps, would eat the margin that the lead leaves
+on its inputs (103 ps at SS after the 50 ps setup) or its outputs (over
+420 ps at SS). A real macro with a short hold time would let the lead
+shrink and give that setup back.
+
 What is not signed off
 ----------------------
 

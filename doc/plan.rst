@@ -558,6 +558,39 @@ FF by its estimate (clock tree log of ecc5ae0's layout,
 own tree, which came out about 30 ps longer at SS on this layout than on
 the one before, where eight were needed.
 
+The alignment SRAMs hang on the top's register tree, but ahead of the
+registers that drive them. The SRAM model asks for 50 ps of hold on every
+input at every slew, more than a register's clock-to-output and the short
+wire to the macro give at FF. Hold at a macro input is met when
+
+.. math::
+
+   L \ge t_{hold} + u + m + d - (t_{cq} + t_{path})
+
+where :math:`L` is how far the macro's clock comes before the launching
+register's, :math:`t_{hold}` = 50 ps, :math:`u` = 8 ps of hold uncertainty,
+:math:`m` = 6 ps of repair margin and :math:`d` the 5% derates on the two
+clock paths below the point where they part. With the macro's clock taken
+two levels above a leaf, they part two to four levels up, about 60 to 90 ps
+of latency each at FF, so :math:`d` is 6 to 9 ps. The shortest paths into
+the macros are a scan flop's clock-to-output of 29 to 33 ps at FF and an
+``AO21`` or an inverter with its wire, 10 to 20 ps, so :math:`L` must be 17
+to 34 ps. The clock tree step therefore moves each macro's own clock buffer
+(a ``BUFx12f``) up the tree, a level at a time, until the macro is clocked
+at least 35 ps before the mean arrival of the registers in its input cone
+at FF (``MACRO_CLOCK_LEAD``). Those registers spread over about 20 ps, and
+the few early ones that the mean leaves short get a buffer or two from the
+repair.
+
+The lead costs setup into the macro and gains the same out of it. A buffer
+stage is about 2.2 times slower at SS than at FF, so a 35 to 43 ps lead at
+FF is about 85 to 100 ps at SS. Into the macro that is affordable, because
+the inputs are a register and a few gates away (the worst, the address of
+``u_align2.u_layer1``, keeps 103 ps at SS after the 50 ps setup), and the
+macro's 218 ps access time leaves over 420 ps on its outputs at SS. The
+lead also shows in the skew through the hierarchy, since the own clock
+check counts the macros' clock pins among its sinks.
+
 Port budgets count from the mean clock arrival at the port registers, and
 sign-off holds those registers to about 30 ps of their mean. A partition
 tree that meets its 60 ps bound could still put the ingress registers at the

@@ -1,0 +1,296 @@
+gemshorn_src: hold padding and setup margin for release 1.1
+==========================================================
+
+Release 1.0 (layout of ecc5ae0) signed off with 6,508 hold buffers among
+the top's 41,482 placed cells and +34.6 ps of setup, against +68.5 ps on
+the top before it was rebuilt on the partition's hot-spot fixes. This
+record counts the padding, reads the paths behind it and gives each
+change with its figures. The RTL and the partition are unchanged (the
+partition's routed DEF keeps MD5 685600325736b4598e2f192b745d636a).
+
+Baseline
+--------
+
+``make hold-buffers-gemshorn_src`` (``scripts/hold_buffers.py``) counts the
+instances named ``hold*`` in the final DEF, dates each by the first stage
+DEF that holds it, and follows it through buffers and inverters to the
+pins that it feeds and back to the pin that drives it. On release 1.0 (the
+clean build of ecc5ae0, read in place):
+
+.. list-table:: Hold buffers of release 1.0 by interface and step
+   :header-rows: 1
+
+   * - interface
+     - all
+     - placement
+     - clock tree
+     - global route
+     - routed
+   * - scan inputs (chain steps)
+     - 641
+     - 46
+     - 211
+     - 204
+     - 180
+   * - alignment macros and the registers around them
+     - 2,720
+     - 410
+     - 1,528
+     - 691
+     - 91
+   * - DDC inputs
+     - 1,250
+     - 2
+     - 1,122
+     - 52
+     - 74
+   * - copies' outputs into the top's link stages
+     - 694
+     - 0
+     - 462
+     - 218
+     - 14
+   * - pilot inputs
+     - 579
+     - 54
+     - 454
+     - 34
+     - 37
+   * - the top's link stages into the copies' pins
+     - 55
+     - 0
+     - 1
+     - 6
+     - 48
+   * - other
+     - 569
+     - 0
+     - 118
+     - 443
+     - 8
+   * - all
+     - 6,508
+     - 512
+     - 3,896
+     - 1,648
+     - 452
+
+The cells were 3,929 ``BUFx2``, 2,572 ``BUFx4`` and seven larger buffers.
+The earlier census (8327b94, ``gemshorn_src_hold.rst``) counted 4,936. The
+rise came with the rebuild on the new partition: the routed repair kept
+its round this time (452 buffers, after one SRAM input read -0.439 ps on
+extracted wires and the repair padded every end under 6 ps), lane 1's
+output link into ``u_align1`` took 569 (8 to 11 a bit, on paths that keep
+72 to 78 ps of hold once routed), and the SRAM inputs took more as their
+clocks came later. Some of the difference may be the counting rules, which
+the earlier census did not write down.
+
+The top's own power under the virus is sign-off's top figure less the
+four copies' own: 387.28 mW - 4 x 81.17 mW = 62.60 mW, of which 22.45 mW
+in the top's cells and 40.16 mW in the eight SRAMs (placeholder Liberty
+power plus the limits' 0.9 mW each), from the top's whole run in the
+clean ``make signoff`` of ecc5ae0. The top's standard cells cover
+6,115.8 um2 (41,482 cells, from the final DEF and the cells' LEF sizes;
+6,259.5 um2 with the tap cells).
+
+.. list-table:: Worst static drop under the virus, release 1.0
+   :header-rows: 1
+
+   * - level
+     - rail
+     - drop
+     - x, y (um)
+     - node
+   * - partition
+     - VDD
+     - 1.448 mV (0.207%)
+     - 37.8, 106.1
+     - ``input730`` beside ``macro_clock8973``
+   * - partition
+     - VSS
+     - 1.431 mV (0.204%)
+     - 37.8, 106.4
+     - beside ``macro_clock8973``
+   * - top
+     - VDD
+     - 9.415 mV (1.345%)
+     - 672.9, 63.7
+     - ``u_carrier2`` supply pin
+   * - top
+     - VSS
+     - 8.969 mV (1.281%)
+     - 102.2, 63.5
+     - ``u_carrier0`` ground pin
+   * - top's own cells
+     - VDD
+     - 6.392 mV
+     - 572.0, 28.9
+     - ``clkbuf_5_2_0_clk``
+   * - top's own cells
+     - VSS
+     - 7.031 mV
+     - 402.7, 23.8
+     - ``clkbuf_leaf_9_clk``
+
+Paths read
+----------
+
+The release 1.0 paths below were timed in the router on the flow's
+parasitics of the routed top (scripts kept outside the project).
+
+The worst setup path, ``u_align2.popping`` to ``addr_in[2]`` of
+``u_align2.u_layer0``, had eight hold buffers between the address mux and
+the SRAM pin, 170 ps at SS, and +29.3 ps of slack. Its hold side is the
+BIST address: ``u_bist.mem_addr[6]`` clocked at 246.5 ps (FF, early),
+the SRAM at 307.3 ps (late) less 38.8 ps of common path, so the SRAM came
+22 ps after the register, and four buffers (45 ps) left 26.9 ps against
+the 6 ps margin. Every SRAM had its own clock buffer of the nearest
+register's leaf size (a ``BUFx3`` driving the 25 fF clock pin took 33 ps),
+fed beside that leaf, so all eight came 9 to 29 ps after their launching
+registers.
+
+A DDC input (``ddc1_data[44]`` to ``ddc_data_in[108]``) counts from the
+reference register's early arrival, 251.8 ps at FF, to the port
+register's late arrival, 286.3 ps. Of the 34.5 ps, about 27 ps are the 5%
+derates on two clock paths that share only the root, and 7.6 ps the
+register standing after the mean. With 8 ps of uncertainty and 6 ps of
+hold, the input buffer and wire (18 ps) leave about 30 ps to pad. Four
+buffers gave 51 ps and left 20.8 ps of slack. The pilot inputs are alike
+(five buffers and 21.0 ps on ``pilot2_slope[2]``).
+
+At global route the repair found 63 ends missing hold by up to 16.8 ps and
+put in 1,823 buffers, most of them to lift ends that met hold to its own
+aim of about 7 ps on estimated wires (the rebuilt top of the first change
+below, where the log shows it).
+
+The setup that moved from +68.5 to +34.6 ps is the SRAM address above,
+padded for the SRAMs' later clock, and paths such as
+``u_align2.u_valid_delay.write_index[8]`` to ``echo``, whose two registers
+stand 14 um apart on branches that part at the tree's fourth level, so
+that the 5% derates on 270 ps of unshared clock cost about 27 ps. The
+flow's repairs aimed at 0 ps of setup, and the SLVT recovery handed back
+to LVT every cell with over 20 ps, so the margin at sign-off was what the
+last placement happened to leave.
+
+Changes
+-------
+
+Each change was judged on a rebuild of the top from the stage that it
+touched, in the working build. Flow figures are the flow's own extraction
+at the end of routing. Sign-off figures come from ``signoff run
+--only slack,clocks,electrical`` in a folder of its own.
+
+1. Alignment SRAMs ahead of their registers (``MACRO_CLOCK_LEAD`` = 35 ps
+   at FF, ``MACRO_CLOCK_CELL`` = ``BUFx12f``, ``cts_finish.tcl``). The
+   SRAM's own clock buffer becomes a ``BUFx12f`` and moves up the tree a
+   level at a time until the SRAM is clocked 35 ps before the mean of the
+   registers in its input cone. All eight went two levels up and came 37
+   to 43 ps ahead at FF. The derivation is in the plan's clock-tree
+   section.
+2. Hold cells and setup margin. Hold repair may use ``HB1xp67`` to
+   ``HB4xp67`` (``HOLD_BUFFER_CELLS``), which the platform bars with the
+   other small cells; an ``HB4xp67`` gives 28.5 ps at FF against 11.0 ps of
+   a ``BUFx2``, for 1.4 times the area. The repairs aim at 60 ps of setup
+   (``SETUP_SLACK_MARGIN``, set with the floorplan settings since the
+   floorplan's sizing reads it too), and SLVT cells go back to LVT only
+   above 80 ps (``VT_RECOVERY_SLACK``, was 20).
+3. Hold padded once on extracted wires. Before routing, the repairs pad
+   only ends that the estimates miss by more than 2 ps
+   (``HOLD_SLACK_MARGIN`` = -2, was 6), and the routed repair pads to 6 ps
+   on extracted wires. A first try at +2 ps still took 1,708 buffers at
+   global route, whose repair lifts ends beyond its margin.
+4. Hold take-back (``hold_takeback.tcl``, a stage between routing and
+   finishing). In rounds, each on a new extraction with the open
+   extractor and the platform's rules, as sign-off extracts, every
+   ``hold*`` buffer whose worst hold path through it keeps 6 ps plus a
+   1.5 ps guard at both corners without it is removed, the most
+   over-padded first. A buffer whose figure moved since the round's
+   extraction waits for the next round, the merged nets are routed again,
+   and a buffer is put back where a load of the merged net falls under the
+   guard. The router's own extraction read hold up to 9 ps better at FF and
+   15 ps better at SS than sign-off on paths between tree branches, and a
+   take-back judged on it failed sign-off's hold at every corner (-7.4 ps
+   at SS), so it is not used for this.
+5. Input-port paths keep 5 ps more in the take-back
+   (``HOLD_TAKEBACK_PORT_EXTRA``). Flat timing counts the port budgets from
+   the mean over the whole hierarchy, which lies about 5 ps before the
+   top's own registers at FF on this layout (the trunk leaves the copies'
+   registers 5.6 ps ahead), and without it a DDC input kept 4.0 ps in flat
+   timing.
+
+.. list-table:: Figures by change (flow unless stated)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - 1
+     - 1, 2
+     - 1 to 3
+     - 1 to 4
+     - 1 to 5
+   * - hold buffers
+     - 6,508
+     - 5,156
+     - 3,492
+     - 2,285
+     - 1,188
+     - 1,252
+   * - placement, tree, global route, routed, take-back (see below)
+     - 512, 3,896, 1,648, 452, -
+     - 512, 2,448, 1,792, 404, -
+     - 632, 811, 1,808, 241, -
+     - 632, 682, 386, 585, -
+     - 70, 959, 55, 103, 1
+     - 99, 978, 65, 110, 0
+   * - flow setup at SS
+     - +29.3 ps
+     - +28.7 ps
+     - +49.6 ps
+     - +59.1 ps
+     - +61.5 ps
+     - +61.6 ps
+   * - sign-off setup (SS) / hold (FF), every mode
+     - +34.6 / +9.6 ps
+     - 
+     - 
+     - +65.5 / +8.1 ps
+     - +65.8 / +6.7 ps
+     - see below
+   * - flat hold at FF (top on the flow's parasitics)
+     - +6.2 ps
+     - 
+     - 
+     - +6.2 ps
+     - +4.0 ps (``ddc_data_in[95]``)
+     - +5.4 ps (inside a copy)
+   * - own clock check, skew SS / port window
+     - 70.4 / 21.5 ps
+     - 
+     - 
+     - 94.8 / 19.3 ps
+     - 94.8 / 19.3 ps
+     - 
+
+For changes 1 to 3 the step counts are the growth in hold buffers from one
+stage DEF to the next. For 4 and 5 they are the census, which dates each
+buffer of the final DEF by the stage that put it in, so a buffer that the
+take-back removed counts nowhere.
+After change 1 the SRAM inputs carried 0 to 3 hold buffers a pin group,
+against 26 to 250 before, and their worst hold slack was 23 ps. After all
+five, 57 buffers remain on the alignment interface.
+
+Tried and dropped
+-----------------
+
+- The hold cells freed for every step (``DONT_USE_CELLS``). Placement then
+  buffered the ports with ``HB1xp67``, the scan stitcher, which follows
+  ``BUF*`` cells back from the ``scan_in`` ports, stopped (FLW-0926), and
+  the tree builder would have been free to use them too. They are freed
+  for hold repair only.
+- The take-back judged on the router's own extraction, as above.
+- Removing buffers one at a time in one pass with the timer updated: the
+  timer's estimate of a merged net was 4.5 ps optimistic at an SRAM write
+  input once routed. Rounds took its place.
+- The router's hold repair inside the take-back without
+  ``-hold_missed_only`` (``tools/tools.mk``) put in 2,539 buffers for four
+  ends under the margin.
