@@ -42,6 +42,13 @@ within that time beside them.
 Later runs
 ----------
 
+On e81a96b (release 1.1's layout of ed9c7e5 with the hold take-back stage,
+and its documents) it passed 16 of 16 in 50.0 minutes, beside a clean
+``make signoff`` of ed9c7e5 and a sign-off check run on the working build.
+Partition flow 288 s, top flow 316 s (the take-back stage included),
+routed checks 1,154 s and 801 s, partition bench, mutants and coverage
+1,864 s, top 443 s.
+
 On 7f4e4b7 (the sign-off record and documents on top of ef5dc8c) it
 passed 16 of 16 in 43.2 minutes at a lower priority beside the release
 run of the partition and a DRC run at another seed.

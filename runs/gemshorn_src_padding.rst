@@ -294,3 +294,100 @@ Tried and dropped
 - The router's hold repair inside the take-back without
   ``-hold_missed_only`` (``tools/tools.mk``) put in 2,539 buffers for four
   ends under the margin.
+
+What remains
+------------
+
+The layout of ed9c7e5 keeps 1,252 hold buffers, 1,135 of them delay cells
+(``HB1xp67`` to ``HB4xp67``). By interface and step:
+
+.. list-table:: Hold buffers after the five changes
+   :header-rows: 1
+
+   * - interface
+     - all
+     - placement
+     - clock tree
+     - global route
+     - routed
+   * - scan inputs (chain steps)
+     - 184
+     - 14
+     - 83
+     - 15
+     - 72
+   * - alignment macros and the registers around them
+     - 57
+     - 0
+     - 21
+     - 18
+     - 18
+   * - DDC inputs
+     - 521
+     - 1
+     - 507
+     - 10
+     - 3
+   * - copies' outputs into the top's link stages
+     - 160
+     - 0
+     - 157
+     - 3
+     - 0
+   * - pilot inputs
+     - 305
+     - 84
+     - 196
+     - 14
+     - 11
+   * - the top's link stages into the copies' pins
+     - 2
+     - 0
+     - 0
+     - 2
+     - 0
+   * - other
+     - 23
+     - 0
+     - 14
+     - 3
+     - 6
+   * - all
+     - 1,252
+     - 99
+     - 978
+     - 65
+     - 110
+
+Each group's cause, from the paths read on this layout:
+
+- DDC inputs (256 of the 260 bits, two cells a bit, mostly an ``HB3xp67``
+  or ``HB4xp67``). The budget's minimum input delay is 0 ps at the mean
+  clock arrival, so the data may change as the mean register is clocked.
+  The reference register and the port register share only the tree's
+  root, and the 5% derates on the two clock paths cost about 27 ps at FF.
+  With 8 ps of uncertainty, 6 ps of hold and 6 ps of margin, less about
+  20 ps of input buffer and wire, each bit needs 25 to 30 ps, and 5 ps more
+  for flat timing (change 5). This padding is what the budget asks for.
+- Pilot inputs (97 bits, three cells a bit). The same budget, and 84 of the
+  cells come from the repair after placement, which times against ideal
+  clocks and pads every pilot bit before the tree is built. The take-back
+  kept them where they are still needed as part of a bit's padding.
+- Copies' outputs into the top's link stages (146 bits, about one cell a
+  bit). The copy's egress register is timed through the partition's view,
+  whose clock-to-output arc (about 171 ps at FF) carries the copy's own
+  tree, so its derate applies to the whole internal clock path while the
+  top's link register is derated on its own path. The two share only the
+  trunk's root, which costs about 29 ps at FF.
+- Scan inputs (163 chain steps, mostly one ``HB1xp67``). Neighbouring flops
+  of a chain hang on different gated branches, whose leaves differ by up
+  to about 40 ps, and the paths from the top's ``scan_in`` ports into the
+  copies' chains take up to six cells each against the copies' own tree.
+- Alignment (57 steps of one cell), other (23) and the links into the
+  copies (2): single steps between registers on different branches.
+
+The flow's own final report, which reads one extraction of the router's,
+shows hold at -1.2 ps at SS on ``g_lane[2].u_output_link1.q[42]`` on the
+take-back's first layout. Sign-off reads that path at +7.8 ps, and the
+take-back's timing, on the open extractor as at sign-off, at +7.5 ps or
+more. Nothing in the project reads the final report's hold figure.
