@@ -551,12 +551,14 @@ A stage delays the clock about 1.8 times as much at SS as at FF while the
 trunk is mostly wire, so the two corners cannot both be matched. FF is the
 corner chosen, because hold is decided there and flat timing of the whole
 hierarchy counts the port budgets from a mean arrival that is mostly the
-partitions'. In the routed top the step put in six, which leave the
-top's registers 15.2 ps after the copies' at SS and 1.0 ps after them at
-FF by its estimate (clock tree log of ecc5ae0's layout,
-``runs/gemshorn_src_hold.rst``). The number of stages follows the top's
-own tree, which came out about 30 ps longer at SS on this layout than on
-the one before, where eight were needed.
+partitions'. In release 1.1 the step put in five, which leave the top's
+registers 7.0 ps after the copies' at SS and 5.6 ps after them at FF by
+its estimate (clock tree log of ed9c7e5's layout). The number of stages
+follows the top's own tree: six in release 1.0 (1.0 ps at FF) and eight
+on the layout before it. The 5.6 ps at FF puts the whole hierarchy's mean
+arrival, which flat timing counts the port budgets from, about 4 ps
+before the top's own mean, and the input ports' hold in flat timing is
+that much less than the top alone reads.
 
 The alignment SRAMs hang on the top's register tree, but ahead of the
 registers that drive them. The SRAM model asks for 50 ps of hold on every
@@ -604,8 +606,9 @@ driven from across a partition sees too slow a clock edge. At the top, the
 input port registers are
 balanced around a point 8 ps before the mean of all registers and the
 output port registers around one 8 ps after it, which adds hold margin at
-both kinds of port. The routed top holds 6,508 hold buffers, counted in
-the routed DEF of ecc5ae0's build. ``apb_clk`` enters on the west edge and
+both kinds of port. The routed top of release 1.1 holds 1,252 hold
+buffers, most of them on the DDC and pilot inputs and the copies' outputs
+(``runs/gemshorn_src_padding.rst``), against 6,508 in release 1.0. ``apb_clk`` enters on the west edge and
 feeds only the bridge.
 
 .. list-table:: Clock trees as built (SS unless stated)
@@ -618,31 +621,28 @@ feeds only the bridge.
    * - partition, mean arrival at the registers
      - 230 ps (SS), 170 ps (TT), 136 ps (FF)
      - 
-     - partition's whole sign-off run in the clean make signoff of ecc5ae0
+     - partition's whole sign-off run in the clean make signoff of ed9c7e5
        (``runs/release_checkout.rst``)
-   * - partition skew
-     - 24.1 ps
+   * - partition skew, own clock check (sign-off)
+     - 35.8 ps (24.1 ps)
      - 60 ps
-     - as above
-   * - partition port registers from their mean
-     - 10.0 ps
+     - own clock check and whole sign-off run, as above
+   * - partition port registers from their mean, own check (sign-off)
+     - 12.5 ps (10.0 ps)
      - 25 ps
      - as above
-   * - top, partition pins
-     - 204.6 to 208.2 ps (SS), 131.1 to 134.7 ps (FF)
+   * - top, registers and SRAMs through the hierarchy
+     - 372.3 to 467.1 ps (SS), 232.4 to 290.5 ps (FF), the SRAMs
+       earliest
      - 
-     - own clock check in the clean make signoff of ecc5ae0
+     - own clock check in the clean make signoff of ed9c7e5
        (``runs/release_checkout.rst``)
-   * - top, registers through the hierarchy
-     - 424.0 to 494.4 ps (SS), 253.4 to 293.2 ps (FF)
-     - 
-     - as above
    * - skew through the hierarchy
-     - 70.4 ps (SS), 39.8 ps (FF)
+     - 94.8 ps (SS), 58.1 ps (FF)
      - 120 ps
      - as above
    * - top port registers on ``clk`` from their mean
-     - 21.5 ps
+     - 19.3 ps (SS), 11.5 ps (FF)
      - 25 ps
      - as above
    * - ``apb_clk``, skew and port registers

@@ -391,3 +391,77 @@ shows hold at -1.2 ps at SS on ``g_lane[2].u_output_link1.q[42]`` on the
 take-back's first layout. Sign-off reads that path at +7.8 ps, and the
 take-back's timing, on the open extractor as at sign-off, at +7.5 ps or
 more. Nothing in the project reads the final report's hold figure.
+
+Release 1.1
+-----------
+
+A clean ``make signoff`` of ed9c7e5 gave SIGNOFF PASS at both levels and
+passed every own check (``release_checkout.rst``, record 4cceaa4). Against
+the targets of this work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.0
+     - release 1.1
+     - met
+   * - hold buffers at most half of release 1.0's
+     - 6,508
+     - 1,252 (19%)
+     - yes
+   * - sign-off setup at least +60 ps (SS, every mode)
+     - +34.6 ps
+     - +65.8 ps
+     - yes
+   * - sign-off hold at least 6 ps (FF and SS, every mode)
+     - +9.6 ps
+     - +8.1 ps (FF), +21.1 ps (SS)
+     - yes
+   * - flat timing no worse than release 1.0
+     - +5.6 / +5.4 ps
+     - +5.6 / +4.9 ps
+     - no, hold 0.5 ps short
+   * - skew and port window inside their limits (own check)
+     - 70.4 / 21.5 ps
+     - 94.8 / 19.3 ps (120 / 25)
+     - yes
+   * - the top's own power under the virus lower
+     - 62.60 mW
+     - 60.42 mW
+     - yes
+   * - the top's cell area lower
+     - 6,115.8 um2
+     - 5,653.6 um2
+     - yes
+   * - global-route overflow
+     - 1 track
+     - 1 track, moved
+     - listed in ``signoff/pending``
+
+The flat hold miss is on the pilot input ``g_lane[0].pilot_slope_in[19]``,
+which the top alone reads at +9.2 ps at sign-off. Flat timing counts the
+pilot budget from the mean arrival over the whole hierarchy, which lies
+about 4.3 ps before the top's own mean at FF, because the clock trunk's
+five delay stages leave the copies' registers 5.6 ps ahead of the top's
+(``doc/plan.rst``, clock trees). The routed repair pads to 6 ps on the top
+alone, and the take-back's 5 ps for port paths only holds back removals,
+so a bit that the take-back left as it was keeps what the routed repair
+gave it. With the take-back's allowance raised to 9 ps (a rebuild of the
+take-back stage in the working build, 1,304 hold buffers, flat timing on
+sign-off's parasitics of that layout) the bit still read +4.9 ps, which
+confirms that the take-back did not cause it.
+
+A second trial (branch ``flat_hold``, 3405ebd, not kept) had the take-back
+time the DDC and pilot inputs earlier in its own session, as flat timing's
+mean, and pad the bits that then missed the margin. For this bit the top
+alone counts from a reference 6.7 ps later than flat timing's. At 5 ps the
+take-back read the bit at +6.6 ps and padded nothing. At 7 ps it padded 8
+pilot bits (hold +4.6 to +7.9 ps at FF in its timing), but the cells it
+chose cost those bits 10.8 ps of setup at SS, and the flow's setup fell
+from +61.6 to +50.8 ps, under the 60 ps target. The pilot inputs sit
+between the two targets: their hold at FF and their setup at SS are both
+near the bar, and a hold cell's smallest step costs about twice its FF
+delay at SS. What would take the cause away is a clock trunk that lands
+the top's registers within about 1 ps of the copies' at FF, so that both
+means agree (a finer last delay stage), and that was not built.

@@ -1,6 +1,122 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.1
+-----------
+
+``make signoff`` was run as one command in a fresh clone of commit
+ed9c7e5, with an empty ``build/`` folder (01:24 to 03:36, 132 minutes,
+beside CI and a sign-off check run on the working build). It synthesized
+both levels, ran the layout flow to GDS, the hold take-back included, and
+wrote the hand-off views, then ran the sign-off command's whole run on
+each level with ``-j 8 --record``, and then the project's own checks. Both
+whole runs gave SIGNOFF PASS, every own check passed, and the command
+ended with exit 0. ``runs/signoff.csv`` holds what the runs recorded
+(4cceaa4). The routed DEFs of both levels came out byte for byte as in the
+working build (top MD5 b4bb683e..., partition 68560032..., the
+partition's as in release 1.0).
+
+Partition, ``src_carrier`` (93 minutes, the figures of release 1.0)::
+
+   PASS  crossings    4 of 4 items passed, 2482 s
+   PASS  slack        54 of 54 items passed, 3177 s
+   PASS  bench        14 of 14 items passed, 4309 s
+   PASS  clocks       15 of 15 items passed, 4757 s
+   PASS  ir           2 of 2 items passed, 4794 s
+   PASS  mutants      2 of 2 items passed, 4816 s
+   SIGNOFF PASS src_carrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, ``gemshorn_src`` (37 minutes)::
+
+   PASS  slack        54 of 54 items passed, 401 s
+   PASS  crossings    10 of 10 items passed, 409 s
+   PASS  clocks       24 of 24 items passed, 675 s
+   PASS  ir           2 of 2 items passed, 1111 s
+   PASS  mutants      2 of 2 items passed, 1638 s
+   PASS  drc          3 of 3 items passed, 2188 s
+           note: the deck ran on 255 of the die's 1274 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS gemshorn_src: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table:: The top in release 1.0 and 1.1 (whole runs and own checks)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (ecc5ae0)
+     - release 1.1 (ed9c7e5)
+   * - setup (SS) / hold (FF), every mode
+     - +34.6 / +9.6 ps
+     - +65.8 / +8.1 ps
+   * - hold at TT / SS
+     - 
+     - +13.9 / +21.1 ps
+   * - clock skew, port registers from their mean (sign-off)
+     - 45.2, 21.9 ps
+     - 38.5, 18.6 ps
+   * - skew SS / FF, port registers SS / FF (own check)
+     - 70.4 / 39.8, 21.5 / 19.4 ps
+     - 94.8 / 58.1, 19.3 / 11.5 ps
+   * - clock slew, worst (TT)
+     - 24.3 ps
+     - 24.1 ps
+   * - flat setup (SS) / hold (FF), both levels on sign-off's parasitics
+     - +5.6 / +5.4 ps
+     - +5.6 / +4.9 ps (``g_lane[0].pilot_slope_in[19]``)
+   * - placed cells (synthesized), standard-cell area
+     - 41,482 (24,044), 6,115.8 um2
+     - 36,199 (24,044), 5,653.6 um2
+   * - hold buffers
+     - 6,508
+     - 1,252
+   * - power on the virus (TT), the top's own (cells + SRAMs)
+     - 387.3 mW, 62.60 mW (22.45 + 40.16)
+     - 385.1 mW, 60.42 mW (20.26 + 40.16)
+   * - static drop on the virus, VDD
+     - 1.345%, 9.415 mV at ``u_carrier2`` (672.9, 63.7 um)
+     - 1.343%, 9.402 mV at ``u_carrier2`` (672.9, 63.7 um)
+   * - static drop on the virus, VSS
+     - 1.281%, 8.969 mV at ``u_carrier0`` (102.2, 63.5 um)
+     - 1.280%, 8.961 mV at ``u_carrier0`` (102.2, 63.5 um)
+   * - worst of the top's own cells, VDD
+     - 6.392 mV, ``clkbuf_5_2_0_clk`` (572.0, 28.9 um)
+     - 6.314 mV, ``clkbuf_leaf_176_clk`` (569.1, 1.9 um)
+   * - worst of the top's own cells, VSS
+     - 7.031 mV, ``clkbuf_leaf_9_clk`` (402.7, 23.8 um)
+     - 6.281 mV, ``clock_trunk_split8043`` (204.5, 122.6 um)
+   * - Vt share, the top's own and the design
+     - 1 SLVT cell, 19.8%
+     - 25 SLVT cells, 20.1%
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The partition's drop is as in release 1.0 (0.207% and 0.204%, at
+``macro_clock8973``), so the two levels added come to 1.550% (VDD) and
+1.484% (VSS) at virus power, 1.86% and 1.78% at 1.2 times that power,
+against the specification's 3%. The top's own cells now peak at 6.3 mV on
+both rails, the VDD spot a leaf buffer in the south channel beside the
+pilot registers and the VSS spot a trunk split in the north channel. The
+top's own power fell by 2.2 mW, all of it in its cells, and the drop at
+the copies' pins by about 0.01 mV. The top's own figures come from the
+node tables and the instance power table of the whole run.
+
+Flat timing passed its own bar of 0 ps, but its hold at FF, +4.9 ps on a
+pilot input, is 0.5 ps under release 1.0's +5.4 ps, which was inside a
+copy and is unchanged. This is the release's one missed target, listed
+in ``signoff/pending`` with its cause (``gemshorn_src_padding.rst``).
+
+Release run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the record was committed (4cceaa4) and the checkout brought to it
+(the same build inputs, so ``make views`` rebuilt nothing), ``make release
+SIGNOFF_JOBS=14`` was started at 03:40, with each level in its own folder
+under ``build/signoff/release``.
+
+Release 1.0
+-----------
+
 ``make signoff`` was run as one command in a fresh clone of commit
 ecc5ae0, with an empty ``build/`` folder (15:31 to 17:33, 122 minutes,
 beside CI, the drop-map runs and DRC runs at other seeds on another
@@ -97,7 +213,7 @@ The top's worst hold is now a scan shift path in the output links
 (+9.6 ps), and the DDC inputs have +14.9 ps.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make signoff`` then ran the project's own checks on the routed levels,
 and all passed: the four-state reset run, the scan shift through all 37
@@ -131,7 +247,7 @@ Flat setup at SS is the partition's own worst path inside a copy, which
 reads +8.2 ps when the partition is timed alone.
 
 Release run
------------
+~~~~~~~~~~~
 
 After the record above was committed (f81afea), the release checkout was
 brought to that commit, whose build inputs are those of ecc5ae0 (``make
@@ -174,7 +290,7 @@ of global-route overflow is a row of the project's own in
 ``signoff/pending`` and not a sign-off item.
 
 Drop maps
----------
+~~~~~~~~~
 
 ``make all`` ran in the working checkout that holds the same layout
 (routed DEFs of both levels with the same MD5 as the clean checkout's),
@@ -213,7 +329,7 @@ On the sustained workload the two levels add to 1.237% (VDD) and 1.179%
 virus.
 
 DRC windows
------------
+~~~~~~~~~~~
 
 Sign-off's DRC samples windows of about 11 um. Beside the whole runs,
 ``signoff run ... --only drc --seed 2`` and ``--seed 3`` ran on the same

@@ -535,3 +535,21 @@ Runs
      - 1 (1 after the repairs)
      - 0 (255 of 1274 windows)
      - 124,472 die, 6,116 cells
+   * - make signoff in a clean checkout of ed9c7e5 (release 1.1), whole sign-off runs (release_checkout.rst)
+     - src_carrier
+     - GDS, SIGNOFF PASS; own checks pass
+     - +8.2
+     - 0
+     - +3.2
+     - 0
+     - 0 (44 of 220 windows)
+     - 20,981 die, 10,928 cells
+   * - make signoff in a clean checkout of ed9c7e5 (release 1.1), whole sign-off runs (release_checkout.rst)
+     - gemshorn_src
+     - GDS, SIGNOFF PASS; own checks pass
+     - +65.8
+     - 0
+     - +8.1 (sign-off), +4.9 (flat, fast)
+     - 0 (1 after the repairs)
+     - 0 (255 of 1274 windows)
+     - 124,472 die, 5,654 cells
