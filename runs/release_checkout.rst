@@ -112,7 +112,40 @@ Release run of release 1.1
 After the record was committed (4cceaa4) and the checkout brought to it
 (the same build inputs, so ``make views`` rebuilt nothing), ``make release
 SIGNOFF_JOBS=14`` was started at 03:40, with each level in its own folder
-under ``build/signoff/release``.
+under ``build/signoff/release``. It ended at 04:56 with exit 0, both
+levels passing the release bars.
+
+Partition (``signoff run signoff/src_carrier.toml -j 14 --release --out
+build/signoff/release/src_carrier``, 55 minutes)::
+
+   PASS  slack        54 of 54 items passed, 178 s
+   PASS  clocks       15 of 15 items passed, 1920 s
+   PASS  bench        14 of 14 items passed, 2080 s
+   PASS  drc          3 of 3 items passed, 2132 s
+           note: the deck ran on 44 of the die's 220 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2238 s
+   PASS  ir           2 of 2 items passed, 3253 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS src_carrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top (``signoff run signoff/gemshorn_src.toml -j 14 --release --out
+build/signoff/release/gemshorn_src``, 23 minutes)::
+
+   PASS  slack        54 of 54 items passed, 120 s
+   PASS  bench        16 of 16 items passed, 346 s
+   PASS  clocks       24 of 24 items passed, 454 s
+   PASS  mutants      2 of 2 items passed, 744 s
+   PASS  ir           2 of 2 items passed, 745 s
+   PASS  drc          3 of 3 items passed, 1377 s
+           note: the deck ran on 255 of the die's 1274 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gemshorn_src: 31 passed; not applicable: frozen, antenna, faults
+
+Release 1.1 thus passes ``make signoff`` and the release run at both levels
+from a clean checkout, every figure within the committed record. The flat
+hold target and the one track of global-route overflow are rows of the
+project's own in ``signoff/pending``, not sign-off items.
 
 Release 1.0
 -----------
