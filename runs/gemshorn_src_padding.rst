@@ -1,5 +1,5 @@
 gemshorn_src: hold padding and setup margin for release 1.1
-==========================================================
+===========================================================
 
 Release 1.0 (layout of ecc5ae0) signed off with 6,508 hold buffers among
 the top's 41,482 placed cells and +34.6 ps of setup, against +68.5 ps on
