@@ -55,7 +55,7 @@ First review
        ``D = 700`` all overwrite held samples without any status.
      - high
      - A 768-entry delay line, ``D`` from 0 to 767, which holds at 983.04
-       Msps and up to 504 at full rate. A jump changes the lag target
+       Msps and up to 512 at full rate. A jump changes the lag target
        instead of causing a catch-up burst. An overflow sets a sticky flag
        and restarts the carrier's alignment state.
      - top ``+test=align`` (767 at 983.04 Msps, 504 and 600 at full rate),

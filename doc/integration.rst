@@ -282,10 +282,10 @@ A power-up sequence that the benches use:
    reset end with ``apb_pslverr``.
 
 An access set up in the first or second ``apb_clk`` edge after
-``apb_rst_n`` rises waits until the bridge has left reset and completes at
-the sixth edge. The top bench's reset run checks this case
-(``runs/mutants.rst``). In ``test_mode`` both synchronizers are bypassed,
-and the tester drives the resets directly.
+``apb_rst_n`` rises follows the rule in the interface document, section
+Resets; the top bench's reset run checks this case (``runs/mutants.rst``).
+In ``test_mode`` both synchronizers are bypassed, and the tester drives
+the resets directly.
 
 Port budgets
 ------------
@@ -401,11 +401,12 @@ Memory BIST
 
 A BIST run starts on a write of 1 to ``CONTROL.bist_start`` or on a rising
 edge of ``mbist_start``, which is synchronized by two flops on ``clk`` and
-must therefore stay high for at least two ``clk`` periods. A level held
-high through reset is not taken as a start. The run tests all 16 macros in
-parallel with March C- at the core clock. ``mbist_done`` rises at the end,
-with ``mbist_fail`` valid beside it, and both read back in the ``BIST``
-register. A run clears every carrier enable, leaves the carriers disabled
+must therefore stay high for at least two ``clk`` periods. An edge counts
+only from one ``clk`` edge after the core reset's release, as the interface
+document gives it (section BIST at the top); a level held through reset
+does not. The run tests all 16 macros in parallel with March C- at the
+core clock. ``mbist_done`` rises at the end, with ``mbist_fail`` valid
+beside it, and both read back in the ``BIST`` register. A run clears every carrier enable, leaves the carriers disabled
 and overwrites the history memories, so the carriers must be started again
 afterwards.
 

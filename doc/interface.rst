@@ -103,7 +103,8 @@ Top-level ports
      - out
      - 32
      - ``apb_clk``
-     - read data, valid with ``apb_pready``; 0 otherwise
+     - read data, valid with ``apb_pready`` in a read; 0 in every other
+       cycle
    * - ``apb_pready``
      - out
      - 1
@@ -350,13 +351,16 @@ is ``L = S - (pos0 + J)`` with ``S`` including the sample of that cycle:
 - otherwise the jump is refused. ``pos`` is not moved. If ``L < 24`` or
   ``target - J < 24``, ``sts_underflow`` pulses; otherwise (``L > 480`` or
   ``target - J > 480``) ``sts_overflow`` pulses. A re-centre is then armed as below, counted from
-  the cycle after the tick.
+  the cycle after the tick. The re-centre is pending from the refusing
+  tick, so a jump command registered in the next cycle is dropped.
 
 The check on the new target matters when the lag and the target differ,
 for example with a backlog. A forward jump that leaves ``L`` in range could
 then set a target below 24, after which the ticks would drain the lag into
 samples not yet written. A target above 480 would hold the lag where the
-macro has already overwritten the samples it needs.
+macro has already overwritten the samples it needs. A backward jump early
+in a stream can pass both checks and move ``pos0`` below 0: ticks whose
+taps lie before ``x[0]`` carry undefined data.
 
 History overflow: in an enabled cycle ``c`` with nothing pending, no jump
 command registered and ``lag(c) > 480``, ``sts_overflow`` pulses and a re-centre becomes pending
@@ -501,21 +505,23 @@ plus ``D`` when a tick is due at once.
 Alignment capacity
 ~~~~~~~~~~~~~~~~~~
 
-The buffer holds the samples of the last ``D`` cycles. The held count is
-the number of samples that entered the buffer and have not left it. If an
-entering sample would make that count exceed 512, the sample is dropped, the
-carrier's alignment state is cleared (every held and replayed sample is
-discarded), and the alignment-overflow flag is set. Samples that arrive
-later are delayed normally. So ``fft_valid[N]`` is never high for a sample
-that was not delayed by exactly ``D`` cycles. At one tick a cycle, ``D`` up
-to 504 holds; at 983.04 Msps (two valid cycles in three) any ``D`` up to 767
-holds.
+A sample is held from 3 cycles after it leaves the partition for ``D``
+cycles, counted from the last clear of the alignment state. One that
+arrives while 512 are held and none leaves is dropped, the carrier's
+alignment state is cleared (every held and replayed sample is discarded),
+and the alignment-overflow flag is set from cycle ``t + 5``, where ``t`` is
+the cycle in which the dropped sample left the partition. Samples that
+arrive later are delayed normally. So ``fft_valid[N]`` is never high for a
+sample that was not delayed by exactly ``D`` cycles. At one tick a cycle
+``D`` up to 512 holds; at 983.04 Msps (two valid cycles in three) any ``D``
+up to 767 holds.
 
 Enable at the top
 ~~~~~~~~~~~~~~~~~
 
 While carrier N's enable bit is 0 in the register file, its alignment state
-is held clear and ``fft_valid[N]`` is 0. The alignment delay ``D`` is taken
+is held clear, and ``fft_valid[N]`` is 0 from the second cycle in which the
+bit is 0 (a sample due in the first still leaves). The alignment delay ``D`` is taken
 when the bit rises. The enable reaches the partition three cycles after the
 register file (two link stages and the partition input register).
 
@@ -540,6 +546,8 @@ the alignment macros, the longest, set its length.
    * - ``b + 1``
      - ``busy`` reads 1, ``done`` and ``fail`` read 0, every ``enable``
        bit is 0, ``mbist_done`` and ``mbist_fail`` are 0
+   * - ``b + 2``
+     - ``fft_valid`` is 0
    * - ``b + 3``
      - the start pulse is at the partitions' ``mbist_start``
    * - ``b + 652``
@@ -556,9 +564,11 @@ So ``mbist_done`` rises 2572 cycles after a rising edge of ``mbist_start``
 is sampled at the end of a cycle, and 2570 cycles after the cycle in which
 the register file takes a ``CONTROL`` write that starts the run. Because
 ``mbist_start`` is asynchronous, the edge is counted from the first
-``clk`` edge at which the synchronizer sees it high. A unit counts as
-finished at the first rising edge of its done after the start, so a done
-left high by an earlier run is not taken.
+``clk`` edge at which the synchronizer sees it high. A rising edge of
+``mbist_start`` first sampled at least one ``clk`` edge after ``rst_n``'s
+rise is first sampled starts a run. An earlier one, or a level held through
+reset, does not. A unit counts as finished at the first rising edge of its
+done after the start, so a done left high by an earlier run is not taken.
 
 Register map
 ------------
@@ -757,7 +767,8 @@ Resets
 Both resets are synchronized in their own domain with both edges passing a
 two-flop synchronizer, so neither clears a register in the middle of a
 cycle. In ``test_mode`` the synchronizers are bypassed and the port drives
-the reset directly.
+the reset directly, so every latency counted from a reset port is two
+edges of its clock shorter.
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +801,10 @@ a core reset ends it with ``apb_pslverr`` unless the core has already
 acknowledged it, in which case it completes normally with its data. After
 ``apb_rst_n`` the bridge waits for the core's acknowledge of any earlier
 request to fall before it accepts the next access. A write in flight when
-``apb_rst_n`` asserts may or may not land in the register file.
+``apb_rst_n`` asserts may or may not land in the register file. An access
+set up in the first or second ``apb_clk`` edge after ``apb_rst_n`` rises is
+taken when the bridge leaves reset, and completes at the sixth edge, or
+with ``apb_pslverr`` at the fifth while the core is in reset.
 
 Outputs are defined only once their domain's reset has been asserted. At
 power-up, before that, a four-state simulation of the netlist can show x on
@@ -821,5 +835,12 @@ APB timing
 ----------
 
 The bridge inserts wait states while the access crosses to the core and
-back: a read or write completes in about 4 ``apb_clk`` cycles. ``apb_pready``
-is low in the setup phase and high for exactly one cycle per access.
+back. At the rated clocks ``apb_pready`` is high at the third to fifth
+``apb_clk`` edge after the edge that samples the setup phase; the fifth is
+for an access that directly follows another, since the bridge then waits
+for the last acknowledge to fall. ``apb_pready`` is low in the setup phase
+and high for exactly one cycle per access. The register file takes a
+write, and samples a read, in one ``clk`` cycle that begins at least two
+``clk`` edges after the ``apb_clk`` edge that samples the setup phase, and
+no later than the ``apb_clk`` edge two before the one that completes the
+access. ``apb_clk`` may stop between accesses.

@@ -269,9 +269,10 @@ A stream's macro holds 512 samples. Samples stay in the buffer for exactly
 ``D`` cycles, so at one tick a cycle the buffer holds ``D`` samples, and at
 983.04 Msps (two ticks in three cycles) it holds at most
 ``ceil(2 (D + 1) / 3)``. The delay line has 768 entries, so ``D`` runs from 0
-to 767, which at 983.04 Msps needs at most 512 places. At full rate we
-promise ``D`` up to 504, which leaves 8 samples for the write skid and read
-prefetch. A carrier that exceeds the capacity sets its alignment-overflow
+to 767, which at 983.04 Msps needs at most 512 places. A sample is held
+from 3 cycles after it leaves the partition for ``D`` cycles, and one that
+arrives while 512 are held and none leaves is dropped, so at full rate
+``D`` up to 512 holds. A carrier that exceeds the capacity sets its alignment-overflow
 flag and restarts its alignment state instead of sending stale samples.
 
 Floorplan
