@@ -568,7 +568,9 @@ the register file takes a ``CONTROL`` write that starts the run. Because
 ``mbist_start`` first sampled at least one ``clk`` edge after ``rst_n``'s
 rise is first sampled starts a run. An earlier one, or a level held through
 reset, does not. A unit counts as finished at the first rising edge of its
-done after the start, so a done left high by an earlier run is not taken.
+done from ``b + 7``, when the start pulse has cleared every unit's done at
+the controller, so neither a done nor a fail of an earlier run is taken,
+whichever cycle of that run a restart begins in.
 
 Register map
 ------------

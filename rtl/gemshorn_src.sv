@@ -166,7 +166,11 @@ module gemshorn_src (
   );
 
   // BIST control
-  // Units 0 to 3 are the alignment buffers, 4 to 7 the partitions.
+  // Units 0 to 3 are the alignment buffers, 4 to 7 the partitions. A
+  // partition's done shows a new start 6 cycles after the start pulse leaves
+  // the controller (two link stages out, its input and done registers, two
+  // link stages back); an alignment buffer's takes 2. SETTLE covers the
+  // longer.
   logic       mbist_start_sync;
   logic       bist_unit_start;
   logic [7:0] bist_unit_done;
@@ -178,7 +182,7 @@ module gemshorn_src (
     .q   (mbist_start_sync)
   );
 
-  gs_bist_ctrl #(.UNITS(8)) u_bist_ctrl (
+  gs_bist_ctrl #(.UNITS(8), .SETTLE(6)) u_bist_ctrl (
     .clk        (clk),
     .rst_n      (bist_rst_n),
     .request    (bist_request),

@@ -2,11 +2,13 @@
 //
 // A start from the register file or a rising edge on the synchronized
 // mbist_start port sends one start pulse to every BIST unit at once. Each
-// unit reports done and fail as levels that its start clears, possibly after
-// a few cycles of link delay, so a unit counts as finished only at a rising
-// edge of its done seen after the start. The run ends when all have finished.
+// unit reports done and fail as levels that its start clears, after up to
+// SETTLE cycles of link delay there and back. Edges seen in those cycles
+// belong to the run before, so a unit counts as finished only at a rising
+// edge of its done after them. The run ends when all have finished.
 module gs_bist_ctrl #(
-  parameter int UNITS = 8
+  parameter int UNITS  = 8,
+  parameter int SETTLE = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,6 +41,9 @@ module gs_bist_ctrl #(
   logic [UNITS-1:0] finished;
   logic [UNITS-1:0] failed;
   logic [UNITS-1:0] rising;
+  localparam int SETTLE_W = $clog2(SETTLE + 1);
+  localparam logic [SETTLE_W-1:0] SETTLE_COUNT = SETTLE_W'(SETTLE);
+  logic [SETTLE_W-1:0] settle;
 
   assign rising = unit_done & ~done_before;
 
@@ -51,6 +56,7 @@ module gs_bist_ctrl #(
       fail       <= 1'b0;
       finished   <= '0;
       failed     <= '0;
+      settle     <= '0;
     end else begin
       unit_start <= run_begin;
       if (run_begin) begin
@@ -59,6 +65,9 @@ module gs_bist_ctrl #(
         fail     <= 1'b0;
         finished <= '0;
         failed   <= '0;
+        settle   <= SETTLE_COUNT;
+      end else if (settle != '0) begin
+        settle   <= settle - 1'b1;
       end else if (busy) begin
         finished <= finished | rising;
         failed   <= failed | (rising & unit_fail);
