@@ -843,16 +843,185 @@ module gemshorn_src_tb;
       model.fail($sformatf("BIST reads 0x%08h after the %s run over a faulty macro", value, run));
   endtask
 
-  // BIST over macros with faults put in by their models in this run, first
-  // from the port and then from the register. Each run has exactly one
-  // faulty macro, so its unit alone must carry the fail to mbist_fail and to
-  // the register. The models switch faults at 5 us.
+  // BIST restarts
+  // Offsets are counted from the begin cycle b of the run before, which ends
+  // in b + 2569. The partitions' done reaches the top in b + 652.
+  localparam int BIST_RUN_END = 2569;
+  localparam int BIST_PARTITION_END = 652;
+
+  // Every start begins a March C- run on every macro, and the history macro
+  // models count these runs. In the bist_fault run the odd ones from the
+  // third on have a faulty macro.
+  int bist_starts = 0;
+  bit odd_runs_faulty = 0;
+
+  function automatic void bist_next_run();
+    bist_starts++;
+    if (odd_runs_faulty) model.bist_fault = bist_starts % 2 == 1;
+  endfunction
+
+  // Core cycle in progress at time t, as the model counts it
+  function automatic longint cycle_at(realtime t);
+    longint step = longint'(t * 10000.0);
+    longint half = longint'(clk_half_ns * 10000.0);
+    if (step <= half) return 0;
+    return (step - half - 1) / (2 * half) + 1;
+  endfunction
+
+  // Wait for the falling edge in the given cycle, reading BIST meanwhile
+  task automatic bist_wait_until(input longint target);
+    while (target - model.cycle > 400) begin
+      read_check(ADDR_BIST);
+      wait_cycles(250);
+    end
+    while (model.cycle < target) @(negedge clk);
+    if (model.cycle != target) model.fail($sformatf("the bench missed cycle %0d for a BIST start", target));
+  endtask
+
+  // Called at a falling edge. The port drops again a few cycles later, ready
+  // for the next edge.
+  task automatic bist_port_pulse();
+    mbist_start = 1;
+    bist_next_run();
+    model.bist_port_start();
+    fork
+      begin
+        wait_cycles(6);
+        @(negedge clk);
+        mbist_start = 0;
+      end
+    join_none
+  endtask
+
+  task automatic bist_wait_idle();
+    int guard = 0;
+    while (model.bist_busy && guard < 40) begin
+      read_check(ADDR_BIST);
+      wait_cycles(300);
+      guard++;
+    end
+    if (model.bist_busy) model.fail("BIST is still busy");
+  endtask
+
+  // Port restarts in a chain, each at its offset from the begin of the run
+  // before. The last run is left running.
+  task automatic bist_port_sweep(inout longint begin_cycle, input int first, input int last);
+    for (int offset = first; offset <= last; offset++) begin
+      bist_wait_until(begin_cycle + offset - BIST_PORT_BEGIN);
+      bist_port_pulse();
+      begin_cycle = model.cycle + BIST_PORT_BEGIN;
+      if (trace) $display("BIST port restart at offset %0d, begins in %0d", offset, begin_cycle);
+    end
+  endtask
+
+  // One restart from a CONTROL write, over a run started from the port so
+  // that its begin is known. The bench cannot see when the register file
+  // takes the write, so the write is placed from the lag seen so far between
+  // the bridge's sampling edge and the take, and the run's end gives the
+  // take afterwards. Returns the offset met, or -1 if a run went wrong.
+  task automatic bist_register_restart(input int offset, inout longint bridge_lag, output int met);
+    realtime now;
+    realtime sample;
+    longint  begin_cycle;
+    longint  taken;
+    int      edges = 0;
+    int      errors_before = model.errors;
+
+    @(posedge apb_clk);
+    now = $realtime;
+    do begin
+      edges++;
+      sample = now + APB_PERIOD_NS * (edges + 1);
+      begin_cycle = cycle_at(sample) + bridge_lag + 1 - offset;
+    end while (begin_cycle - BIST_PORT_BEGIN < model.cycle + 8);
+
+    bist_wait_until(begin_cycle - BIST_PORT_BEGIN);
+    bist_port_pulse();
+    while ($realtime < now + APB_PERIOD_NS * (edges - 0.5)) @(posedge apb_clk);
+    bist_next_run();
+    write_register(ADDR_CONTROL, 32'h100);
+    bist_wait_idle();
+
+    taken = model.bist_rise - BIST_WRITE_CYCLES;
+    met = -1;
+    if (model.errors == errors_before) begin
+      met = int'(taken + 1 - begin_cycle);
+      bridge_lag = taken - cycle_at(sample);
+    end
+    if (mbist_fail) $display("mbist_fail is set after a CONTROL restart at offset %0d", met < 0 ? offset : met);
+    if (trace) $display("BIST register restart for offset %0d: taken in %0d, offset %0d", offset, taken, met);
+    read_check(ADDR_BIST);
+  endtask
+
+  task automatic bist_register_sweep(inout longint bridge_lag, input int first, input int last);
+    bit seen [int];
+    int met;
+    for (int offset = first; offset <= last; offset++) begin
+      for (int attempt = 0; attempt < 3 && !seen.exists(offset); attempt++) begin
+        bist_register_restart(offset, bridge_lag, met);
+        seen[met < 0 ? offset : met] = 1;
+      end
+      if (!seen.exists(offset))
+        model.fail($sformatf("no CONTROL write started BIST at offset %0d of the run before", offset));
+    end
+  endtask
+
+  // The write finds mbist_done high, so its fall gives the take.
+  task automatic bist_measure_lag(output longint bridge_lag);
+    longint sample_cycle;
+    wait_apb(4);
+    sample_cycle = cycle_at($realtime + APB_PERIOD_NS);
+    bist_next_run();
+    write_register(ADDR_CONTROL, 32'h100);
+    wait_cycles(8);
+    if (model.bist_begin < 0) model.fail("mbist_done did not fall after the start write");
+    bridge_lag = model.bist_begin - 1 - sample_cycle;
+  endtask
+
+  task automatic test_bist_restart();
+    longint begin_cycle;
+    longint bridge_lag;
+    if (cycle_at($realtime) != model.cycle)
+      model.fail($sformatf("clock arithmetic gives cycle %0d, the model is in %0d", cycle_at($realtime), model.cycle));
+
+    // from the port
+    @(negedge clk);
+    bist_port_pulse();
+    begin_cycle = model.cycle + BIST_PORT_BEGIN;
+    bist_port_sweep(begin_cycle, BIST_RUN_END - 10, BIST_RUN_END + 5);
+    bist_port_sweep(begin_cycle, BIST_PARTITION_END - 12, BIST_PARTITION_END + 4);
+    bist_wait_idle();
+    read_check(ADDR_BIST);
+
+    // from the register
+    bist_measure_lag(bridge_lag);
+    bist_register_sweep(bridge_lag, BIST_RUN_END - 10, BIST_RUN_END + 5);
+    bist_register_sweep(bridge_lag, BIST_PARTITION_END - 12, BIST_PARTITION_END + 4);
+    read_check(ADDR_BIST);
+    read_check(ADDR_CONTROL);
+    $display("bist: %0d runs ended, bridge lag %0d cycles", model.bist_runs, bridge_lag);
+  endtask
+
+  // BIST over macros with faults put in by their models in this run. The
+  // first two runs, from the port and then from the register, each have
+  // exactly one faulty alignment macro, so its unit alone must carry the fail
+  // to mbist_fail and to the register. The alignment models switch faults at
+  // 5 us and clear them at 8 us. From the third run on, carrier 2 has a
+  // faulty history macro in the odd-numbered runs only. Most even runs
+  // restart an odd one near the partitions' end, where the partitions' done
+  // and fail of the run before must not count.
   task automatic test_bist_fault();
-    real switch_ns = 5000.0;
+    real    switch_ns = 5000.0;
+    real    end_ns = 8000.0;
+    longint begin_cycle;
+    longint end_cycle;
+    longint bridge_lag;
     model.bist_fault = 1;
 
+    // alignment faults
     @(negedge clk);
     mbist_start = 1;
+    bist_next_run();
     model.bist_port_start();
     wait_cycles(40);
     mbist_start = 0;
@@ -861,9 +1030,41 @@ module gemshorn_src_tb;
     if ($realtime >= switch_ns) model.fail("the first faulty BIST run ended after the models switched faults");
 
     while ($realtime < switch_ns) wait_cycles(100);
+    bist_next_run();
     write_register(ADDR_CONTROL, 32'h100);
     wait_bist_done();
     check_bist_fail_bit("register");
+    if ($realtime >= end_ns) model.fail("the second faulty BIST run ended after the models cleared faults");
+
+    // history macro fault, seen by a whole run
+    while ($realtime < end_ns) wait_cycles(100);
+    odd_runs_faulty = 1;
+    bist_measure_lag(bridge_lag);
+    wait_bist_done();
+    check_bist_fail_bit("register");
+    @(negedge clk);
+    bist_port_pulse();
+    bist_wait_idle();
+    read_check(ADDR_BIST);
+
+    // clean restarts from the port
+    for (int offset = BIST_PARTITION_END - 12; offset <= BIST_PARTITION_END + 4; offset++) begin
+      @(negedge clk);
+      bist_port_pulse();
+      begin_cycle = model.cycle + BIST_PORT_BEGIN;
+      bist_wait_until(begin_cycle + offset - BIST_PORT_BEGIN);
+      bist_port_pulse();
+      end_cycle = model.cycle + BIST_PORT_CYCLES;
+      bist_wait_until(end_cycle + 1);
+      bist_wait_idle();
+      read_check(ADDR_BIST);
+      if (mbist_fail) $display("mbist_fail is set after a port restart at offset %0d", offset);
+    end
+
+    // and from the register
+    bist_register_sweep(bridge_lag, BIST_PARTITION_END - 8, BIST_PARTITION_END);
+    read_check(ADDR_BIST);
+    $display("bist_fault: %0d runs ended, bridge lag %0d cycles", model.bist_runs, bridge_lag);
   endtask
 
   task automatic test_jump();
@@ -1427,7 +1628,10 @@ module gemshorn_src_tb;
       "latency": test_latency();
       "align": test_align();
       "settings": test_settings();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_restart();
+      end
       "bist_fault": test_bist_fault();
       "jump": test_jump();
       "reset": test_reset();

@@ -11,13 +11,16 @@ package gs_model_pkg;
   localparam int RESET_SETTLE = 8;
   localparam int BIST_MAX_CYCLES = 40000;
 
-  // BIST timing at the top, as the specification gives it. mbist_done falls
-  // 4 cycles and rises 2572 cycles after a rising edge of mbist_start is
-  // sampled, counted from the cycle in which the bench raises the port, and
-  // rises 2570 cycles after the cycle in which the register file takes the
-  // CONTROL write.
+  // BIST timing at the top, as the specification gives it. A run begins 3
+  // cycles after a rising edge of mbist_start is sampled, counted from the
+  // cycle in which the bench raises the port, so mbist_done falls 4 cycles
+  // and rises 2572 cycles after that. From the register, mbist_done falls 2
+  // cycles and rises 2570 cycles after the cycle in which the register file
+  // takes the CONTROL write.
+  localparam int BIST_PORT_BEGIN = 3;
   localparam int BIST_PORT_FALL = 4;
   localparam int BIST_PORT_CYCLES = 2572;
+  localparam int BIST_WRITE_FALL = 2;
   localparam int BIST_WRITE_CYCLES = 2570;
 
   localparam bit [31:0] ID_VALUE = 32'h4753_0002;
@@ -561,7 +564,17 @@ package gs_model_pkg;
     longint    bist_start_last;
     bit        bist_done_expected;
     bit        bist_fault;
+    bit        bist_run_fault;
+    bit        bist_shown_fault;
+    bit        bist_fail_wrong;
     bit        bist_done_last;
+    longint    bist_begin;
+    longint    bist_end;
+    longint    bist_prev_end;
+    bit        bist_prev_known;
+    bit        bist_fell;
+    longint    bist_rise;
+    int        bist_runs;
     bit [2:0]  bist_record [RECORD_DEPTH];
     longint    bist_record_cycle [RECORD_DEPTH];
 
@@ -589,9 +602,15 @@ package gs_model_pkg;
       bist_from_port = 0;
       bist_done_expected = 0;
       bist_fault = 0;
+      bist_run_fault = 0;
+      bist_shown_fault = 0;
+      bist_fail_wrong = 0;
       bist_done_last = 0;
       bist_start_first = 0;
       bist_start_last = -1;
+      bist_clear_run();
+      bist_rise = -1;
+      bist_runs = 0;
       foreach (bist_record_cycle[i]) bist_record_cycle[i] = -1;
       verbose = 0;
       foreach (ticks[i]) ticks[i] = 0;
@@ -672,6 +691,7 @@ package gs_model_pkg;
         end
       end
       if ({addr[11:2], 2'b00} == ADDR_CONTROL && data[8]) begin
+        bist_replace();
         bist_window = 1;
         bist_busy = 1;
         bist_from_port = 0;
@@ -735,11 +755,14 @@ package gs_model_pkg;
     endfunction
 
     function void bist_port_start();
+      bist_replace();
       bist_window = 1;
       bist_busy = 1;
       bist_from_port = 1;
       bist_start_first = cycle;
       bist_start_last = cycle + 6;
+      bist_begin = cycle + BIST_PORT_BEGIN;
+      bist_end = cycle + BIST_PORT_CYCLES;
       for (int n = 0; n < CARRIERS; n++) begin
         if (!any_enabled(n)) continue;
         for (int i = 0; i < paths[n].size(); i++) begin
@@ -767,6 +790,7 @@ package gs_model_pkg;
         bist_busy = 0;
         bist_from_port = 0;
         bist_done_expected = 0;
+        bist_clear_run();
       end
       if (rst_n && reset_low) begin
         reset_low = 0;
@@ -858,7 +882,7 @@ package gs_model_pkg;
         write_optional = 0;
         write_open = 0;
       end
-      bist_record[cycle % RECORD_DEPTH] = {bist_done_expected && !bist_busy && bist_fault, bist_busy,
+      bist_record[cycle % RECORD_DEPTH] = {bist_done_expected && !bist_busy && bist_shown_fault, bist_busy,
                                            bist_done_expected && !bist_busy};
       bist_record_cycle[cycle % RECORD_DEPTH] = cycle;
       cycle++;
@@ -891,47 +915,117 @@ package gs_model_pkg;
       return result;
     endfunction
 
+    function void bist_clear_run();
+      bist_begin = -1;
+      bist_end = -1;
+      bist_prev_end = -1;
+      bist_prev_known = 1;
+      bist_fell = 0;
+    endfunction
+
+    // A start takes over mbist_done from the run it replaces. Until the start
+    // clears it, mbist_done keeps that run's level, which rises at its end if
+    // the end comes first. A run whose end is not known yet leaves it open.
+    // The new run has a faulty macro if bist_fault is set as it starts.
+    function void bist_replace();
+      bit known = 1;
+      longint prev_end = -1;
+      if (bist_busy) begin
+        if (bist_end < 0 || bist_from_port && cycle - bist_start_first < BIST_PORT_FALL) known = 0;
+        else prev_end = bist_end;
+        if (known) bist_shown_fault = bist_run_fault;
+        bist_done_expected = 0;
+      end
+      bist_clear_run();
+      bist_prev_end = prev_end;
+      bist_prev_known = known;
+      bist_run_fault = bist_fault;
+    endfunction
+
+    function void bist_finish(bit done);
+      bist_from_port = 0;
+      bist_busy = 0;
+      bist_window = 0;
+      bist_done_expected = done;
+      if (done) begin
+        bist_rise = cycle;
+        bist_runs++;
+        bist_shown_fault = bist_run_fault;
+      end
+      bist_clear_run();
+    endfunction
+
     // A port start is timed to the cycle. A start from the register lands
-    // somewhere in its write's window, so the rise is bounded by that window.
-    // mbist_fail never rises with fault-free macros. With a fault that the
-    // bench has put into a macro (bist_fault), it is set with mbist_done.
+    // somewhere in its write's window, so the rise is bounded by that window,
+    // unless mbist_done was high and its fall shows the begin cycle. After a
+    // wrong level the run is judged no further.
+    // mbist_fail is 0 while mbist_done is 0. With mbist_done it is set
+    // exactly when the run that mbist_done reports had a faulty macro, and
+    // a wrong level is reported once.
     function void check_bist(bit done, bit fail_out, bit check);
       bit settled = check && cycle >= reset_fall + RESET_SETTLE;
       bit starting = bist_window && (bist_start_last < 0 || cycle <= bist_start_last + RESET_SETTLE);
+      bit old_level = bist_done_expected || bist_prev_end >= 0 && cycle >= bist_prev_end;
+      bit fail_expected;
       longint age = cycle - bist_start_first;
-      if (settled && !bist_fault && fail_out) fail("mbist_fail is set with fault-free macros");
-      if (settled && bist_fault && done && !fail_out) fail("mbist_fail is clear after a run over a faulty macro");
 
       if (settled && bist_from_port) begin
-        bit expected = age < BIST_PORT_FALL ? bist_done_expected : age >= BIST_PORT_CYCLES;
-        if (done != expected)
+        bit expected = age < BIST_PORT_FALL ? old_level : cycle >= bist_end;
+        if (done != expected && (age >= BIST_PORT_FALL || bist_prev_known)) begin
           fail($sformatf("mbist_done is %0b %0d cycles after the port start, expected %0b", done, age, expected));
-        if (age >= BIST_PORT_CYCLES) begin
-          bist_from_port = 0;
-          bist_busy = 0;
-          bist_window = 0;
-          bist_done_expected = 1;
+          if (age >= BIST_PORT_FALL) bist_finish(done);
+        end else if (age >= BIST_PORT_FALL && expected) begin
+          bist_finish(1);
         end
-      end else if (settled && !starting && bist_busy) begin
+
+      // register start in flight
+      end else if (settled && starting && bist_busy) begin
+        if (bist_done_last && !done && !bist_fell) begin
+          bist_fell = 1;
+          bist_begin = cycle - BIST_WRITE_FALL + 1;
+          bist_end = cycle - BIST_WRITE_FALL + BIST_WRITE_CYCLES;
+          if (age < BIST_WRITE_FALL || bist_start_last >= 0 && cycle > bist_start_last + BIST_WRITE_FALL)
+            fail($sformatf("mbist_done fell %0d cycles after the start write began and %0d after it ended",
+                           age, cycle - bist_start_last));
+        end else if (done && (bist_fell || bist_prev_known && !old_level)) begin
+          fail($sformatf("mbist_done is 1 %0d cycles after the start write began, expected %0b", age,
+                         bist_fell ? 1'b0 : old_level));
+          bist_finish(done);
+        end
+
+      end else if (settled && bist_busy) begin
         if (done && !bist_done_last) begin
-          if (age < BIST_WRITE_CYCLES || bist_start_last >= 0 && cycle > bist_start_last + BIST_WRITE_CYCLES)
+          if (bist_end >= 0 && cycle != bist_end)
+            fail($sformatf("mbist_done rose %0d cycles after it fell for the start write, expected %0d",
+                           cycle - bist_begin - 1, bist_end - bist_begin - 1));
+          else if (age < BIST_WRITE_CYCLES || bist_start_last >= 0 && cycle > bist_start_last + BIST_WRITE_CYCLES)
             fail($sformatf("mbist_done rose %0d cycles after the start write began and %0d after it ended",
                            age, cycle - bist_start_last));
-          bist_busy = 0;
-          bist_window = 0;
-          bist_done_expected = 1;
+          bist_finish(1);
         end else if (done) begin
           fail("mbist_done did not fall when BIST started");
+          bist_finish(1);
+        end else if (bist_end >= 0 && cycle >= bist_end) begin
+          fail($sformatf("mbist_done is still 0 %0d cycles after it fell for the start write",
+                         cycle - bist_begin - 1));
+          bist_finish(0);
         end else if (bist_start_last >= 0 && cycle > bist_start_last + BIST_WRITE_CYCLES ||
                      age > BIST_MAX_CYCLES) begin
           fail("BIST has not finished");
-          bist_busy = 0;
-          bist_window = 0;
+          bist_finish(0);
         end
+
       end else if (settled && !starting && done != bist_done_expected) begin
         fail($sformatf("mbist_done is %0b, expected %0b", done, bist_done_expected));
         bist_done_expected = done;
       end
+
+      fail_expected = done && bist_shown_fault;
+      if (settled && fail_out != fail_expected && !bist_fail_wrong) begin
+        if (!done) fail("mbist_fail is set while mbist_done is 0");
+        else fail($sformatf("mbist_fail is %0b with mbist_done, expected %0b", fail_out, fail_expected));
+      end
+      bist_fail_wrong = settled && fail_out != fail_expected;
       bist_done_last = done;
     endfunction
 
