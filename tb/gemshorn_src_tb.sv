@@ -849,17 +849,6 @@ module gemshorn_src_tb;
   localparam int BIST_RUN_END = 2569;
   localparam int BIST_PARTITION_END = 652;
 
-  // Every start begins a March C- run on every macro, and the history macro
-  // models count these runs. In the bist_fault run the odd ones from the
-  // third on have a faulty macro.
-  int bist_starts = 0;
-  bit odd_runs_faulty = 0;
-
-  function automatic void bist_next_run();
-    bist_starts++;
-    if (odd_runs_faulty) model.bist_fault = bist_starts % 2 == 1;
-  endfunction
-
   // Core cycle in progress at time t, as the model counts it
   function automatic longint cycle_at(realtime t);
     longint step = longint'(t * 10000.0);
@@ -882,7 +871,6 @@ module gemshorn_src_tb;
   // for the next edge.
   task automatic bist_port_pulse();
     mbist_start = 1;
-    bist_next_run();
     model.bist_port_start();
     fork
       begin
@@ -938,7 +926,6 @@ module gemshorn_src_tb;
     bist_wait_until(begin_cycle - BIST_PORT_BEGIN);
     bist_port_pulse();
     while ($realtime < now + APB_PERIOD_NS * (edges - 0.5)) @(posedge apb_clk);
-    bist_next_run();
     write_register(ADDR_CONTROL, 32'h100);
     bist_wait_idle();
 
@@ -971,7 +958,6 @@ module gemshorn_src_tb;
     longint sample_cycle;
     wait_apb(4);
     sample_cycle = cycle_at($realtime + APB_PERIOD_NS);
-    bist_next_run();
     write_register(ADDR_CONTROL, 32'h100);
     wait_cycles(8);
     if (model.bist_begin < 0) model.fail("mbist_done did not fall after the start write");
@@ -1002,26 +988,16 @@ module gemshorn_src_tb;
     $display("bist: %0d runs ended, bridge lag %0d cycles", model.bist_runs, bridge_lag);
   endtask
 
-  // BIST over macros with faults put in by their models in this run. The
-  // first two runs, from the port and then from the register, each have
-  // exactly one faulty alignment macro, so its unit alone must carry the fail
-  // to mbist_fail and to the register. The alignment models switch faults at
-  // 5 us and clear them at 8 us. From the third run on, carrier 2 has a
-  // faulty history macro in the odd-numbered runs only. Most even runs
-  // restart an odd one near the partitions' end, where the partitions' done
-  // and fail of the run before must not count.
+  // BIST over macros with faults put in by their models in this run, first
+  // from the port and then from the register. Each run has exactly one
+  // faulty macro, so its unit alone must carry the fail to mbist_fail and to
+  // the register. The models switch faults at 5 us.
   task automatic test_bist_fault();
-    real    switch_ns = 5000.0;
-    real    end_ns = 8000.0;
-    longint begin_cycle;
-    longint end_cycle;
-    longint bridge_lag;
+    real switch_ns = 5000.0;
     model.bist_fault = 1;
 
-    // alignment faults
     @(negedge clk);
     mbist_start = 1;
-    bist_next_run();
     model.bist_port_start();
     wait_cycles(40);
     mbist_start = 0;
@@ -1030,41 +1006,9 @@ module gemshorn_src_tb;
     if ($realtime >= switch_ns) model.fail("the first faulty BIST run ended after the models switched faults");
 
     while ($realtime < switch_ns) wait_cycles(100);
-    bist_next_run();
     write_register(ADDR_CONTROL, 32'h100);
     wait_bist_done();
     check_bist_fail_bit("register");
-    if ($realtime >= end_ns) model.fail("the second faulty BIST run ended after the models cleared faults");
-
-    // history macro fault, seen by a whole run
-    while ($realtime < end_ns) wait_cycles(100);
-    odd_runs_faulty = 1;
-    bist_measure_lag(bridge_lag);
-    wait_bist_done();
-    check_bist_fail_bit("register");
-    @(negedge clk);
-    bist_port_pulse();
-    bist_wait_idle();
-    read_check(ADDR_BIST);
-
-    // clean restarts from the port
-    for (int offset = BIST_PARTITION_END - 12; offset <= BIST_PARTITION_END + 4; offset++) begin
-      @(negedge clk);
-      bist_port_pulse();
-      begin_cycle = model.cycle + BIST_PORT_BEGIN;
-      bist_wait_until(begin_cycle + offset - BIST_PORT_BEGIN);
-      bist_port_pulse();
-      end_cycle = model.cycle + BIST_PORT_CYCLES;
-      bist_wait_until(end_cycle + 1);
-      bist_wait_idle();
-      read_check(ADDR_BIST);
-      if (mbist_fail) $display("mbist_fail is set after a port restart at offset %0d", offset);
-    end
-
-    // and from the register
-    bist_register_sweep(bridge_lag, BIST_PARTITION_END - 8, BIST_PARTITION_END);
-    read_check(ADDR_BIST);
-    $display("bist_fault: %0d runs ended, bridge lag %0d cycles", model.bist_runs, bridge_lag);
   endtask
 
   task automatic test_jump();

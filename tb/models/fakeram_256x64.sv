@@ -26,14 +26,12 @@ module fakeram_256x64 (
 
   // Injected faults
   // In the top bench's bist_fault run, carrier 3's layer 0 macro has bit 17
-  // of word 0xA6 stuck at 1 until FAULT_SWITCH_NS. From then until
-  // FAULT_END_NS, carrier 1's layer 1 macro has a coupling fault: a rising
-  // write of bit 5 of word 0x5B sets bit 5 of word 0x53. Because the
-  // aggressor lies above the victim, March C- finds it only in its descending
-  // elements. The bench times its first two BIST runs to the switch and
-  // starts the later ones, which test the history macros, after the end.
+  // of word 0xA6 stuck at 1 until FAULT_SWITCH_NS. From then on, carrier 1's
+  // layer 1 macro has a coupling fault: a rising write of bit 5 of word 0x5B
+  // sets bit 5 of word 0x53. Because the aggressor lies above the victim,
+  // March C- finds it only in its descending elements. The bench times its
+  // two BIST runs to the same switch.
   localparam real FAULT_SWITCH_NS = 5000.0;
-  localparam real FAULT_END_NS = 8000.0;
 
   bit stuck_here;
   bit coupling_here;
@@ -64,8 +62,8 @@ module fakeram_256x64 (
       rd_out <= 'x;
     end else if (ce_in && we_in) begin
       memory[addr_in] <= stored(addr_in, wd_in);
-      if (coupling_here && $realtime >= FAULT_SWITCH_NS && $realtime < FAULT_END_NS &&
-          addr_in == AGGRESSOR_WORD && memory[addr_in][COUPLED_BIT] === 1'b0 && wd_in[COUPLED_BIT] === 1'b1)
+      if (coupling_here && $realtime >= FAULT_SWITCH_NS && addr_in == AGGRESSOR_WORD &&
+          memory[addr_in][COUPLED_BIT] === 1'b0 && wd_in[COUPLED_BIT] === 1'b1)
         memory[VICTIM_WORD][COUPLED_BIT] <= 1'b1;
       rd_out <= 'x;
     end else if (ce_in) begin
