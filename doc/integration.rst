@@ -12,26 +12,31 @@ specified in the Gemshorn-SRC interface document, and the sizes and their
 derivation are in the Gemshorn-SRC plan.
 
 Every figure below names the run that made it. The layout of record is
-ecc5ae0. Its partition has the clock buffers of x12 and up centred on M5
-strap pairs and extra M5 strap pairs over the history macros, and the top
-was rebuilt on that partition, with six delay stages in its clock trunk
-instead of eight. At the top a late port register now moves up the clock
-tree only where the upper net's driver stands within 25 um
-(``PORT_SKEW_RAISE_REACH``), which keeps the clock slew at the DDC input
-registers within its limit. The figures come from the clean ``make
-signoff`` of ecc5ae0 (``runs/release_checkout.rst``), that is from the
-sign-off command's whole runs of the partition and of the top
-(``build/signoff/src_carrier`` and ``build/signoff/gemshorn_src``), which
-give the figures of record, and from the project's own checks that
+that of 8b21fa1 (release 1.2). Its partition is that of release 1.0,
+whose routed DEF has kept the MD5 685600325736b4598e2f192b745d636a in
+every build since. The top was rebuilt from the RTL of 8b21fa1, in which a
+BIST unit's done counts only from the seventh cycle of a run. It keeps
+what release 1.1 brought to the top. The alignment SRAMs are clocked ahead
+of the registers that drive them, hold repair uses the kit's hold cells, a
+hold take-back stage runs between routing and finishing, and the repairs
+keep 60 ps of setup margin.
+
+The figures come from the clean ``make signoff`` of 8b21fa1, run in a
+fresh clone with an empty ``build/`` (run record Sign-off from a clean
+checkout, section Release 1.2). That build holds the top's views, its
+routed DEF (MD5 1d3b639e58d7c2f720db1925ecbca257) and the layout flow's
+logs. The figures of record come from the sign-off command's whole runs of
+the partition and of the top (``build/signoff/src_carrier`` and
+``build/signoff/gemshorn_src``) and from the project's own checks that
 followed them (``build/checks``). Both whole runs gave SIGNOFF PASS.
 
-The sustained workload is not part of ``make signoff``. Its power and drop
-come from sign-off's power and drop checks run by ``make all`` in a second
-build of ecc5ae0's inputs, in ``build/signoff/workload/src_carrier`` and
-``build/signoff/workload/gemshorn_src``. That build holds the same layout,
-since the routed DEFs of both levels have the same MD5 as in the release
-checkout. The runs were made from the project's root by ``make
-ir-map-LEVEL``, for example ``signoff run
+The sustained workload is not part of ``make signoff``, and it was not run
+again on this layout. Its power and drop are those of release 1.0's
+layout, from sign-off's power and drop checks run by ``make all`` in a
+second build of ecc5ae0's inputs (``build/signoff/workload/src_carrier``
+and ``build/signoff/workload/gemshorn_src``), whose routed DEFs had the
+same MD5 as in that release's checkout. The runs were made from the
+project's root by ``make ir-map-LEVEL``, for example ``signoff run
 build/signoff/workload/gemshorn_src.toml --only power,ir -j 4 --out
 build/signoff/workload/gemshorn_src``.
 
@@ -43,11 +48,12 @@ routed on M1 to M7, and M8 and M9 carry only the supply meshes. The LEF
 blocks every layer from M1 to M9 over the whole outline, so chip wiring
 goes around the block. The partitions sit in a row from west to east (P0,
 P1, centre, P2, P3), and the centre holds the SRAM banks and the top's
-logic. Besides the copies and the eight SRAMs, the top has 41,482 placed
+logic. Besides the copies and the eight SRAMs, the top has 36,085 placed
 cells of its own, not counting taps, fillers and decaps (the top's whole
-run), and 6,508 of them are hold buffers (routed DEF of the release
-checkout). Pins on the north and south edges are on M5, those on the west
-edge on M4, and the east edge has none.
+run), and 1,634 of them are hold buffers, 1,385 of these the kit's delay
+cells ``HB1xp67`` to ``HB4xp67`` (counted on the routed DEF by ``make
+hold-buffers-gemshorn_src``). Pins on the north and south edges are on M5,
+those on the west edge on M4, and the east edge has none.
 
 .. list-table:: Pins by edge, positions along the edge from the west or south corner
    :header-rows: 1
@@ -60,47 +66,56 @@ edge on M4, and the east edge has none.
      - 37.3 to 94.6, above P0
    * - north
      - ``ddc1_data``, ``ddc1_valid``
-     - 238.1 to 294.1, above P1
+     - 239.6 to 294.1, above P1
    * - north
-     - ``clk``, ``rst_n``
-     - 485.4 and 489.2, the middle of the edge
+     - ``rst_n``, ``clk``
+     - 485.4 and 485.5, the middle of the edge
    * - north
      - ``ddc2_data``, ``ddc2_valid``
-     - 680.7 to 736.7, above P2
+     - 680.7 to 737.8, above P2
    * - north
      - ``ddc3_data``, ``ddc3_valid``
      - 880.0 to 937.4, above P3
    * - south
      - ``pilot1_*``, ``pilot0_*``
-     - 400.3 to 421.3
+     - 400.2 to 421.1
    * - south
      - ``fft_data``, ``fft_valid``
-     - 446.8 to 533.9
+     - 446.6 to 533.3
    * - south
      - ``pilot3_*``, ``pilot2_*``
-     - 552.1 to 571.2
+     - 552.0 to 571.3
    * - west
-     - ``scan_in``, ``mbist_start``
-     - 2.1 to 12.9
+     - ``scan_in``, ``apb_penable``, ``mbist_start``, most of ``apb_pwdata``
+       and ``apb_prdata``
+     - 2.1 to 16.9
    * - west
-     - ``apb_clk``, ``apb_rst_n``, ``apb_penable``, ``apb_psel``,
-       ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_pwdata``,
-       ``apb_prdata``, ``apb_paddr[11:2]``
-     - 2.6 to 14.8
+     - ``apb_prdata[28]``, ``apb_prdata[29]``
+     - 26.3 and 35.1
    * - west
-     - ``mbist_fail``, ``mbist_done``, ``test_mode``
-     - 14.2, 14.6 and 16.0
+     - ``scan_out``, ``mbist_done``, ``scan_en``, ``test_mode``
+     - 44.7 to 78.6
    * - west
-     - ``scan_out``, ``scan_en``
-     - 43.1 to 79.8
+     - ``apb_clk``, ``mbist_fail``
+     - 82.3 and 87.1
+   * - west
+     - ``apb_paddr[11:2]``, ``apb_pslverr``, ``apb_pready``, ``apb_pwrite``,
+       ``apb_psel``, ``apb_rst_n``, the rest of ``apb_pwdata`` and
+       ``apb_prdata``
+     - 108.9 to 120.7
    * - west
      - ``apb_paddr[1]``, ``apb_paddr[0]``
      - 125.6 and 125.7
 
 The positions are the centres of the pin shapes in the block's LEF
-(``make views-gemshorn_src`` in the release checkout). The pilot and FFT
-ports lie in the middle third of the south edge, as the specification
-asks.
+(``make views-gemshorn_src`` in the clean ``make signoff`` of 8b21fa1),
+which gives every signal pin one shape. The APB data buses are split
+between two groups on the west edge. Bits 0, 1, 4, 6, 11, 13, 16, 21, 23
+and 24 of ``apb_pwdata`` and bits 0, 7, 9, 10, 11, 13, 15, 16, 20, 22, 23
+and 27 of ``apb_prdata`` lie at 108.9 to 120.7 um, and the other bits,
+bar ``apb_prdata[28]`` and ``apb_prdata[29]``, near the south-west
+corner. The pilot and FFT ports lie in the middle third of the south
+edge, as the specification asks.
 
 Supply and bumps
 ----------------
@@ -130,17 +145,17 @@ current.
      - worst static drop, VDD and VSS
      - run
    * - virus
-     - 387.3 mW
-     - 553 mA
-     - 18.4 mA
+     - 385.1 mW
+     - 550 mA
+     - 18.3 mA
      - 116 mA (81.17 mW)
-     - 1.35% and 1.28% (limit 1.9%)
+     - 1.34% and 1.28% (limit 1.9%)
      - the whole runs, ``build/signoff/gemshorn_src`` and
        ``build/signoff/src_carrier``
    * - virus x 1.2
-     - 464.7 mW
-     - 664 mA
-     - 22.1 mA
+     - 462.1 mW
+     - 660 mA
+     - 22.0 mA
      - 139 mA
      - 1.61% and 1.54%, by scaling
      - the specification's design point
@@ -150,26 +165,28 @@ current.
      - 14.7 mA
      - 88 mA (61.54 mW)
      - 1.03% and 0.98%
-     - ``build/signoff/workload/gemshorn_src`` and
-       ``build/signoff/workload/src_carrier``, same layout
+     - ``make all`` on release 1.0's layout,
+       ``build/signoff/workload/gemshorn_src`` and
+       ``build/signoff/workload/src_carrier``
 
 The worst drop at the top is at a partition copy's supply pins
 (``u_carrier2`` on VDD, ``u_carrier0`` on VSS), and under the virus a copy
 adds 0.21% on VDD and 0.20% on VSS inside itself (partition's whole run).
-The top's own cells drop at most 0.91% on VDD and 1.00% on VSS under the
-virus, at clock buffers beside the pilot input registers near the south
-edge (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the top's whole
-run). The top's whole run counts each copy with the power of the
-partition's whole run. The drop-map runs that ``make ir-map-gemshorn_src``
-makes (``build/signoff/WORKLOAD/gemshorn_src``) give every copy the
-partition's power on the same workload (81.17 mW on the virus, 61.54 mW on
-the sustained workload) through a configuration in ``build/`` written from
-the partition's run. It includes the top's sign-off configuration for the
-virus, or ``signoff/gemshorn_src.workload.toml`` for the workload, and sets
-``macro_mw.src_carrier``. On the virus that run gave the same power and
-drop as the whole run. The drop is static, and the SRAMs' share of the
-power is an estimate (see below). The drop maps and node tables of both
-workloads are among the hand-off views.
+The top's own cells drop at most 0.90% on VDD and 0.88% on VSS under the
+virus, at the clock trunk's split buffers in the north channel, between P2
+and P3 on VDD and between P0 and P1 on VSS (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of the top's whole run). The top's whole run counts
+each copy with the power of the partition's whole run. The drop-map runs
+that ``make ir-map-gemshorn_src`` makes
+(``build/signoff/WORKLOAD/gemshorn_src``) give every copy the partition's power on the same workload (81.17 mW on
+the virus, 61.54 mW on the sustained workload) through a configuration in
+``build/`` written from the partition's run. It includes the top's sign-off
+configuration for the virus, or ``signoff/gemshorn_src.workload.toml`` for
+the workload, and sets ``macro_mw.src_carrier``. The drop maps and node
+tables of both workloads are among the hand-off views. They were not made
+again on this layout, and on release 1.0's layout the virus run gave the
+same power and drop as the whole run. The drop is static, and the SRAMs'
+share of the power is an estimate (see below).
 
 Clocks
 ------
@@ -212,44 +229,53 @@ their arcs.
      - skew, all registers
    * - ``clk``
      - SS
-     - 457.5 ps
-     - 21.9 ps
-     - 70.4 ps through the partitions (limit 120)
+     - 471.7 ps
+     - 19.5 ps
+     - 117.8 ps through the partitions (limit 120)
    * - ``clk``
      - TT
-     - 340.6 ps
-     - 17.4 ps
+     - 351.9 ps
+     - 14.0 ps
      - 
    * - ``clk``
      - FF
-     - 274.1 ps
-     - 16.5 ps
-     - 39.8 ps through the partitions
+     - 284.0 ps
+     - 15.4 ps
+     - 69.8 ps through the partitions
    * - ``apb_clk``
      - SS
-     - 312.8 ps
-     - 7.5 ps
-     - 11.2 ps
+     - 355.5 ps
+     - 2.4 ps
+     - 3.0 ps
    * - ``apb_clk``
      - TT
-     - 240.1 ps
-     - 8.5 ps
+     - 274.1 ps
+     - 3.6 ps
      - 
    * - ``apb_clk``
      - FF
-     - 198.7 ps
-     - 9.0 ps
-     - 14.4 ps
+     - 227.5 ps
+     - 4.9 ps
+     - 8.3 ps
 
 Insertion delay and the port window come from sign-off's clocks check in
 the top's whole run (``build/signoff/gemshorn_src``), which holds the
-``clk`` port registers to 33.9 ps of their mean. The worst of them is an
-FFT output register at SS and TT and a DDC input register at FF. The skew
-comes from the project's clock check in the same ``make signoff``
-(``make clock-skew-gemshorn_src``), which also counts each copy's
-registers behind its pin. The partition pins see ``clk`` at 204.6 to
-208.2 ps (SS) and 131.1 to 134.7 ps (FF). The worst clock slew at a
-register is 24.3 ps at TT (limit 60 ps), in the whole run.
+``clk`` port registers to 33.9 ps of their mean. The worst of them is a DDC
+input register at SS and FF and a pilot input register at TT. The skew
+comes from the project's clock check in the same ``make signoff`` (``make
+clock-skew-gemshorn_src``), which also counts each copy's registers behind
+its pin. The partition pins see ``clk`` at 207.5 to 212.4 ps (SS) and
+133.8 to 137.9 ps (FF). The worst clock slew at a register is 28.6 ps at
+TT (limit 60 ps), in the whole run.
+
+The skew through the partitions at SS is close to its limit. Its ends are
+the alignment SRAMs' clock pins, which the lead puts first, and the top's
+latest registers. The clock tree step put three delay stages between the
+``clk`` port and the top's own tree, and by its estimate before routing
+the top's registers come 21.7 ps (SS) and 5.7 ps (FF) after the copies'
+(``build/gemshorn_src/flow/logs/4_1_cts.log``). The stages match the two
+levels at FF, where hold is decided, rather than at SS, as the plan's
+clock-tree section explains.
 
 Resets
 ------
@@ -306,54 +332,54 @@ exactly the budget.
      - hold slack at FF
    * - ``ddcN_data``, ``ddcN_valid``
      - input delay 240 ps
-     - +105.5 ps
-     - +14.9 ps
+     - +101.1 ps
+     - +15.7 ps
    * - ``pilotN_slope``, ``pilotN_valid``
      - input delay 300 ps
-     - +60.2 ps
-     - +20.9 ps
+     - +80.2 ps
+     - +15.6 ps
    * - ``fft_data``, ``fft_valid``
      - output delay 270 ps
-     - +211.9 ps
-     - +47.8 ps
+     - +236.5 ps
+     - +41.1 ps
    * - ``mbist_done``, ``mbist_fail``
      - output delay 270 ps
-     - +94.4 ps
-     - +144.4 ps
+     - +104.5 ps
+     - +144.7 ps
    * - APB inputs
      - input delay 5 ns on ``apb_clk``
-     - +4.07 ns
+     - +3.92 ns
      - 
    * - APB outputs
      - output delay 5 ns on ``apb_clk``
-     - +3.96 ns
-     - +41.1 ps
+     - +3.87 ns
+     - +180.7 ps
    * - ``rst_n``, ``mbist_start``
      - one ``clk`` period to the first synchronizer stage, no hold check
-     - +573 ps, +219 ps
+     - +625 ps, +193 ps
      - 
    * - ``apb_rst_n``
      - one ``apb_clk`` period, no hold check
-     - +9.48 ns
+     - +9.47 ns
      - 
    * - ``scan_in``, ``scan_out``
      - at most 10 ns, and at least 80 ps from ``scan_in``
-     - +8.56 ns, +8.37 ns
-     - +45.8 ps
+     - +8.76 ns, +8.46 ns
+     - +13.9 ps
 
 In shift every port has 5 ns in and out against its clock. The slacks are
 the worst of each group over the endpoints in the timing tables of the
 top's whole run, as ``python3 scripts/port_slacks.py
 build/signoff/gemshorn_src --mode func --mode shift --mode capture`` reads
 them (``timing/MODE/CORNER/sta.tsv``). In that run the whole design meets
-setup by +34.6 ps at SS in func and capture, on the address of an
-alignment SRAM (``u_align2.popping`` to
-``u_align2.u_layer0.u_sram.u_macro/addr_in[2]``), and hold by +9.6 ps at
-FF in every mode, into the scan input of a register of the output link
-(``g_lane[0].u_output_link1``). The specification gives no budget for the
-BIST status, so it takes the FFT bus's. In capture mode the resets bypass
-their synchronizers, and at SS ``rst_n`` keeps +168.2 ps to the registers
-that reset the copies and ``apb_rst_n`` +3.56 ns to the APB outputs.
+setup by +80.2 ps at SS in func and capture, on a pilot input
+(``pilot2_slope[8]`` to ``g_lane[2].pilot_slope_in[8]``), and hold by
++8.0 ps at FF in every mode, into a register of the output link from a
+copy (``u_carrier3/out_data[1]`` to ``g_lane[3].u_output_link1.q[1]``).
+The specification gives no budget for the BIST status, so it takes the FFT
+bus's. In capture mode the resets bypass their synchronizers, and at SS
+``rst_n`` keeps +281.7 ps to the registers that reset the copies and
+``apb_rst_n`` +3.47 ns to the APB outputs.
 
 Scan
 ----
@@ -380,8 +406,8 @@ holds the clock gates open in shift.
    * - 32 to 35
      - ``clk``
      - the top's core flops
-     - 2,201 or 2,202
-     - 32
+     - 2,202 or 2,203
+     - 33 and 35
    * - 36
      - ``apb_clk``
      - the APB bridge
@@ -389,12 +415,13 @@ holds the clock gates open in shift.
      - 36
 
 An inverting chain shifts its pattern out complemented. The longest chain
-sets a load at 2,202 shift cycles (22.0 us at 100 MHz). The chains are
+sets a load at 2,203 shift cycles (22.0 us at 100 MHz). The chains are
 stitched in the layout, so ``scan_out`` is tied low in the RTL and only the
 netlist shifts. The project's scan shift check found these chains in the
-routed netlist of the release checkout (``make scan-shift-gemshorn_src`` in
-its ``make signoff``), where the top's core chains take the flops of one
-clock gate after another, in bands of ten placement rows.
+routed netlist of the clean ``make signoff`` of 8b21fa1 (``make
+scan-shift-gemshorn_src``). The layout flow stitches the top's core chains
+through the flops of one clock gate after another, in bands of ten
+placement rows.
 
 Memory BIST
 -----------
@@ -428,23 +455,25 @@ placeholder power of about 4.1 mW at 1474.56 MHz, and sign-off added the
 rest of the specification's 9 mW and 5 mW at full access. On the virus the
 project's SRAM power check read 9.04 and 9.03 mW for the history macros
 (partition's whole run) and 5.02 mW for each alignment macro (the top's
-whole run), both in the ``make signoff`` of ecc5ae0. Power and drop
-therefore rest on estimates. Each macro has one typical timing view
-(218 ps clock to output, 50 ps setup and hold), used at every corner with
-a 10% derate in the constraints. Real memories must be timed again on
-every path to and from them.
+whole run). Power and drop therefore rest on estimates. Each macro has one
+typical timing view (218 ps clock to output, 50 ps setup and hold), used at
+every corner with a 10% derate in the constraints. Real memories must be
+timed again on every path to and from them.
 
-The alignment SRAMs are clocked ahead of the registers that drive them, by
-35 to 45 ps at FF and about 85 to 100 ps at SS, so that their 50 ps of
-hold is met by the clock rather than by buffers (the plan's clock-tree
-section derives the lead). This rests on the placeholder's figures. A real
-macro whose hold is up to about 70 ps still meets hold at FF with the
-routed top's least hold slack at a macro input (about 23 ps in the flow's
-extraction). A real macro with a setup time above about 150 ps at SS, or an
-access time above about 640 ps, would eat the margin that the lead leaves
-on its inputs (103 ps at SS after the 50 ps setup) or its outputs (over
-420 ps at SS). A real macro with a short hold time would let the lead
-shrink and give that setup back.
+The alignment SRAMs are clocked ahead of the registers that drive them, so
+that their 50 ps of hold is met by the clock rather than by buffers (the
+plan's clock-tree section derives the lead). The clock tree step put each
+macro's clock 39.3 to 48.7 ps ahead of the mean of its 102 launch
+registers at FF (``build/gemshorn_src/flow/logs/4_1_cts.log``), which the
+plan's factor of about 2.2 makes about 85 to 105 ps at SS. This rests on
+the placeholder's figures. In the top's whole run the least hold slack at
+a macro input is +14.6 ps at FF (a write enable of ``u_align2.u_layer0``),
+so a real macro whose hold is up to about 64 ps still meets hold. The
+inputs keep +120.5 ps of setup at SS after the 50 ps setup (an address of
+``u_align2.u_layer1``) and the outputs +412.4 ps, so a real macro with a
+setup time above about 170 ps at SS, or an access time above about 630 ps,
+would eat that margin. A real macro with a short hold time would let the
+lead shrink and give that setup back.
 
 What is not signed off
 ----------------------
@@ -452,19 +481,18 @@ What is not signed off
 - The SRAMs, whose power, timing and layout are placeholders as above.
 - Dynamic drop and electromigration. Only the static drop was analysed.
 - DRC on the whole die. Sign-off's deck runs on a sample of windows (44
-  of 220 at the partition and 255 of 1,274 at the top, in the whole runs
-  of the release checkout), with markers in rules that stock blocks also
-  break left unjudged.
+  of 220 at the partition and 255 of 1,274 at the top, in the whole runs),
+  with markers in rules that stock blocks also break left unjudged.
 - LVS by device extraction. The kit has no LVS deck, so sign-off traced
   the metal and vias to the cells' pins, and took the SRAMs and, at the
   top, the partitions as their pins.
 - Antennas, for which the kit has no rules.
 - Timing across the hierarchy in one session. Sign-off times the top on
   the partition's Liberty views. The project's flat timing of both routed
-  netlists with the whole runs' parasitics (the clean ``make signoff`` of
-  ecc5ae0, ``build/checks/flat_timing``) passed every mode, with setup
-  +5.6 ps at SS and hold +5.4 ps at FF, both inside a copy (``u_carrier1``
-  and ``u_carrier2``). By the views the top reads +34.6 ps and +9.6 ps.
+  netlists with the whole runs' parasitics (``build/checks/flat_timing``)
+  passed every mode, with setup +5.6 ps at SS and hold +5.4 ps at FF, both
+  inside a copy (``u_carrier1`` and ``u_carrier0``). By the views the top
+  reads +80.2 ps and +8.0 ps.
 - Glitch power, which the zero-delay activity leaves out.
 - The hand-off Liberty against the layout, which sign-off does not judge.
 
@@ -525,11 +553,11 @@ as signed off, written out as plain SDC against the routed tree, with the
 port drivers and loads. Each budget names one port register near the mean
 arrival as its reference, and the one chosen in the hand-off session can
 differ from sign-off's, which picks one a corner. The top's SDC names
-``u_align2.u_valid_delay.g_group[42].entries[13]`` on ``clk`` and
-``u_apb_bridge.hold_wdata[11]`` on ``apb_clk``. In the timing tables of the
-top's whole run (``build/signoff/gemshorn_src``) these arrive 1.2, 2.1 and
-3.2 ps before sign-off's own references on ``clk`` at SS, TT and FF, and
-3.2, 2.9 and 4.9 ps after them on ``apb_clk``.
+``u_align3.u_valid_delay.g_group[21].entries[9]`` on ``clk`` and
+``u_apb_bridge.hold_wdata[13]`` on ``apb_clk``. In the timing tables of the
+top's whole run (``build/signoff/gemshorn_src``) these arrive 0.0, 0.1 and
+0.5 ps after sign-off's own references on ``clk`` at SS, TT and FF, and
+0.2, 0.9 and 1.7 ps after them on ``apb_clk``.
 
 The drop comes from sign-off's own power and drop checks on each workload,
 run in ``build/signoff/WORKLOAD/LEVEL`` (``make ir-map-LEVEL`` runs both).

@@ -552,14 +552,14 @@ A stage delays the clock about 1.8 times as much at SS as at FF while the
 trunk is mostly wire, so the two corners cannot both be matched. FF is the
 corner chosen, because hold is decided there and flat timing of the whole
 hierarchy counts the port budgets from a mean arrival that is mostly the
-partitions'. In release 1.1 the step put in five, which leave the top's
-registers 7.0 ps after the copies' at SS and 5.6 ps after them at FF by
-its estimate (clock tree log of ed9c7e5's layout). The number of stages
-follows the top's own tree: six in release 1.0 (1.0 ps at FF) and eight
-on the layout before it. The 5.6 ps at FF puts the whole hierarchy's mean
-arrival, which flat timing counts the port budgets from, about 4 ps
-before the top's own mean, and the input ports' hold in flat timing is
-that much less than the top alone reads.
+partitions'. In release 1.2 the step put in three, which leave the top's
+registers 21.7 ps after the copies' at SS and 5.7 ps after them at FF by
+its estimate (clock tree log of the release's layout). The number of
+stages follows the top's own tree: five in release 1.1, six in release 1.0
+and eight on the layout before it. The 5.7 ps at FF puts the whole
+hierarchy's mean arrival, which flat timing counts the port budgets from,
+a few ps before the top's own mean, and the input ports' hold in flat
+timing is that much less than the top alone reads.
 
 The alignment SRAMs hang on the top's register tree, but ahead of the
 registers that drive them. The SRAM model asks for 50 ps of hold on every
@@ -586,13 +586,17 @@ the few early ones that the mean leaves short get a buffer or two from the
 repair.
 
 The lead costs setup into the macro and gains the same out of it. A buffer
-stage is about 2.2 times slower at SS than at FF, so a 35 to 43 ps lead at
-FF is about 85 to 100 ps at SS. Into the macro that is affordable, because
-the inputs are a register and a few gates away (the worst, the address of
-``u_align2.u_layer1``, keeps 103 ps at SS after the 50 ps setup), and the
-macro's 218 ps access time leaves over 420 ps on its outputs at SS. The
-lead also shows in the skew through the hierarchy, since the own clock
-check counts the macros' clock pins among its sinks.
+stage is about 2.2 times slower at SS than at FF. In release 1.2 the step
+put the macros 39.3 to 48.7 ps ahead at FF (clock tree log of the
+release's layout), which is about 85 to 105 ps at SS. Into the macro that
+is affordable, because the inputs are a register and a few gates away (the
+worst, an address of ``u_align2.u_layer1``, keeps 120.5 ps at SS after the
+50 ps setup), and the macro's 218 ps access time leaves 412.4 ps on its
+outputs at SS. The least hold slack at a macro input is 14.6 ps at FF, on
+a write enable of ``u_align2.u_layer0``. These slacks are from the top's
+whole sign-off run in the clean make signoff of 8b21fa1. The lead also
+shows in the skew through the hierarchy, since the own clock check counts
+the macros' clock pins among its sinks, and they are its earliest.
 
 Port budgets count from the mean clock arrival at the port registers, and
 sign-off holds those registers to about 30 ps of their mean. A partition
@@ -607,9 +611,10 @@ driven from across a partition sees too slow a clock edge. At the top, the
 input port registers are
 balanced around a point 8 ps before the mean of all registers and the
 output port registers around one 8 ps after it, which adds hold margin at
-both kinds of port. The routed top of release 1.1 holds 1,252 hold
-buffers, most of them on the DDC and pilot inputs and the copies' outputs
-(``runs/gemshorn_src_padding.rst``), against 6,508 in release 1.0. ``apb_clk`` enters on the west edge and
+both kinds of port. The routed top of release 1.2 holds 1,634 hold
+buffers, most of them on the DDC and pilot inputs
+(``runs/bist_restart.rst``), against 1,252 in release 1.1 and 6,508 in
+release 1.0 (``runs/gemshorn_src_padding.rst``). ``apb_clk`` enters on the west edge and
 feeds only the bridge.
 
 .. list-table:: Clock trees as built (SS unless stated)
@@ -622,7 +627,7 @@ feeds only the bridge.
    * - partition, mean arrival at the registers
      - 230 ps (SS), 170 ps (TT), 136 ps (FF)
      - 
-     - partition's whole sign-off run in the clean make signoff of ed9c7e5
+     - partition's whole sign-off run in the clean make signoff of 8b21fa1
        (``runs/release_checkout.rst``)
    * - partition skew, own clock check (sign-off)
      - 35.8 ps (24.1 ps)
@@ -633,23 +638,27 @@ feeds only the bridge.
      - 25 ps
      - as above
    * - top, registers and SRAMs through the hierarchy
-     - 372.3 to 467.1 ps (SS), 232.4 to 290.5 ps (FF), the SRAMs
+     - 375.6 to 493.4 ps (SS), 228.1 to 297.8 ps (FF), the SRAMs
        earliest
      - 
-     - own clock check in the clean make signoff of ed9c7e5
+     - own clock check in the clean make signoff of 8b21fa1
        (``runs/release_checkout.rst``)
    * - skew through the hierarchy
-     - 94.8 ps (SS), 58.1 ps (FF)
+     - 117.8 ps (SS), 69.8 ps (FF)
      - 120 ps
      - as above
-   * - top port registers on ``clk`` from their mean
-     - 19.3 ps (SS), 11.5 ps (FF)
+   * - top port registers on ``clk`` from their mean, own check (sign-off)
+     - 23.8 ps (19.5 ps) at SS, 14.8 ps (15.4 ps) at FF
      - 25 ps
-     - as above
+     - own clock check and the top's whole sign-off run, as above
    * - ``apb_clk``, skew and port registers
-     - 11.2 ps, 7.4 ps
+     - 3.0 ps and 1.8 ps (SS), 8.3 ps and 5.0 ps (FF)
      - 120 ps, 25 ps
-     - as above
+     - own clock check, as above
+   * - top, worst clock slew at a register
+     - 28.6 ps at TT
+     - 60 ps
+     - top's whole sign-off run, as above
 
 Timing budgets
 --------------
@@ -700,9 +709,9 @@ top's are at the copies' supply pins, which is where the two levels meet.
      - run
    * - ``gemshorn_src``
      - 1.9%
-     - 1.345% (9.42 mV), ``u_carrier2``
-     - 1.281% (8.97 mV), ``u_carrier0``
-     - top's whole sign-off run in the clean make signoff of ecc5ae0
+     - 1.343% (9.40 mV), ``u_carrier2``
+     - 1.280% (8.96 mV), ``u_carrier0``
+     - top's whole sign-off run in the clean make signoff of 8b21fa1
    * - ``src_carrier``
      - 0.6%
      - 0.207% (1.45 mV)
@@ -710,11 +719,11 @@ top's are at the copies' supply pins, which is where the two levels meet.
      - partition's whole sign-off run, as above
    * - sum
      - 2.5%
-     - 1.552%
-     - 1.485%
+     - 1.550%
+     - 1.484%
      - 
 
-The top's own cells drop at most 0.91% (VDD) and 1.00% (VSS). The scarce
+The top's own cells drop at most 0.90% (VDD) and 0.88% (VSS). The scarce
 rail's wider M8 and M9 straps over each copy (section Reinforcements) took
 the copies from 1.50% and 1.39%, and the partition's fixes took its worst
 node from 1.53 and 1.49 mV. At 1.2 times the virus the sum is 1.86% (VDD)

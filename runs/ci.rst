@@ -42,6 +42,14 @@ within that time beside them.
 Later runs
 ----------
 
+On 8b21fa1 (release 1.2: the mended BIST controller, its bench, the top
+laid out again) it passed 16 of 16 in 101.6 minutes at a lower priority,
+beside the clean ``make signoff SIGNOFF_JOBS=14`` of the same commit,
+which held most cores for the whole time. Partition flow 354 s, top flow
+476 s, routed checks 2,478 s and 1,763 s, partition bench, mutants and
+coverage 3,011 s, top 488 s. The routed DEFs of both levels came out the
+same, byte for byte, as in that checkout.
+
 On e81a96b (release 1.1's layout of ed9c7e5 with the hold take-back stage,
 and its documents) it passed 16 of 16 in 50.0 minutes, beside a clean
 ``make signoff`` of ed9c7e5 and a sign-off check run on the working build.

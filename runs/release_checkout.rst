@@ -1,6 +1,111 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_JOBS=14`` was run as one command in a fresh clone
+of 8b21fa1, with an empty ``build/`` folder (12:31 to 15:18, 167
+minutes, beside CI). It synthesized both levels, ran the layout flow to
+GDS, the hold take-back included, and wrote the hand-off views, then ran
+the sign-off command's whole run on each level with ``-j 14 --record``, and
+then the project's own checks. Both whole runs gave SIGNOFF PASS, every
+own check passed, and the command ended with exit 0. ``runs/signoff.csv``
+holds what the runs recorded (34a8b45). The routed DEFs came out byte for byte as
+in the working build: the partition's as in releases 1.0 and 1.1 (MD5
+68560032...), the top's new (MD5 1d3b639e...), since the top's RTL changed
+(``runs/bist_restart.rst``).
+
+Partition, ``src_carrier`` (88 minutes, the figures of release 1.0)::
+
+   PASS  slack        54 of 54 items passed, 363 s
+   PASS  crossings    4 of 4 items passed, 1386 s
+   PASS  clocks       15 of 15 items passed, 3111 s
+   PASS  bench        14 of 14 items passed, 3399 s
+   PASS  mutants      2 of 2 items passed, 5079 s
+   PASS  ir           2 of 2 items passed, 5279 s
+   SIGNOFF PASS src_carrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, ``gemshorn_src`` (50 minutes, its DRC beside CI)::
+
+   PASS  slack        54 of 54 items passed, 255 s
+   PASS  crossings    10 of 10 items passed, 326 s
+   PASS  clocks       24 of 24 items passed, 1090 s
+   PASS  mutants      2 of 2 items passed, 1456 s
+   PASS  ir           2 of 2 items passed, 1758 s
+   PASS  drc          3 of 3 items passed, 2983 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS gemshorn_src: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table:: The top in release 1.1 and 1.2 (whole runs and own checks)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (ed9c7e5)
+     - release 1.2 (8b21fa1)
+   * - setup (SS) / hold (FF), every mode
+     - +65.8 / +8.1 ps
+     - +80.2 / +8.0 ps (``pilot2_slope[8]``; ``u_carrier3/out_data[1]``
+       into its output link)
+   * - hold at TT / SS
+     - +13.9 / +21.1 ps
+     - +8.2 / +10.5 ps
+   * - clock skew, port registers from their mean (sign-off)
+     - 38.5, 18.6 ps
+     - 42.9, 19.5 ps
+   * - skew SS / FF, port registers SS / FF (own check)
+     - 94.8 / 58.1, 19.3 / 11.5 ps
+     - 117.8 / 69.8, 23.8 / 14.8 ps
+   * - clock slew, worst (TT)
+     - 24.1 ps
+     - 28.6 ps
+   * - flat setup (SS) / hold (FF), both levels on sign-off's parasitics
+     - +5.6 / +4.9 ps (``g_lane[0].pilot_slope_in[19]``)
+     - +5.6 / +5.4 ps (both inside a copy, as in release 1.0)
+   * - placed cells (synthesized), standard-cell area
+     - 36,199 (24,044), 5,653.6 um2
+     - 36,085 (24,048), 5,639.3 um2
+   * - hold buffers (delay cells among them)
+     - 1,252 (1,135)
+     - 1,634 (1,385)
+   * - power on the virus (TT), the top's own (cells + SRAMs)
+     - 385.1 mW, 60.42 mW (20.26 + 40.16)
+     - 385.1 mW, 60.42 mW (20.26 + 40.16)
+   * - static drop on the virus, VDD
+     - 1.343%, 9.402 mV at ``u_carrier2`` (672.9, 63.7 um)
+     - 1.343%, 9.399 mV at ``u_carrier2`` (672.9, 63.7 um)
+   * - static drop on the virus, VSS
+     - 1.280%, 8.961 mV at ``u_carrier0`` (102.2, 63.5 um)
+     - 1.280%, 8.960 mV at ``u_carrier0`` (102.2, 63.5 um)
+   * - worst of the top's own cells, VDD
+     - 6.314 mV, ``clkbuf_leaf_176_clk`` (569.1, 1.9 um)
+     - 6.305 mV, ``clock_trunk_split8190`` (774.3, 122.3 um)
+   * - worst of the top's own cells, VSS
+     - 6.281 mV, ``clock_trunk_split8043`` (204.5, 122.6 um)
+     - 6.179 mV, ``clock_trunk_split8185`` (203.3, 122.6 um)
+   * - Vt share, the top's own and the design
+     - 25 SLVT cells, 20.1%
+     - 96 SLVT cells, 20.1%
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - global-route overflow after the repairs
+     - 1 track (south channel)
+     - 1 track (north channel, P0/P1 gap)
+
+The flat hold of release 1.2, +5.4 ps at FF, is inside the copies
+(``u_carrierN/g_layer[1].u_window.g_slot[1].word[254]``'s scan input), as
+in release 1.0; the top's pilot inputs no longer set it. The top's skew
+through the hierarchy rose because the trunk step put three delay stages
+ahead of the centre tree instead of five, which leaves the top's
+registers 21.7 ps after the copies' at SS (5.7 ps at FF), while the
+alignment SRAMs stay the earliest sinks. Both own clock bars still pass.
+The top's own figures come from the node tables and the instance power
+table of the whole run; the hold buffers from ``make
+hold-buffers-gemshorn_src`` on the routed DEF; the Vt share, skew and
+flat timing from the own checks in ``build/checks``.
+
 Release 1.1
 -----------
 

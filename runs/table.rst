@@ -553,3 +553,30 @@ Runs
      - 0 (1 after the repairs)
      - 0 (255 of 1274 windows)
      - 124,472 die, 5,654 cells
+   * - flow run of the mended BIST controller (15782a6 RTL), working build, and a whole top sign-off run made before the bench's last change (bist_restart.rst)
+     - gemshorn_src
+     - GDS; sign-off's layout checks pass, its bench items and levels check not of record
+     - +80.2
+     - 0
+     - +8.0 (sign-off), +6.2 (flat, fast, flow parasitics in the copies)
+     - 2 (1 after the repairs)
+     - 0 (255 of 1274 windows)
+     - 124,472 die, 5,639 cells
+   * - make signoff SIGNOFF_JOBS=14 in a clean checkout of 8b21fa1 (release 1.2), whole sign-off runs (release_checkout.rst)
+     - src_carrier
+     - GDS, SIGNOFF PASS; own checks pass
+     - +8.2
+     - 0
+     - +3.2
+     - 0
+     - 0 (44 of 220 windows)
+     - 20,981 die, 10,928 cells
+   * - make signoff SIGNOFF_JOBS=14 in a clean checkout of 8b21fa1 (release 1.2), whole sign-off runs (release_checkout.rst)
+     - gemshorn_src
+     - GDS, SIGNOFF PASS; own checks pass
+     - +80.2
+     - 0
+     - +8.0 (sign-off), +5.4 (flat, fast, inside a copy)
+     - 2 (1 after the repairs)
+     - 0 (255 of 1274 windows)
+     - 124,472 die, 5,639 cells
