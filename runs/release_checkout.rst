@@ -106,6 +106,29 @@ table of the whole run; the hold buffers from ``make
 hold-buffers-gemshorn_src`` on the routed DEF; the Vt share, skew and
 flat timing from the own checks in ``build/checks``.
 
+Release run of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the record was committed (34a8b45) and the checkout brought to it
+(only ``runs/signoff.csv`` changed), the top's release run was started by
+hand at 15:08, while ``make signoff`` finished its own checks: ``signoff
+run signoff/gemshorn_src.toml -j 14 --release --out
+build/signoff/release/gemshorn_src``. It ended at 15:51 with exit 0::
+
+   PASS  slack        54 of 54 items passed, 227 s
+   PASS  clocks       24 of 24 items passed, 856 s
+   PASS  ir           2 of 2 items passed, 1252 s
+   PASS  mutants      2 of 2 items passed, 1257 s
+   PASS  drc          3 of 3 items passed, 2572 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gemshorn_src: 31 passed; not applicable: frozen, antenna, faults
+
+The partition's release run was not made for release 1.2, to land within
+the session; the partition's routed DEF, views and whole-run figures are
+those of release 1.1, whose release run passed (below).
+
 Release 1.1
 -----------
 

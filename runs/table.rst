@@ -580,3 +580,12 @@ Runs
      - 2 (1 after the repairs)
      - 0 (255 of 1274 windows)
      - 124,472 die, 5,639 cells
+   * - release run of 34a8b45 (build inputs of 8b21fa1), signoff run --release on the top (release_checkout.rst)
+     - gemshorn_src
+     - GDS, SIGNOFF PASS with the release bars
+     - +80.2
+     - 0
+     - +8.0
+     - 2 (1 after the repairs)
+     - 0 (255 of 1274 windows)
+     - 124,472 die, 5,639 cells
